@@ -33,7 +33,7 @@ export SDT_SDC := $(FLOW_SDC)
 export THREADS
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all views synth floorplan pdn place cts route finish handoff eco signoff clean
+.PHONY: all views synth floorplan pdn gplace place cts route finish handoff eco clean
 all: place
 
 views:
@@ -57,11 +57,18 @@ pdn: floorplan
 PLACE_SPEF := $(OUT)/placed_ss_100C_1v60.spef $(OUT)/placed_ff_n40C_1v95.spef
 
 # Placement and repair work to the flow constraints, which leave the test
-# inputs free. The timing report is made in functional mode.
-place: pdn
-	@test -f "$(FLOW_SDC)" -a -f "$(FUNC_SDC)" || { echo "place: constraints missing ($(FLOW_SDC) $(FUNC_SDC))"; exit 1; }
-	@$(STAGE) place $(OUT) "flow/place.tcl flow/scan.tcl $(KIT) $(OUT)/pdn.odb $(CONSTRAINTS)" \
-	  "$(OUT)/placed.odb $(PLACE_SPEF) $(OUT)/reports/scan_chains.txt $(OUT)/reports/placed.png" \
+# inputs free. The timing report is made in functional mode. Global placement
+# with scan stitched and cells legalized, but nothing repaired, is its own
+# stage, which CI stops at.
+gplace: pdn
+	@test -f "$(FLOW_SDC)" -a -f "$(FUNC_SDC)" || { echo "gplace: constraints missing ($(FLOW_SDC) $(FUNC_SDC))"; exit 1; }
+	@$(STAGE) gplace $(OUT) "flow/global_place.tcl flow/scan.tcl $(KIT) $(OUT)/pdn.odb $(CONSTRAINTS)" \
+	  "$(OUT)/gplaced.odb $(OUT)/reports/scan_chains.txt" \
+	  env SDT_SDC=$(FLOW_SDC) $(OPENROAD) flow/global_place.tcl
+
+place: gplace
+	@$(STAGE) place $(OUT) "flow/place.tcl $(KIT) $(OUT)/gplaced.odb $(CONSTRAINTS)" \
+	  "$(OUT)/placed.odb $(PLACE_SPEF) $(OUT)/reports/placed.png" \
 	  env SDT_SDC=$(FLOW_SDC) $(OPENROAD) flow/place.tcl
 	@$(STAGE) place_timing $(OUT) "flow/place_timing.tcl $(KIT) $(OUT)/placed.odb $(PLACE_SPEF) $(CONSTRAINTS)" \
 	  "$(OUT)/reports/place_timing.txt" env SDT_SDC=$(FUNC_SDC) $(OPENROAD) flow/place_timing.tcl
@@ -73,8 +80,10 @@ cts route finish handoff:
 	@echo "$@: not implemented yet" >&2; exit 1
 endif
 
-eco signoff:
+eco:
 	@echo "$@: not implemented yet" >&2; exit 1
+
+-include flow/checks.mk
 
 clean:
 	rm -rf $(OUT) $(VIEWS)

@@ -247,3 +247,24 @@ proc remove_unloaded {net} {
     odb::dbNet_destroy $net
   }
 }
+
+# The last flop of a chain drives scan_out, which must be known once reset is
+# applied. A flop without reset (an SRAM read register) or a synchronizer's
+# first stage there would leave it unknown, so the last flop with a reset that
+# is neither moves to the end.
+proc end_on_reset {chain pairs} {
+  set seconds [dict values $pairs]
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $chain $index]
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+      continue
+    }
+    set name [$inst getName]
+    if {[dict exists $pairs $name] || $name in $seconds} {
+      continue
+    }
+    return [concat [lreplace $chain $index $index] [list $inst]]
+  }
+  error "no flop with a reset for the end of a chain of [llength $chain] flops"
+}
