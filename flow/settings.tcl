@@ -70,15 +70,17 @@ set clock_layers met3-met4
 set pin_layer_vertical_edge met3
 set pin_layer_horizontal_edge met2
 
-# wire parasitics for estimates, from the sign-off extraction rules at the max
-# corner: a minimum-width wire over the layer below, neighbours two pitches away
-# (pF and kohm per um)
+# wire parasitics for estimates (pF and kohm per um)
+# The capacitances are 1.4 times those of a minimum-width wire with its
+# neighbours two pitches away, since extraction of a routed trial with all
+# seven SRAMs gave 0.16 to 0.20 fF/um on met1 to met4, and the lower figures
+# left routed setup 1.3 ns short of the estimate.
 set layer_rc {
-  met1 {1.292e-04 8.32e-04}
-  met2 {1.133e-04 8.32e-04}
-  met3 {1.444e-04 1.161e-04}
-  met4 {1.303e-04 1.161e-04}
-  met5 {1.738e-04 1.21e-05}
+  met1 {1.809e-04 8.32e-04}
+  met2 {1.586e-04 8.32e-04}
+  met3 {2.022e-04 1.161e-04}
+  met4 {1.824e-04 1.161e-04}
+  met5 {2.433e-04 1.21e-05}
 }
 set via_resistance {mcon 9.3e-3 via 4.5e-3 via2 3.41e-3 via3 3.41e-3 via4 0.38e-3}
 
