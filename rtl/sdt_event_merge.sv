@@ -41,7 +41,6 @@ module sdt_event_merge #(
 
   // event slots are numbered {sample, lane, kind}, which is the issue order
   logic [1023:0] requests;
-  logic [1023:0] pending;
   logic [31:0]   rise_enabled;
   logic [31:0]   fall_enabled;
 
@@ -49,7 +48,29 @@ module sdt_event_merge #(
   logic [15:0]   sample_same;
   logic [63:1]   slot_after;
 
-  logic [9:0]    winner;
+  logic [15:0]   full_any;
+  logic [15:0]   full_many;
+  logic [5:0]    full_first [16];
+  logic [63:0]   same_requests;
+  logic [63:0]   same_pending;
+  logic          same_any;
+  logic          same_many;
+  logic [5:0]    same_first;
+  logic [3:0]    same_sample;
+  logic [5:0]    same_point;
+  logic [15:0]   open_any;
+  logic [15:0]   open_many;
+  logic [15:0]   open_below;
+  logic [15:0]   later_hot;
+  logic          later_any;
+  logic          later_many;
+  logic [3:0]    later_sample;
+  logic [5:0]    later_slot;
+  logic [5:0]    later_point;
+
+  logic [15:0]   winner_hot;
+  logic [3:0]    winner_sample;
+  logic [5:0]    winner_slot;
   logic          last_event;
   logic [31:0]   winner_levels;
   logic [5:0]    winner_point;
@@ -100,17 +121,59 @@ module sdt_event_merge #(
     end
   end
 
-  // slots after the last one issued from this word
-  // the position is kept as thermometer codes so that the mask costs one gate at the start of the tree
-  for (genvar s = 0; s < 16; s++) begin : g_pending
-    assign pending[64*s] = requests[64*s] & sample_after[s];
-    assign pending[64*s + 1 +: 63] = requests[64*s + 1 +: 63] & ({63{sample_after[s]}} | ({63{sample_same[s]}} & slot_after));
+  // The search is split by sample. Every sample is searched whole from the head
+  // word alone, and only the sample of the last winner is searched again under
+  // the slot mask, so the position registers enter late and with small fanout.
+  // A search tree marks with many a subtree with two or more requests, and an
+  // empty tree returns all ones as its index.
+
+  // whole samples
+  for (genvar s = 0; s < 16; s++) begin : g_full
+    for (genvar level = 1; level < 7; level++) begin : g_tree
+      localparam int NODES = 64 >> level;
+
+      logic [NODES-1:0] any;
+      logic [NODES-1:0] many;
+      logic [level-1:0] index [NODES];
+
+      for (genvar node = 0; node < NODES; node++) begin : g_node
+        if (level == 1) begin : g_leaf
+          assign any[node] = requests[64*s + 2*node] | requests[64*s + 2*node + 1];
+          assign many[node] = requests[64*s + 2*node] & requests[64*s + 2*node + 1];
+          assign index[node] = ~requests[64*s + 2*node];
+        end else begin : g_inner
+          logic left_any;
+          logic right_any;
+
+          assign left_any = g_tree[level-1].any[2*node];
+          assign right_any = g_tree[level-1].any[2*node + 1];
+          assign any[node] = left_any | right_any;
+          assign many[node] = g_tree[level-1].many[2*node] | g_tree[level-1].many[2*node + 1] | (left_any & right_any);
+          assign index[node] = left_any ? {1'b0, g_tree[level-1].index[2*node]} : {1'b1, g_tree[level-1].index[2*node + 1]};
+        end
+      end
+    end
+
+    assign full_any[s] = g_tree[6].any[0];
+    assign full_many[s] = g_tree[6].many[0];
+    assign full_first[s] = g_tree[6].index[0];
   end
 
-  // priority tree, lowest slot first
-  // many marks a subtree with two or more pending slots, so the root tells whether the winner is the word's last event
-  for (genvar level = 1; level < 10; level++) begin : g_tree
-    localparam int NODES = 1024 >> level;
+  // sample of the last winner, slots after it
+  for (genvar j = 0; j < 64; j++) begin : g_same_requests
+    logic [15:0] column;
+
+    for (genvar s = 0; s < 16; s++) begin : g_column
+      assign column[s] = requests[64*s + j];
+    end
+
+    assign same_requests[j] = |(column & sample_same);
+  end
+
+  assign same_pending = same_requests & {slot_after, 1'b0};
+
+  for (genvar level = 1; level < 7; level++) begin : g_same
+    localparam int NODES = 64 >> level;
 
     logic [NODES-1:0] any;
     logic [NODES-1:0] many;
@@ -118,31 +181,101 @@ module sdt_event_merge #(
 
     for (genvar node = 0; node < NODES; node++) begin : g_node
       if (level == 1) begin : g_leaf
-        assign any[node] = pending[2*node] | pending[2*node + 1];
-        assign many[node] = pending[2*node] & pending[2*node + 1];
-        assign index[node] = ~pending[2*node];
+        assign any[node] = same_pending[2*node] | same_pending[2*node + 1];
+        assign many[node] = same_pending[2*node] & same_pending[2*node + 1];
+        assign index[node] = ~same_pending[2*node];
       end else begin : g_inner
         logic left_any;
         logic right_any;
 
-        assign left_any = g_tree[level-1].any[2*node];
-        assign right_any = g_tree[level-1].any[2*node + 1];
+        assign left_any = g_same[level-1].any[2*node];
+        assign right_any = g_same[level-1].any[2*node + 1];
         assign any[node] = left_any | right_any;
-        assign many[node] = g_tree[level-1].many[2*node] | g_tree[level-1].many[2*node + 1] | (left_any & right_any);
-        assign index[node] = left_any ? {1'b0, g_tree[level-1].index[2*node]} : {1'b1, g_tree[level-1].index[2*node + 1]};
+        assign many[node] = g_same[level-1].many[2*node] | g_same[level-1].many[2*node + 1] | (left_any & right_any);
+        assign index[node] = left_any ? {1'b0, g_same[level-1].index[2*node]} : {1'b1, g_same[level-1].index[2*node + 1]};
       end
     end
   end
 
-  assign winner = g_tree[9].any[0] ? {1'b0, g_tree[9].index[0]} : {1'b1, g_tree[9].index[1]};
-  assign last_event = ~(g_tree[9].many[0] | g_tree[9].many[1] | (g_tree[9].any[0] & g_tree[9].any[1]));
+  assign same_any = g_same[6].any[0];
+  assign same_many = g_same[6].many[0];
+  assign same_first = g_same[6].index[0];
 
-  // snapshot and point number of the winner
-  for (genvar l = 0; l < 32; l++) begin : g_snapshot
-    assign winner_levels[l] = head_samples[16*l + 32'(winner[9:6])];
+  always_comb begin
+    same_sample = 4'd0;
+    for (int s = 0; s < 16; s++) begin
+      same_sample = same_sample | (sample_same[s] ? 4'(s) : 4'd0);
+    end
   end
 
-  assign winner_point = winner[0] ? head_timer_point[6*winner[5:1] +: 6] : 6'd0;
+  assign same_point = same_first[0] ? head_timer_point[6*same_first[5:1] +: 6] : 6'd0;
+
+  // later samples
+  assign open_any = sample_after & full_any;
+  assign open_many = sample_after & full_many;
+
+  for (genvar level = 1; level < 5; level++) begin : g_later
+    localparam int NODES = 16 >> level;
+
+    logic [NODES-1:0] any;
+    logic [NODES-1:0] many;
+    logic [level-1:0] index [NODES];
+
+    for (genvar node = 0; node < NODES; node++) begin : g_node
+      if (level == 1) begin : g_leaf
+        assign any[node] = open_any[2*node] | open_any[2*node + 1];
+        assign many[node] = open_many[2*node] | open_many[2*node + 1] | (open_any[2*node] & open_any[2*node + 1]);
+        assign index[node] = ~open_any[2*node];
+      end else begin : g_inner
+        logic left_any;
+        logic right_any;
+
+        assign left_any = g_later[level-1].any[2*node];
+        assign right_any = g_later[level-1].any[2*node + 1];
+        assign any[node] = left_any | right_any;
+        assign many[node] = g_later[level-1].many[2*node] | g_later[level-1].many[2*node + 1] | (left_any & right_any);
+        assign index[node] = left_any ? {1'b0, g_later[level-1].index[2*node]} : {1'b1, g_later[level-1].index[2*node + 1]};
+      end
+    end
+  end
+
+  assign later_any = g_later[4].any[0];
+  assign later_many = g_later[4].many[0];
+  assign later_sample = g_later[4].index[0];
+
+  // the last sample is taken when no sample is open, as the single tree did
+  assign open_below[0] = 1'b0;
+
+  for (genvar s = 1; s < 16; s++) begin : g_open_below
+    assign open_below[s] = |open_any[s-1:0];
+  end
+
+  assign later_hot[14:0] = open_any[14:0] & ~open_below[14:0];
+  assign later_hot[15] = ~open_below[15];
+
+  always_comb begin
+    later_slot = 6'd0;
+    for (int s = 0; s < 16; s++) begin
+      later_slot = later_slot | (later_hot[s] ? full_first[s] : 6'd0);
+    end
+    if (!later_any) begin
+      later_slot = 6'h3F;
+    end
+  end
+
+  assign later_point = later_slot[0] ? head_timer_point[6*later_slot[5:1] +: 6] : 6'd0;
+
+  // winner
+  assign winner_hot = same_any ? sample_same : later_hot;
+  assign winner_sample = same_any ? same_sample : later_sample;
+  assign winner_slot = same_any ? same_first : later_slot;
+  assign winner_point = same_any ? same_point : later_point;
+  assign last_event = ~(same_many | (same_any & later_any) | later_many);
+
+  // snapshot of the winner's sample
+  for (genvar l = 0; l < 32; l++) begin : g_snapshot
+    assign winner_levels[l] = |(winner_hot & head_samples[16*l +: 16]);
+  end
 
   // M1
   assign m1_free = ~m1_valid | send_event;
@@ -150,30 +283,15 @@ module sdt_event_merge #(
   assign head_pop = select & last_event;
 
   // sample_after[0] also marks a head word with no event issued yet
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_after[0] <= 1'b1;
-    end else if (select) begin
-      sample_after[0] <= last_event;
-    end
-  end
-
-  for (genvar s = 1; s < 16; s++) begin : g_sample_after
+  // sample_same is cleared with the word's last event, so that a sample is never both open and the current one
+  for (genvar s = 0; s < 16; s++) begin : g_sample_position
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         sample_after[s] <= 1'b1;
-      end else if (select) begin
-        sample_after[s] <= last_event | (winner[9:6] < 4'(s));
-      end
-    end
-  end
-
-  for (genvar s = 0; s < 16; s++) begin : g_sample_same
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
         sample_same[s] <= 1'b0;
       end else if (select) begin
-        sample_same[s] <= winner[9:6] == 4'(s);
+        sample_after[s] <= last_event | (~same_any & open_below[s]) | (same_any & sample_after[s]);
+        sample_same[s] <= ~last_event & winner_hot[s];
       end
     end
   end
@@ -183,7 +301,7 @@ module sdt_event_merge #(
       if (!rst_n) begin
         slot_after[j] <= 1'b0;
       end else if (select) begin
-        slot_after[j] <= winner[5:0] < 6'(j);
+        slot_after[j] <= winner_slot < 6'(j);
       end
     end
   end
@@ -205,9 +323,9 @@ module sdt_event_merge #(
       m1_levels <= 32'd0;
       m1_point <= 6'd0;
     end else if (select) begin
-      m1_kind <= winner[0];
-      m1_lane <= winner[5:1];
-      m1_sample <= winner[9:6];
+      m1_kind <= winner_slot[0];
+      m1_lane <= winner_slot[5:1];
+      m1_sample <= winner_sample;
       m1_cycle <= head_cycle;
       m1_levels <= winner_levels;
       m1_point <= winner_point;

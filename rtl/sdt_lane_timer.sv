@@ -41,15 +41,14 @@ module sdt_lane_timer (
 
   logic        running;
   logic        phase;
-  logic [3:0]  base;
-  logic [15:0] count;
+  logic [4:0]  position;
+  logic [15:4] count;
   logic [5:0]  counter;
   logic [4:0]  idle_count;
   logic        arm_pending;
   logic [5:0]  arm_target;
   logic        arm_data;
 
-  logic [4:0]  position;
   logic        in_word;
   logic [15:0] earlier;
   logic        blocked;
@@ -62,8 +61,17 @@ module sdt_lane_timer (
   logic        switched;
   logic        phase_point;
   logic        phase_new;
-  logic [2:0]  profile;
-  logic [15:0] interval;
+  logic [7:0]  nominal_select;
+  logic [7:0]  data_select;
+  logic [7:0]  profile_select;
+  logic [15:4] period_pick;
+  logic [15:4] point_pick;
+  logic [3:0]  nominal_low;
+  logic [3:0]  data_low;
+  logic [15:4] interval;
+  logic [3:0]  base;
+  logic [4:0]  nominal_position;
+  logic [4:0]  data_position;
   logic        reload;
   logic        position_enable;
   logic [5:0]  difference;
@@ -120,9 +128,8 @@ module sdt_lane_timer (
   end
 
   // point in this word
-  // the next point lies base + count samples after the start of the previous word, and count drops by one word a cycle, so the reload loop has no adder
-  assign position = {1'b0, base} + {1'b0, count[3:0]};
-  assign in_word = running & (position[4] ? (count[15:4] == 12'd0) : (count[15:4] == 12'd1));
+  // the next point lies position + 16 * count samples after the start of the previous word, and count drops by one word a cycle
+  assign in_word = running & (position[4] ? (count == 12'd0) : (count == 12'd1));
   assign earlier = (16'd1 << position[3:0]) - 16'd1;
   assign blocked = |(transitions & earlier);
   assign point = timer_on & in_word & ~blocked;
@@ -138,8 +145,30 @@ module sdt_lane_timer (
   assign phase_new = point ? phase_point : phase;
 
   // next point
-  assign profile = phase_new ? data_profile : nominal_profile;
-  assign interval = restart ? sample_points[16*profile +: 16] : bit_periods[16*profile +: 16];
+  // The profile is picked by a one-hot select that phase_new switches last,
+  // because phase_new arrives late and the profile fields are static.
+  assign nominal_select = 8'd1 << nominal_profile;
+  assign data_select = 8'd1 << data_profile;
+  assign profile_select = phase_new ? data_select : nominal_select;
+
+  always_comb begin
+    period_pick = 12'd0;
+    point_pick = 12'd0;
+    for (int p = 0; p < 8; p++) begin
+      period_pick = period_pick | (profile_select[p] ? bit_periods[16*p+4 +: 12] : 12'd0);
+      point_pick = point_pick | (profile_select[p] ? sample_points[16*p+4 +: 12] : 12'd0);
+    end
+  end
+
+  // The position of the next point is summed for both phases ahead of
+  // phase_new, to keep the adder out of the reload loop.
+  assign nominal_low = restart ? sample_points[16*nominal_profile +: 4] : bit_periods[16*nominal_profile +: 4];
+  assign data_low = restart ? sample_points[16*data_profile +: 4] : bit_periods[16*data_profile +: 4];
+  assign base = restart ? last_transition : position[3:0];
+  assign nominal_position = {1'b0, base} + {1'b0, nominal_low};
+  assign data_position = {1'b0, base} + {1'b0, data_low};
+
+  assign interval = restart ? point_pick : period_pick;
   assign reload = restart | point;
   assign position_enable = word_valid & (restart | (timer_on & running));
 
@@ -152,13 +181,13 @@ module sdt_lane_timer (
 
   always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
-      base <= 4'd0;
-      count <= 16'd0;
+      position <= 5'd0;
+      count <= 12'd0;
     end else if (reload) begin
-      base <= restart ? last_transition : position[3:0];
+      position <= phase_new ? data_position : nominal_position;
       count <= interval;
     end else begin
-      count <= count - 16'd16;
+      count <= count - 12'd1;
     end
   end
 
