@@ -36,10 +36,11 @@ set dont_use_patterns {
 
 # synthesis
 # ABC target: the 12.8 ns period less 0.40 ns setup uncertainty and 0.6 ns of
-# flop overhead, over the 1.05 late derate, with 30% of it left for wires on a
-# die about 3 mm wide.
+# flop overhead, over the 1.05 late derate, with 42% of it left for wires on a
+# die about 3.5 mm wide. ABC fills a path up to its target, and the west
+# region's buses spend 2 to 3 ns in wires at placement, so 30% was too little.
 set clock_period_ns 12.8
-set abc_delay_ps [expr {round((($clock_period_ns - 0.40 - 0.6) / 1.05) * 0.70 * 1000)}]
+set abc_delay_ps [expr {round((($clock_period_ns - 0.40 - 0.6) / 1.05) * 0.58 * 1000)}]
 set abc_driver sky130_fd_sc_hd__buf_2
 set abc_load_ff 10
 
