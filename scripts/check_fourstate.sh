@@ -30,7 +30,7 @@ shopt -s nullglob
 models=(tb/models/*.v)
 [[ ${#models[@]} -gt 0 ]] || fail "no SRAM models in tb/models"
 
-out=build/checks/fourstate/$label
+out=${SDT_CHECKS:-build/checks}/fourstate/$label
 mkdir -p "$out"
 
 if [[ ${sources[0]} == *.odb ]]; then

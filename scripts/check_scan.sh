@@ -26,7 +26,7 @@ models=(tb/models/*.v)
 
 label=$(basename "$(dirname "$design")")_$(basename "$design")
 label=${label%.*}
-out=build/checks/scan/$label
+out=${SDT_CHECKS:-build/checks}/scan/$label
 mkdir -p "$out"
 
 # netlist
@@ -54,8 +54,9 @@ lengths=$(awk '
       if (!(chain in domain)) { print "chain " chain " is missing"; exit 1 }
       if (domain[chain] != expected) { print "chain " chain " is on " domain[chain] ", not " expected; exit 1 }
       if (count[chain] != listed[chain]) { print "chain " chain " counts " count[chain] " flops and lists " listed[chain]; exit 1 }
-      printf "+length%d=%d ", chain, count[chain]
+      plusargs = plusargs sprintf("+length%d=%d ", chain, count[chain])
     }
+    print plusargs
   }' "$chains") || fail "$chains: $lengths"
 
 # The kit's flops get a 1 ns clock-to-output delay, so a clock tree built of

@@ -30,7 +30,8 @@ proc load_session {odb corners sdc} {
   # parasitics, extracted once for each database and corner
   # The extraction rules hold no via resistance, so the cuts get the kit's
   # values first.
-  set folder build/checks/parasitics/[string map {/ _ . _} [file rootname $odb]]
+  set checks [expr {[info exists ::env(SDT_CHECKS)] ? $::env(SDT_CHECKS) : "build/checks"}]
+  set folder $checks/parasitics/[string map {/ _ . _} [file rootname $odb]]
   file mkdir $folder
   set prepared 0
   foreach corner $corners {

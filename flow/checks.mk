@@ -1,0 +1,95 @@
+# project checks and the whole sign-off run, included by the Makefile
+
+CHECKS ?= $(OUT)/checks
+CHECK_ODB ?= $(OUT)/final.odb
+CHECK_NETLIST ?= $(OUT)/final.v
+SCAN_CHAINS ?= $(OUT)/reports/scan_chains.txt
+CHECK_RULES := check-floorplan check-fourstate check-scan check-utilization check-holdshare \
+  check-clocks check-clock-slew check-eco-misses
+
+# signoff/ is a folder, so the rule must be phony or make finds it up to date.
+.PHONY: signoff signoff-run $(CHECK_RULES)
+
+check_log = $(CHECKS)/$(patsubst check-%,%,$@).log
+check_report = $(CHECKS)/$(patsubst check-%,%,$@).txt
+
+# A missing input fails the rule here, before a script can read a stale default.
+define inputs
+@mkdir -p $(CHECKS)
+@for file in $(1); do \
+  test -f $$file || { echo "FAIL $@: $$file is missing" | tee $(check_log); exit 1; }; \
+done
+endef
+
+check-floorplan:
+	$(call inputs,$(CHECK_ODB) signoff/sdt.toml)
+	@set -o pipefail; SDT_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(check_log)
+
+check-fourstate:
+	$(call inputs,$(CHECK_NETLIST))
+	@set -o pipefail; SDT_CHECKS=$(CHECKS) scripts/check_fourstate.sh $(CHECK_NETLIST) 2>&1 | tee $(check_log)
+
+check-scan:
+	$(call inputs,$(CHECK_NETLIST) $(SCAN_CHAINS))
+	@set -o pipefail; SDT_CHECKS=$(CHECKS) scripts/check_scan.sh $(CHECK_NETLIST) $(SCAN_CHAINS) 2>&1 | tee $(check_log)
+
+check-utilization:
+	$(call inputs,$(CHECK_ODB))
+	@set -o pipefail; SDT_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_utilization.tcl 2>&1 | tee $(check_log)
+
+check-holdshare:
+	$(call inputs,$(CHECK_ODB))
+	@set -o pipefail; SDT_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_holdshare.tcl 2>&1 | tee $(check_log)
+
+check-clocks:
+	$(call inputs,$(CHECK_ODB))
+	@set -o pipefail; SDT_CHECKS=$(CHECKS) SDT_ODB=$(CHECK_ODB) SDT_REPORT=$(check_report) \
+	  $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(check_log)
+
+# Both modes are measured, and the rule fails if either does.
+check-clock-slew:
+	$(call inputs,$(CHECK_ODB))
+	@set -o pipefail; : > $(check_log); status=0; \
+	for mode in func shift; do \
+	  SDT_CHECKS=$(CHECKS) SDT_ODB=$(CHECK_ODB) SDT_MODE=$$mode \
+	    $(OPENROAD) scripts/check_clock_slew.tcl 2>&1 | tee -a $(check_log) || status=1; \
+	done; \
+	exit $$status
+
+check-eco-misses:
+	$(call inputs,$(CHECK_ODB))
+	@set -o pipefail; SDT_CHECKS=$(CHECKS) SDT_ODB=$(CHECK_ODB) SDT_REPORT=$(check_report) \
+	  $(OPENROAD) scripts/check_eco_misses.tcl 2>&1 | tee $(check_log)
+
+signoff-run:
+	@mkdir -p $(CHECKS)
+	@set -o pipefail; signoff run signoff/sdt.toml -j $(THREADS) --out $(OUT)/signoff 2>&1 | tee $(CHECKS)/signoff-run.log
+
+# whole sign-off
+# Every item runs even after one has failed, so that one run gives all the
+# results. The detail is the first failing verdict of an item, or its last
+# verdict when it passed.
+signoff:
+	@mkdir -p $(CHECKS)
+	@set -o pipefail; failed=0; : > $(CHECKS)/summary.txt; \
+	for item in handoff signoff-run $(CHECK_RULES); do \
+	  log=$(CHECKS)/$${item#check-}.log; \
+	  if [[ $$item == handoff ]]; then \
+	    $(MAKE) --no-print-directory handoff 2>&1 | tee $$log; \
+	  else \
+	    rm -f $$log; \
+	    $(MAKE) --no-print-directory $$item; \
+	  fi; \
+	  if (($$? == 0)); then \
+	    result=PASS; \
+	    detail=$$(grep -E '^(PASS|SIGNOFF|[0-9]+ failed$$|handoff:)' $$log 2> /dev/null | tail -n 1); \
+	  else \
+	    result=FAIL; \
+	    failed=$$((failed + 1)); \
+	    detail=$$(grep -m 1 -E '^(FAIL|SIGNOFF)' $$log 2> /dev/null || tail -n 1 $$log 2> /dev/null); \
+	  fi; \
+	  printf '%-4s  %-18s %s\n' $$result $$item "$${detail:-no verdict in $$log}" >> $(CHECKS)/summary.txt; \
+	done; \
+	echo; cat $(CHECKS)/summary.txt; \
+	echo "signoff: $$failed failed, summary in $(CHECKS)/summary.txt"; \
+	((failed == 0))
