@@ -5,9 +5,10 @@ Antlion-SDT interface
 trigger records from its east edge, and has a register port, the clocks, the
 resets and scan on its north edge. Every output port is driven by a flip-flop,
 and every input port except scan_en, test_mode, scan_in and the resets goes to
-a flip-flop first. The parameter ``COMPARATORS`` (24, legal range 16 to 32)
-sets the number of comparators. The function behind the ports is given in
-Antlion-SDT specification.
+a flip-flop first. The parameter ``COMPARATORS`` sets the number of
+comparators. It may range from 16 to 32, and the delivered block uses 16. The
+register addresses and widths below are given for 16 where they depend on it.
+The function behind the ports is given in Antlion-SDT specification.
 
 Ports
 -----
@@ -267,7 +268,8 @@ fire, in the same cycle, so trg_valid is never 1 without fld_valid.
    * - trg_comparator
      - 20
      - ``[5t+4:5t]``: the lowest-numbered comparator that hit on this record
-       within the mask of trigger t, when t fires, otherwise 0
+       within the mask of trigger t, when t fires, otherwise 0. The value is
+       below ``COMPARATORS``
    * - trg_time
      - 32
      - Timestamp of the record, equal to fld_time
@@ -397,7 +399,7 @@ a read returns the value just before it.
      - kept
      - E2
      - Microword halves (SRAM)
-   * - 0x0C00 to 0x0C7F
+   * - 0x0C00 to 0x0C3F
      - COMPARATOR
      - RW
      - 0
@@ -524,7 +526,11 @@ Comparators and triggers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Comparator n is at 0x0C00 + 4n with address bits [1:0] selecting the register.
-Comparators n of ``COMPARATORS`` and above read 0 and ignore writes.
+The comparator window 0x0C00 to 0x0C7F has room for 32 comparators. Numbers
+from ``COMPARATORS`` up (0x0C40 to 0x0C7F in the delivered block) are absent.
+Their addresses behave as unmapped ones: they read 0, ignore writes and do not
+set reg_error. An absent comparator never hits, and a write to it leaves every
+present comparator unchanged.
 
 .. list-table:: COMPARATOR[n]
    :header-rows: 1
@@ -568,8 +574,9 @@ Trigger t is at 0x0D00 + 2t.
      - Bits
      - Meaning
    * - 0 mask
-     - COMPARATORS-1:0
-     - Comparators that take part
+     - 15:0
+     - Comparators that take part, bit n for comparator n. Bits from
+       ``COMPARATORS`` up read 0 and ignore writes
    * - 1 control
      - 6:0
      - Context of the trigger

@@ -47,7 +47,7 @@ synchronizers are instantiated only inside the wrappers ``sdt_sram_256x32``,
        network, write-back, field records, phase-switch arms
    * - Comparator bank
      - ``sdt_comparator_bank`` (``u_comparators``) of ``sdt_comparator``
-     - ``COMPARATORS`` masked 32-bit comparators (24, legal range 16 to 32)
+     - ``COMPARATORS`` masked 32-bit comparators (16, legal range 16 to 32)
    * - Trigger unit
      - ``sdt_trigger`` (``u_trigger``)
      - Four triggers with sticky hits per frame, east output registers
@@ -796,6 +796,13 @@ returns the word as left by every operation issued before it.
 
 Comparators and triggers
 ------------------------
+
+The bank holds ``COMPARATORS`` comparators, numbered from 0. The parameter may
+range from 16 to 32, and the delivered block uses 16. A comparator costs about
+320 cells, and 16 is the allowed value that comes nearest to the estimated size
+of the block, about 36,000 cells (run record First synthesis at full size).
+Absent comparator numbers are described in Antlion-SDT interface, section
+Comparators and triggers.
 
 Each comparator n holds a 32-bit value, a 32-bit mask and a qualifier
 (``[6:0]`` context, ``[7]`` any context, ``[11:8]`` field type, ``[12]`` any

@@ -8,7 +8,7 @@ if __package__ in (None, ""):
 from model.microcode import CAN, I2C, LIN, SPI, UART, assemble, write_hex
 from model.sdt_model import (ADDR_CONFIG, ADDR_CONTEXT, ADDR_COMPARATOR, ADDR_LANE_CTRL, ADDR_LANE_MAP,
                              ADDR_ID, ADDR_MICROCODE, ADDR_PARAMS, ADDR_PROFILE, ADDR_STATUS, ADDR_TRIGGER,
-                             FIELD_TYPES, ID_VALUE, MASK32,
+                             COMPARATORS, FIELD_TYPES, ID_VALUE, MASK32,
                              Model, ModelError, RegOp, TYPE_NAMES, cfg0_word, cfg1_word, context_words,
                              lane_ctrl_word, qualifier_word, trigger_control)
 from model.waveforms import CANFDBus, I2CBus, LINBus, SPIBus, UARTBus, Waveform, canfd_bits, line_value
@@ -751,13 +751,16 @@ def run_triggers():
     run.comparator(3, 0, 0, any_context=1, any_type=1)
     run.comparator(4, 0, 0, any_context=1, any_type=1, enable=0)
     run.comparator(5, 0, 0, any_context=1, field_type=FIELD_TYPES["ERR_PARITY"])
-    run.comparator(23, 0x41, 0xFF, context=6, field_type=data)
+    last = COMPARATORS - 1
+    run.comparator(last, 0x41, 0xFF, context=6, field_type=data)
+    # writes to the first absent comparator are ignored; present, it would hit every record
+    run.comparator(COMPARATORS, 0, 0, any_context=1, any_type=1)
     # AND over two fields of one frame, an OR on every field of the same context, an AND that collects
-    # hits while disabled and is enabled in the middle of a frame, and a mask bit beyond the comparators
+    # hits while disabled and is enabled in the middle of a frame, and mask bits beyond the comparators
     run.trigger(0, 0b00011, context=5, and_mode=1)
     run.trigger(1, 0b01100, context=5)
     run.trigger(2, 0b00011, context=5, and_mode=1, enable=0)
-    run.trigger(3, 1 << 23 | 1 << 5 | 1 << 31, context=6)
+    run.trigger(3, (1 << last | 1 << 5 | 1 << COMPARATORS | 1 << 31) & MASK32, context=6)
 
     time = 1024
     time = i2c.transfer(time, 0x50, 0, [0xAA]) + 300
@@ -781,12 +784,13 @@ def run_triggers():
 
     reads = [
         (ADDR_COMPARATOR + 0, 0x50 << 2),
-        (ADDR_COMPARATOR + 4 * 23 + 2, qualifier_word(context=6, field_type=data)),
+        (ADDR_COMPARATOR + 4 * last + 2, qualifier_word(context=6, field_type=data)),
         (ADDR_COMPARATOR + 4 * 4 + 2, qualifier_word(any_context=1, any_type=1, enable=0)),
+        (ADDR_COMPARATOR + 4 * COMPARATORS + 2, 0),
         (ADDR_COMPARATOR + 4 * 25, 0),
-        (ADDR_TRIGGER + 6, (1 << 23 | 1 << 5) & MASK32),
+        (ADDR_TRIGGER + 6, 1 << last | 1 << 5),
         (ADDR_TRIGGER + 7, trigger_control(context=6)),
-        (ADDR_PARAMS, 24),
+        (ADDR_PARAMS, COMPARATORS),
         (ADDR_ID, ID_VALUE),
     ]
     cycle = time // 16 + 100

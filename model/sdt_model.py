@@ -6,6 +6,7 @@ MASK64 = (1 << 64) - 1
 LANES = 32
 SAMPLES = 16
 QUEUE_DEPTH = 4
+COMPARATORS = 16
 ID_VALUE = 0x53445401
 
 STATUS_OVERFLOW = 1
@@ -187,7 +188,7 @@ class Results:
 
 
 class Model:
-    def __init__(self, comparators=24):
+    def __init__(self, comparators=COMPARATORS):
         self.comparators = comparators
         self.lane_map = [0] * LANES
         self.lane_ctrl = [0] * LANES

@@ -1,5 +1,5 @@
 module sdt_top #(
-  parameter int COMPARATORS = 24
+  parameter int COMPARATORS = 16
 ) (
   input  logic         clk_acq,
   input  logic         clk_reg,

@@ -9,7 +9,8 @@ module sdt_tb;
   localparam int TRIGGER_DEPTH = 65536;
   localparam int META_DEPTH = 16;
   localparam int ACK_TIMEOUT = 400;
-  localparam int COMPARATORS = 24;
+  localparam int COMPARATORS = 16;
+  localparam logic [31:0] COMPARATOR_BITS = 32'((64'd1 << COMPARATORS) - 64'd1);
 
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
   localparam logic [15:0] ADDRESS_STATUS = 16'h0001;
@@ -1346,9 +1347,10 @@ module sdt_tb;
 
   // resets run
   localparam int TARGETS = 8;
-  logic [15:0] target_address [TARGETS] = '{16'h0129, 16'h0109, 16'h0146, 16'h0c5c, 16'h0d06, 16'h0391, 16'h0464, 16'h0be8};
+  logic [15:0] target_address [TARGETS] = '{16'h0129, 16'h0109, 16'h0146, ADDRESS_COMPARATOR + 16'(4 * (COMPARATORS - 1)),
+                                           16'h0d06, 16'h0391, 16'h0464, 16'h0be8};
   bit target_flop [TARGETS] = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0};
-  logic [31:0] target_mask [TARGETS] = '{32'h0000_fffe, 32'h0000_007f, 32'hffff_ffff, 32'hffff_ffff, 32'h00ff_ffff,
+  logic [31:0] target_mask [TARGETS] = '{32'h0000_fffe, 32'h0000_007f, 32'hffff_ffff, 32'hffff_ffff, COMPARATOR_BITS,
                                          32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff};
   logic [31:0] shadow [TARGETS];
   logic [31:0] shadow_alternative [TARGETS];
@@ -1639,8 +1641,16 @@ module sdt_tb;
   // lanes run: every register, then every lane, timer, profile, comparator and trigger under the own program
   localparam int LANES_PHASES = 6;
   localparam int LANES_SWEEPS = 4;
+  localparam int LANES_ARM_PHASES = 32;
+  localparam int ARM_TRAINS = 6;
 
   localparam int LANE_CONTEXTS = 24;
+  localparam int ARM_CONTEXT = LANE_CONTEXTS + 1;
+  localparam int ARM_NOMINAL_PERIOD = 256;
+  localparam int ARM_NOMINAL_POINT = 128;
+  localparam int ARM_DATA_PERIOD = 64;
+  localparam int ARM_DATA_POINT = 32;
+  localparam int ARM_RETURN_AHEAD = 4;
   int lanes_period [8] = '{32, 48, 40, 64, 20, 100, 36, 80};
   int lanes_point [8] = '{16, 24, 8, 32, 12, 50, 18, 40};
   logic [15:0] lanes_control [32];
@@ -1651,14 +1661,38 @@ module sdt_tb;
   longint lanes_valid_words = 0;
   longint lanes_toggle [32][8];
   int lanes_toggle_count [32];
-  logic [63:0] lanes_sr [LANE_CONTEXTS + 1];
-  int lanes_data_lane [LANE_CONTEXTS + 1];
-  logic [31:0] lanes_value [32];
-  logic [31:0] lanes_mask [32];
+  logic [63:0] lanes_sr [ARM_CONTEXT + 1];
+  int lanes_data_lane [ARM_CONTEXT + 1];
+  int lanes_aux_lane [ARM_CONTEXT + 1];
+  int lanes_state [ARM_CONTEXT + 1];
+  int lanes_map [32];
   logic [63:0] lanes_expected_data[$];
   logic [3:0] lanes_expected_type[$];
-  logic [3:0] lanes_type [32];
-  bit lanes_any_type [32];
+
+  // match settings of the comparator that serves each context
+  logic [31:0] lanes_value [LANE_CONTEXTS];
+  logic [31:0] lanes_mask [LANE_CONTEXTS];
+  logic [3:0] lanes_type [LANE_CONTEXTS];
+  bit lanes_any_type [LANE_CONTEXTS];
+  bit lanes_any_context [LANE_CONTEXTS];
+
+  // timer phase, point counter and armed switch of each lane, and arms on their way from the engine
+  bit lanes_phase [32];
+  int lanes_counter [32];
+  bit lanes_arm_pending [32];
+  int lanes_arm_target [32];
+  bit lanes_arm_data [32];
+  longint lanes_arm_arrival[$];
+  int lanes_arm_lane[$];
+  int lanes_arm_point[$];
+  bit lanes_arm_to_data[$];
+  int lanes_late_imm = 0;
+  longint lanes_issue_last = -16;
+  int lanes_issue_context = -1;
+  int lanes_arms = 0;
+  int lanes_late_arms = 0;
+  int lanes_switches = 0;
+  int lanes_queued_arms = 0;
   int lanes_expected_context[$];
   int lanes_expected_key[$];
   int lanes_expected_word[$];
@@ -1721,7 +1755,7 @@ module sdt_tb;
     end
     for (int t = 0; t < 4; t++) begin
       address.push_back(ADDRESS_TRIGGER + 16'(2 * t));
-      mask.push_back(32'h00ff_ffff);
+      mask.push_back(COMPARATOR_BITS);
       address.push_back(ADDRESS_TRIGGER + 16'(2 * t + 1));
       mask.push_back(32'h0000_01ff);
     end
@@ -1738,30 +1772,49 @@ module sdt_tb;
     for (int l = 0; l < lane_count; l++) write_register(ADDRESS_LANE_CTRL + 16'(l), 32'h0);
   endtask
 
-  // one valid word through the lane model of edge selection and lane timers; events are keyed by sample, lane and kind,
-  // which is their issue order
+  // one valid word through the lane model of edge selection, lane timers, issue slots and the arms of the own program;
+  // events are keyed by sample, lane and kind, which is their issue order
   function automatic void lanes_model_word(logic [511:0] data, int index);
     logic [15:0] bits;
     logic [15:0] moves;
     int keys[$];
+    int numbers [32];
     int context_number;
     int lane;
     int sample;
     int event_class;
+    int state;
     longint position;
+    longint issue;
     int point;
     int last_move;
     bit generated;
+    int profile;
     int period;
     int sample_point;
     position = 16 * lanes_valid_words;
+
+    // arms registered at or before the X2 edge of the previous word
+    while (lanes_arm_arrival.size() > 0 && lanes_arm_arrival[0] <= index) begin
+      lane = lanes_arm_lane.pop_front();
+      point = lanes_arm_point.pop_front();
+      void'(lanes_arm_arrival.pop_front());
+      if (((lanes_counter[lane] - point) & 63) inside {[1:32]}) begin
+        lanes_arm_pending[lane] = 1'b0;
+        lanes_late_arms++;
+        void'(lanes_arm_to_data.pop_front());
+      end else begin
+        lanes_arm_pending[lane] = 1'b1;
+        lanes_arm_target[lane] = point;
+        lanes_arm_data[lane] = lanes_arm_to_data.pop_front();
+      end
+    end
+
     for (int l = 0; l < lane_count; l++) begin
       bits = data[16 * l +: 16];
       moves = bits ^ {bits[14:0], lanes_last[l]};
       for (int s = 0; s < sample_count_per_word; s++)
         if (moves[s] && lanes_control[l][0] && (bits[s] ? lanes_control[l][1] : lanes_control[l][2])) keys.push_back(64 * s + 2 * l);
-      period = lanes_period[lanes_control[l][6:4]] < 32 ? 32 : lanes_period[lanes_control[l][6:4]];
-      sample_point = lanes_point[lanes_control[l][6:4]] < 16 ? 16 : lanes_point[lanes_control[l][6:4]];
       if (lanes_control[l][0] && lanes_control[l][3]) begin
         generated = 1'b0;
         point = -1;
@@ -1770,13 +1823,24 @@ module sdt_tb;
           if ((moves & ((16'h1 << point) - 16'h1)) == 0) begin
             generated = 1'b1;
             keys.push_back(64 * point + 2 * l + 1);
+            numbers[l] = lanes_counter[l];
+            lanes_counter[l] = (lanes_counter[l] + 1) % 64;
+            if (lanes_arm_pending[l] && lanes_arm_target[l] == numbers[l]) begin
+              lanes_phase[l] = lanes_arm_data[l] && (bits[point] || lanes_phase[l]);
+              lanes_arm_pending[l] = 1'b0;
+              lanes_switches++;
+            end
             lanes_idle[l] = bits[point] == lanes_control[l][10] ? lanes_idle[l] + 1 : 0;
             if (lanes_control[l][15:11] != 0 && lanes_idle[l] == int'(lanes_control[l][15:11])) begin
               lanes_running[l] = 1'b0;
               lanes_idle[l] = 0;
+              lanes_phase[l] = 1'b0;
             end
           end
         end
+        profile = lanes_phase[l] ? int'(lanes_control[l][9:7]) : int'(lanes_control[l][6:4]);
+        period = lanes_period[profile] < 32 ? 32 : lanes_period[profile];
+        sample_point = lanes_point[profile] < 16 ? 16 : lanes_point[profile];
         if (moves != 0) begin
           last_move = 0;
           for (int s = 0; s < sample_count_per_word; s++) if (moves[s]) last_move = s;
@@ -1788,6 +1852,7 @@ module sdt_tb;
       end else begin
         lanes_running[l] = 1'b0;
         lanes_idle[l] = 0;
+        lanes_phase[l] = 1'b0;
       end
       lanes_last[l] = bits[15];
     end
@@ -1796,13 +1861,13 @@ module sdt_tb;
     foreach (keys[e]) begin
       lane = keys[e] / 2 % 32;
       sample = keys[e] / 64;
-      context_number = 1 + lane % LANE_CONTEXTS;
+      context_number = lanes_map[lane];
       lanes_sr[context_number] = {lanes_sr[context_number][62:0], data[16 * lanes_data_lane[context_number] + sample]};
 
-      // event class with cfg0 async, the data lane also the clock lane and the lane of the context's own number as aux lane
+      // event class with cfg0 async, the data lane also the clock lane and aux active high
       if (keys[e][0]) event_class = lane == lanes_data_lane[context_number] ? 0 : 5;
       else if (lane == lanes_data_lane[context_number]) event_class = data[16 * lane + sample] ? 4 : 3;
-      else if (lane == context_number - 1) event_class = data[16 * lane + sample] ? 6 : 7;
+      else if (lane == lanes_aux_lane[context_number]) event_class = data[16 * lane + sample] ? 6 : 7;
       else event_class = 5;
       lanes_expected_type.push_back(4'(event_class));
       if (e > 0 && keys[e] == keys[e - 1] + 1 && keys[e][0]) lanes_coincidences++;
@@ -1812,7 +1877,40 @@ module sdt_tb;
       lanes_expected_word.push_back(index);
       lanes_expected_sample.push_back(keys[e] / 64);
       lanes_events++;
+
+      // issue slot, one cycle later after an event of the same context in the slot before
+      issue = longint'(index) + 4;
+      if (issue <= lanes_issue_last) issue = lanes_issue_last + 1;
+      if (issue == lanes_issue_last + 1 && context_number == lanes_issue_context) issue++;
+      if (issue >= longint'(index) + 6 && keys[e][0] && state_arms(lanes_state[context_number])) lanes_queued_arms++;
+      lanes_issue_last = issue;
+      lanes_issue_context = context_number;
+
+      // states 3 to 5 arm at a point of the data lane while the aux lane is high, state 6 waits for a rising edge
+      state = lanes_state[context_number];
+      if (state_arms(state) && event_class == 0 && data[16 * lanes_aux_lane[context_number] + sample]) begin
+        lanes_arm_arrival.push_back(issue + 5);
+        lanes_arm_lane.push_back(lane);
+        lanes_arm_point.push_back((numbers[lane] + arm_immediate(state)) % 64);
+        lanes_arm_to_data.push_back(state == 3);
+        lanes_state[context_number] = state + 1;
+        lanes_arms++;
+      end else if (state == 6 && event_class == 4) begin
+        lanes_state[context_number] = 3;
+      end
     end
+  endfunction
+
+  function automatic bit state_arms(int state);
+    return state >= 3 && state <= 5;
+  endfunction
+
+  function automatic int arm_immediate(int state);
+    case (state)
+      3: return 1;
+      4: return ARM_RETURN_AHEAD;
+      default: return lanes_late_imm;
+    endcase
   endfunction
 
   function automatic void lanes_push_word(logic [512:0] entry);
@@ -1928,8 +2026,9 @@ module sdt_tb;
   // One lane at a time: an edge on each of 17 timer points in a row, whose samples step by one with S = 65, then 16 lone
   // points, then 16 edges 37 samples apart, whose samples step by five and which restart the timer before its point, then
   // 16 lone points again. Every lane so meets every sample position with an edge and a point together and with each
-  // alone. Points 65 samples apart keep the queue from filling, because an edge and a point of one context on one sample
-  // take three slots.
+  // alone. The second row of edges starts at sample 1, so the samples that see rising edges in the first row see falling
+  // ones in the second. Points 65 samples apart keep the queue from filling, because an edge and a point of one context
+  // on one sample take three slots.
   function automatic void lanes_make_sweep(int first_lane);
     logic [511:0] data;
     logic [15:0] mask;
@@ -1962,7 +2061,7 @@ module sdt_tb;
         end else if (step == 18 || step == 35) begin
           if (!lanes_running[lane]) begin
             step++;
-            last_toggle = 16 * words - 21;
+            last_toggle = 16 * words - 20;
           end
         end else if (step <= 34) begin
           if (16 * words + 15 >= last_toggle + 37) begin
@@ -1999,6 +2098,194 @@ module sdt_tb;
     end
   endfunction
 
+  // One lane at a time, six trains. A rising edge starts the timer. The first point arms the data phase for the next
+  // point, a later data point arms the return four points ahead, and the first nominal point after it arms a target that
+  // the timer has already generated. A falling edge late in its word and two idle points end the train. Both in-time
+  // arming points wait in the queue behind a word of edges on three or four other lanes, and the data points in between
+  // move the next train's point numbers into the other half of the counter.
+  function automatic void lanes_make_arms(int lane);
+    logic [511:0] data;
+    logic level [32];
+    int aux;
+    int step;
+    int train;
+    int skip;
+    int return_point;
+    int words;
+    int toggle_sample;
+    bit point_here;
+    bit point_next;
+    bit aux_high;
+    bit filler;
+    lanes_word_count = 0;
+    for (int l = 0; l < lane_count; l++) level[l] = lanes_last[l];
+    aux = lanes_aux_lane[ARM_CONTEXT];
+    step = 0;
+    train = 0;
+    return_point = 0;
+    words = 0;
+    forever begin
+      point_here = lanes_running[lane] && lanes_next[lane] >= 16 * lanes_valid_words &&
+                   lanes_next[lane] < 16 * lanes_valid_words + 16;
+      point_next = lanes_running[lane] && lanes_next[lane] >= 16 * lanes_valid_words + 16 &&
+                   lanes_next[lane] < 16 * lanes_valid_words + 32;
+      toggle_sample = -1;
+      aux_high = 1'b0;
+      filler = 1'b0;
+      case (step)
+        0: begin
+          if (!lanes_running[lane] && lanes_arm_arrival.size() == 0) begin
+            if (level[lane]) begin
+              toggle_sample = 0;
+            end else if (train < ARM_TRAINS) begin
+              toggle_sample = 0;
+              skip = 0;
+              while ((((lanes_counter[lane] + skip + 10) >> 5) & 1) == ((lanes_counter[lane] >> 5) & 1)) skip++;
+              return_point = (lanes_counter[lane] + 2 + skip) % 64;
+              step = 1;
+            end
+          end
+        end
+        1: begin
+          filler = point_next;
+          aux_high = point_here;
+          if (point_here) step = 2;
+        end
+        2: begin
+          filler = point_next && lanes_counter[lane] == return_point;
+          aux_high = point_here && lanes_counter[lane] == return_point;
+          if (aux_high) step = 3;
+        end
+        3: begin
+          aux_high = point_here && lanes_counter[lane] == (return_point + 5) % 64;
+          if (aux_high) step = 4;
+        end
+        4: begin
+          if (lanes_arm_arrival.size() == 0) begin
+            toggle_sample = 15 - train;
+            step = 5;
+          end
+        end
+        default: begin
+          if (!lanes_running[lane]) begin
+            train++;
+            step = 0;
+          end
+        end
+      endcase
+      if (step == 0 && train == ARM_TRAINS && !lanes_running[lane] && !level[lane] && lanes_arm_arrival.size() == 0) break;
+
+      level[aux] = aux_high;
+      for (int l = 0; l < lane_count; l++) data[16 * l +: 16] = {16{level[l]}};
+      if (toggle_sample >= 0) begin
+        data[16 * lane +: 16] = level[lane] ? ~(16'hffff << toggle_sample) : 16'hffff << toggle_sample;
+        level[lane] = ~level[lane];
+      end
+      if (filler) begin
+        for (int f = 3; f <= 11 + 4 * (train % 2); f += 4) begin
+          data[16 * ((lane + f) % 32) +: 16] = level[(lane + f) % 32] ? ~(16'hffff << 8) : 16'hffff << 8;
+          level[(lane + f) % 32] = ~level[(lane + f) % 32];
+        end
+      end
+      lanes_push_word({1'b1, data});
+      lanes_model_word(data, words);
+      words++;
+      if (words == LANES_DEPTH - 48) begin
+        fail($sformatf("lanes arm phase of lane %0d does not settle (train %0d, step %0d)", lane, train, step));
+        break;
+      end
+    end
+    level[aux] = 1'b0;
+    for (int l = 0; l < lane_count; l++) data[16 * l +: 16] = {16{level[l]}};
+    for (int i = 0; i < 40; i++) begin
+      lanes_push_word({1'b1, data});
+      lanes_model_word(data, words + i);
+    end
+  endfunction
+
+  function automatic int lanes_comparator(int context_number);
+    return (context_number - 1) % COMPARATORS;
+  endfunction
+
+  task automatic bind_comparator(input int context_number);
+    int n;
+    int i;
+    n = lanes_comparator(context_number);
+    i = context_number - 1;
+    write_register(ADDRESS_COMPARATOR + 16'(4 * n), lanes_value[i]);
+    write_register(ADDRESS_COMPARATOR + 16'(4 * n + 1), lanes_mask[i]);
+    write_register(ADDRESS_COMPARATOR + 16'(4 * n + 2), {18'h0, 1'b1, lanes_any_type[i], lanes_type[i], lanes_any_context[i],
+                                                          7'(context_number)});
+  endtask
+
+  // arm program in states 3 to 6 of one spare context, profile 0 nominal and profile 1 data, all timers off
+  task automatic setup_arms();
+    int row;
+    logic [31:0] low;
+    logic [31:0] high;
+    for (int state = 3; state <= 6; state++) begin
+      for (int event_class = 0; event_class < 8; event_class++) begin
+        row = 8 * state + event_class;
+        low = 32'h0081_0000 | 32'(event_class) << 24 | 32'(state) << 6 | 32'(state);
+        high = 32'h0;
+        if (state_arms(state) && event_class == 0) begin
+          low = 32'h0081_f000 | 32'(state + 1) << 6 | 32'(state);
+          high = 32'(state == 3 ? 1 : 2) << 4 | 32'(arm_immediate(state)) << 6;
+        end else if (state == 6 && event_class == 4) begin
+          low = 32'h0481_0000 | 32'd3 << 6 | 32'd3;
+        end
+        write_register(ADDRESS_MICROCODE + 16'(2 * row), low);
+        write_register(ADDRESS_MICROCODE + 16'(2 * row + 1), high);
+      end
+    end
+    lanes_sr[ARM_CONTEXT] = own_sr(ARM_CONTEXT);
+    lanes_state[ARM_CONTEXT] = 6;
+    write_register(ADDRESS_CONTEXT + 16'(4 * ARM_CONTEXT), 32'h6);
+    write_register(ADDRESS_CONTEXT + 16'(4 * ARM_CONTEXT + 1), 32'h0);
+    write_register(ADDRESS_CONTEXT + 16'(4 * ARM_CONTEXT + 2), own_sr_low(ARM_CONTEXT));
+    write_register(ADDRESS_CONTEXT + 16'(4 * ARM_CONTEXT + 3), own_sr_high(ARM_CONTEXT));
+    write_register(ADDRESS_CONFIG + 16'(128 + ARM_CONTEXT), 32'h0);
+    lanes_period[0] = ARM_NOMINAL_PERIOD;
+    lanes_point[0] = ARM_NOMINAL_POINT;
+    lanes_period[1] = ARM_DATA_PERIOD;
+    lanes_point[1] = ARM_DATA_POINT;
+    write_register(ADDRESS_PROFILE, {16'(ARM_NOMINAL_POINT), 16'(ARM_NOMINAL_PERIOD)});
+    write_register(ADDRESS_PROFILE + 16'd1, {16'(ARM_DATA_POINT), 16'(ARM_DATA_PERIOD)});
+    for (int l = 0; l < lane_count; l++) begin
+      lanes_control[l] = {5'd2, 1'b0, 3'd1, 3'd0, 1'b0, 1'b1, 1'b1, 1'b1};
+      write_register(ADDRESS_LANE_CTRL + 16'(l), {16'h0, lanes_control[l]});
+    end
+  endtask
+
+  // the spare context takes the lane with the lane as data lane and lane + 16 as a disabled aux lane, whose level
+  // enables the arms; the late arm targets the point 1 + lane behind the counter
+  task automatic start_arm_phase(input int lane);
+    int aux;
+    aux = (lane + 16) % 32;
+    lanes_data_lane[ARM_CONTEXT] = lane;
+    lanes_aux_lane[ARM_CONTEXT] = aux;
+    lanes_late_imm = (64 - lane) % 64;
+    write_register(ADDRESS_MICROCODE + 16'(2 * 40 + 1), 32'd2 << 4 | 32'(lanes_late_imm) << 6);
+    write_register(ADDRESS_CONFIG + 16'(ARM_CONTEXT), 32'h0002_8000 | 32'(aux) << 10 | 32'(lane) << 5 | 32'(lane));
+    lanes_map[lane] = ARM_CONTEXT;
+    write_register(ADDRESS_LANE_MAP + 16'(lane), 32'(ARM_CONTEXT));
+    lanes_control[aux][0] = 1'b0;
+    write_register(ADDRESS_LANE_CTRL + 16'(aux), {16'h0, lanes_control[aux]});
+    lanes_control[lane][3] = 1'b1;
+    write_register(ADDRESS_LANE_CTRL + 16'(lane), {16'h0, lanes_control[lane]});
+  endtask
+
+  task automatic end_arm_phase(input int lane);
+    int aux;
+    aux = lanes_aux_lane[ARM_CONTEXT];
+    lanes_control[lane][3] = 1'b0;
+    write_register(ADDRESS_LANE_CTRL + 16'(lane), {16'h0, lanes_control[lane]});
+    lanes_control[aux][0] = 1'b1;
+    write_register(ADDRESS_LANE_CTRL + 16'(aux), {16'h0, lanes_control[aux]});
+    lanes_map[lane] = 1 + lane % LANE_CONTEXTS;
+    write_register(ADDRESS_LANE_MAP + 16'(lane), 32'(lanes_map[lane]));
+  endtask
+
   task automatic run_lanes();
     logic [31:0] status;
     logic [31:0] expected_time;
@@ -2022,6 +2309,8 @@ module sdt_tb;
     for (int c = 1; c <= LANE_CONTEXTS; c++) begin
       lanes_sr[c] = own_sr(c);
       lanes_data_lane[c] = (5 * c + 3) % 32;
+      lanes_aux_lane[c] = c - 1;
+      lanes_state[c] = 2;
       write_register(ADDRESS_CONTEXT + 16'(4 * c), 32'h2);
       write_register(ADDRESS_CONTEXT + 16'(4 * c + 1), 32'h0);
       write_register(ADDRESS_CONTEXT + 16'(4 * c + 2), own_sr_low(c));
@@ -2032,27 +2321,30 @@ module sdt_tb;
     end
     for (int p = 0; p < 8; p++) write_register(ADDRESS_PROFILE + 16'(p), {16'(lanes_point[p]), 16'(lanes_period[p])});
 
-    // sparse masks make a hit depend on a few data bits, which the model knows
-    for (int n = 0; n < COMPARATORS; n++) begin
-      lanes_mask[n] = 32'h0;
-      repeat (n % 4 + 1) lanes_mask[n][$urandom_range(0, 31)] = 1'b1;
-      lanes_value[n] = $urandom;
-      write_register(ADDRESS_COMPARATOR + 16'(4 * n), lanes_value[n]);
-      write_register(ADDRESS_COMPARATOR + 16'(4 * n + 1), lanes_mask[n]);
-      lanes_type[n] = n % 3 == 0 ? 4'd6 : 4'd5;
-      lanes_any_type[n] = n % 3 == 2;
-      write_register(ADDRESS_COMPARATOR + 16'(4 * n + 2), {18'h0, 1'b1, lanes_any_type[n], lanes_type[n], n % 7 == 6, 7'(n + 1)});
+    // sparse masks make a hit depend on a few data bits, which the model knows; every comparator first serves a context
+    // of one field type, and any type only where it serves a second context
+    for (int i = 0; i < LANE_CONTEXTS; i++) begin
+      lanes_mask[i] = 32'h0;
+      repeat (i % 4 + 1) lanes_mask[i][$urandom_range(0, 31)] = 1'b1;
+      lanes_value[i] = $urandom;
+      lanes_type[i] = i % 3 == 0 ? 4'd6 : 4'd5;
+      lanes_any_type[i] = i >= COMPARATORS;
+      lanes_any_context[i] = i % 7 == 6;
     end
     for (int l = 0; l < lane_count; l++) begin
       lanes_control[l] = {5'(1 + l % 6), 1'(l % 2), 3'((l + 3) % 8), 3'(l % 8), 1'b1, l % 3 != 1, l % 3 != 2, 1'b1};
       lanes_last[l] = 1'b0;
       lanes_running[l] = 1'b0;
       lanes_idle[l] = 0;
-      write_register(ADDRESS_LANE_MAP + 16'(l), 32'(1 + l % LANE_CONTEXTS));
+      lanes_phase[l] = 1'b0;
+      lanes_counter[l] = 0;
+      lanes_arm_pending[l] = 1'b0;
+      lanes_map[l] = 1 + l % LANE_CONTEXTS;
+      write_register(ADDRESS_LANE_MAP + 16'(l), 32'(lanes_map[l]));
       write_register(ADDRESS_LANE_CTRL + 16'(l), {16'h0, lanes_control[l]});
     end
 
-    for (int phase = 0; phase < LANES_PHASES + LANES_SWEEPS; phase++) begin
+    for (int phase = 0; phase < LANES_PHASES + LANES_SWEEPS + LANES_ARM_PHASES; phase++) begin
       if (phase < LANES_PHASES) begin
 
         // each lane runs without its timer in the phase three after its own
@@ -2062,9 +2354,14 @@ module sdt_tb;
             write_register(ADDRESS_LANE_CTRL + 16'(l), {16'h0, lanes_control[l]});
           end
         end
+
+        // trigger t and comparator (c - 1) mod COMPARATORS serve context c = 4 * phase + t + 1, and the mask bits of
+        // absent comparators are set to show that they are ignored
         for (int t = 0; t < 4; t++) begin
-          write_register(ADDRESS_TRIGGER + 16'(2 * t), 32'h1 << (4 * phase + t));
-          write_register(ADDRESS_TRIGGER + 16'(2 * t + 1), {23'h0, 1'b1, t % 2 == 1, 7'(4 * phase + t + 1)});
+          context_number = 4 * phase + t + 1;
+          bind_comparator(context_number);
+          write_register(ADDRESS_TRIGGER + 16'(2 * t), 32'h1 << lanes_comparator(context_number) | ~COMPARATOR_BITS);
+          write_register(ADDRESS_TRIGGER + 16'(2 * t + 1), {23'h0, 1'b1, t % 2 == 1, 7'(context_number)});
         end
       end else if (phase == LANES_PHASES) begin
 
@@ -2077,11 +2374,18 @@ module sdt_tb;
           write_register(ADDRESS_LANE_CTRL + 16'(l), {16'h0, lanes_control[l]});
         end
         for (int t = 0; t < 4; t++) write_register(ADDRESS_TRIGGER + 16'(2 * t + 1), 32'h0);
+      end else if (phase >= LANES_PHASES + LANES_SWEEPS) begin
+        if (phase == LANES_PHASES + LANES_SWEEPS) setup_arms();
+        start_arm_phase(phase - LANES_PHASES - LANES_SWEEPS);
       end
       first_record = lanes_expected_context.size();
       first_trigger = lanes_seen_fired.size();
+      lanes_issue_last = -16;
+      lanes_issue_context = -1;
       if (phase < LANES_PHASES) lanes_make_phase(phase);
-      else lanes_make_sweep(8 * (phase - LANES_PHASES));
+      else if (phase < LANES_PHASES + LANES_SWEEPS) lanes_make_sweep(8 * (phase - LANES_PHASES));
+      else lanes_make_arms(phase - LANES_PHASES - LANES_SWEEPS);
+      if (lanes_arm_arrival.size() != 0) fail($sformatf("lanes phase %0d ends with an arm in flight", phase));
       @(posedge clk_acq);
       lanes_origin = acq_edge + 2;
       note($sformatf("lanes phase %0d: %0d words from edge %0d at %0d ns", phase, lanes_word_count, lanes_origin,
@@ -2122,29 +2426,42 @@ module sdt_tb;
       fired = 0;
       for (int r = first_record; r < lanes_expected_context.size(); r++) begin
         context_number = lanes_expected_context[r];
-        if ((context_number - 1) / 4 == phase &&
+        if (phase < LANES_PHASES && (context_number - 1) / 4 == phase &&
             (lanes_any_type[context_number - 1] || lanes_expected_type[r] == lanes_type[context_number - 1]) &&
             ((lanes_expected_data[r][31:0] ^ lanes_value[context_number - 1]) & lanes_mask[context_number - 1]) == 0) begin
           trigger = (context_number - 1) % 4;
           if (first_trigger + fired >= lanes_seen_fired.size() || lanes_trigger_index[first_trigger + fired] != r ||
               lanes_seen_fired[first_trigger + fired] != 4'(1 << trigger) ||
-              lanes_seen_comparators[first_trigger + fired] != 20'(context_number - 1) << (5 * trigger) ||
+              lanes_seen_comparators[first_trigger + fired] != 20'(lanes_comparator(context_number)) << (5 * trigger) ||
               lanes_seen_trigger_time[first_trigger + fired] != lanes_seen_time[r]) begin
             fail($sformatf("lanes phase %0d: the first trigger record that differs should be trigger %0d with comparator %0d on record %0d (context %0d)",
-                           phase, trigger, context_number - 1, r, context_number));
+                           phase, trigger, lanes_comparator(context_number), r, context_number));
             break;
           end
           fired++;
         end
       end
+
+      // every arm phase ends with one late arm
       read_register(ADDRESS_STATUS, status);
-      if (status != 0) fail($sformatf("STATUS is %h after lanes phase %0d, expected 0", status, phase));
+      if (phase < LANES_PHASES + LANES_SWEEPS) begin
+        if (status != 0) fail($sformatf("STATUS is %h after lanes phase %0d, expected 0", status, phase));
+      end else begin
+        if (status != 32'h2) fail($sformatf("STATUS is %h after the arms of lane %0d, expected 2 (arm_late)", status,
+                                            phase - LANES_PHASES - LANES_SWEEPS));
+        write_register(ADDRESS_STATUS, 32'h2);
+        end_arm_phase(phase - LANES_PHASES - LANES_SWEEPS);
+      end
       if (first_trigger + fired != lanes_seen_fired.size())
         fail($sformatf("lanes phase %0d: %0d trigger records, expected %0d", phase, lanes_seen_fired.size() - first_trigger,
                        fired));
     end
     $display("lanes: %0d registers swept, %0d events of all 32 lanes checked (%0d edges and points on one sample), %0d trigger records",
              176, lanes_events, lanes_coincidences, lanes_seen_fired.size());
+    $display("lanes: %0d arms, %0d of them late and %0d waiting in the queue, %0d phase switches", lanes_arms, lanes_late_arms,
+             lanes_queued_arms, lanes_switches);
+    if (lanes_late_arms != LANES_ARM_PHASES * ARM_TRAINS || lanes_switches != 2 * LANES_ARM_PHASES * ARM_TRAINS)
+      fail("the arm phases did not arm as planned");
     figure_lines.push_back($sformatf("FIGURE cycles %0d", acq_edge));
   endtask
 
