@@ -89,9 +89,9 @@ set count [llength $by_x]
 for {set chain 0} {$chain < $scan_chains_acq} {incr chain} {
   set from [expr {$count * $chain / $scan_chains_acq}]
   set to [expr {$count * ($chain + 1) / $scan_chains_acq - 1}]
-  lappend chains clk_acq [end_on_reset [keep_synchronizers [serpentine [lrange $by_x $from $to]] $pairs] $pairs]
+  lappend chains clk_acq [keep_synchronizers [serpentine [lrange $by_x $from $to]] $pairs]
 }
-lappend chains clk_reg [end_on_reset [keep_synchronizers [serpentine $reg_flops] $pairs] $pairs]
+lappend chains clk_reg [keep_synchronizers [serpentine $reg_flops] $pairs]
 
 set report [open $reports/scan_chains.txt w]
 set index 0
@@ -105,7 +105,16 @@ foreach {domain chain} $chains {
 }
 close $report
 puts "scan: [dict size $pairs] synchronizer pairs kept together"
+# check_setup leaves out an output port without an output delay, so an
+# output that ends a path must also end a constrained one. Outputs tied to a
+# constant (comparator numbers above the count) end no path at all.
 set unconstrained [unconstrained_endpoints]
+foreach port [all_outputs] {
+  if {[llength [find_timing_paths -to $port -path_delay max]] == 0
+      && [llength [find_timing_paths -to $port -path_delay max -unconstrained]] > 0} {
+    lappend unconstrained [get_full_name $port]
+  }
+}
 if {[llength $unconstrained] > 0} {
   error "[llength $unconstrained] unconstrained endpoints after stitching, such as [lrange $unconstrained 0 4]"
 }

@@ -195,8 +195,10 @@ proc connect_chain {block chain index} {
     set previous $q
   }
 
-  # scan_out is a constant in the netlist: its port buffer, or else the port
-  # itself, moves to the end of the chain
+  # scan_out is a constant in the netlist. An AND with scan_en takes the place
+  # of its port buffer, or else goes in front of the port, so that the port
+  # stays low in functional mode and is known after reset whatever the last
+  # flop of the chain holds.
   set port [$block findBTerm "scan_out\[$index\]"]
   set tied [$port getNet]
   set driver ""
@@ -206,15 +208,23 @@ proc connect_chain {block chain index} {
     }
   }
   if {$driver ne "" && [regexp {__buf_} [[$driver getMaster] getName]]} {
-    set input [$driver findITerm A]
-    set constant [$input getNet]
-    $input disconnect
-    $input connect $previous
+    set constant [[$driver findITerm A] getNet]
+    set output $tied
+    set location [$driver getLocation]
+    odb::dbInst_destroy $driver
   } else {
     $port disconnect
-    $port connect $previous
+    set output [odb::dbNet_create $block scan_out_$index]
+    $port connect $output
     set constant $tied
+    set location [[lindex $chain end] getLocation]
   }
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1] scan_out_gate_$index]
+  $gate setLocation {*}$location
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [net_of_port $block scan_en]
+  [$gate findITerm X] connect $output
   remove_unloaded $constant
 }
 
@@ -248,23 +258,3 @@ proc remove_unloaded {net} {
   }
 }
 
-# The last flop of a chain drives scan_out, which must be known once reset is
-# applied. A flop without reset (an SRAM read register) or a synchronizer's
-# first stage there would leave it unknown, so the last flop with a reset that
-# is neither moves to the end.
-proc end_on_reset {chain pairs} {
-  set seconds [dict values $pairs]
-  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-    set inst [lindex $chain $index]
-    set reset [$inst findITerm RESET_B]
-    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
-      continue
-    }
-    set name [$inst getName]
-    if {[dict exists $pairs $name] || $name in $seconds} {
-      continue
-    }
-    return [concat [lreplace $chain $index $index] [list $inst]]
-  }
-  error "no flop with a reset for the end of a chain of [llength $chain] flops"
-}

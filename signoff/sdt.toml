@@ -37,7 +37,7 @@ reason = "the kit's Liberty limits these address and mask inputs to 0.04 ns, whi
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into eight chains by the placement stage; the RTL ties scan_out low"
+reason = "scan flops are swapped in and stitched into eight chains by the placement stage; the RTL ties scan_out low, and the layout gates each chain end with scan_en, so scan_out stays low with scan_en held at 0"
 
 # register port handshake
 [[crossing]]
