@@ -1641,7 +1641,10 @@ module sdt_tb;
   // lanes run: every register, then every lane, timer, profile, comparator and trigger under the own program
   localparam int LANES_PHASES = 6;
   localparam int LANES_SWEEPS = 4;
+  localparam int LANES_PROFILE_PHASES = 16;
   localparam int LANES_ARM_PHASES = 32;
+  localparam int FIRST_PROFILE_PHASE = LANES_PHASES + LANES_SWEEPS;
+  localparam int FIRST_ARM_PHASE = FIRST_PROFILE_PHASE + LANES_PROFILE_PHASES;
   localparam int ARM_TRAINS = 6;
 
   localparam int LANE_CONTEXTS = 24;
@@ -1651,6 +1654,10 @@ module sdt_tb;
   localparam int ARM_DATA_PERIOD = 64;
   localparam int ARM_DATA_POINT = 32;
   localparam int ARM_RETURN_AHEAD = 4;
+  localparam int PROFILE_GROUP_WORDS = 12;
+  localparam int PROFILE_LONG = 32768;
+  int profile_periods [8] = '{33, 47, 58, 71, 36, 90, 52, 64};
+  int profile_points [8] = '{16, 23, 29, 35, 18, 45, 26, 32};
   int lanes_period [8] = '{32, 48, 40, 64, 20, 100, 36, 80};
   int lanes_point [8] = '{16, 24, 8, 32, 12, 50, 18, 40};
   logic [15:0] lanes_control [32];
@@ -1707,6 +1714,8 @@ module sdt_tb;
   int lanes_trigger_index[$];
   int lanes_events = 0;
   int lanes_coincidences = 0;
+  int lanes_type_blocks = 0;
+  int lanes_triples = 0;
 
   function automatic void collect_lanes_records();
     if (fld_valid) begin
@@ -2098,6 +2107,79 @@ module sdt_tb;
     end
   endfunction
 
+  // Every lane starts its timer with one edge, and two points later the timer stops at the idle level. Groups of three
+  // neighbouring lanes start at sample 15 of a word, which their two upper lanes end, and the other lanes start alone.
+  // Over three phases every pair of neighbouring lanes from (1, 2) to (30, 31) ends a word behind a third event.
+  function automatic void lanes_make_profiles(int step);
+    logic [511:0] data;
+    logic level [32];
+    int group_first[$];
+    int group_size[$];
+    int group;
+    int lane;
+    int last_lane;
+    int start_sample;
+    int words;
+    bit busy;
+    lanes_word_count = 0;
+    for (int l = 0; l < lane_count; l++) level[l] = lanes_last[l];
+
+    // start groups
+    lane = 0;
+    while (lane < lane_count) begin
+      group_first.push_back(lane);
+      if (lane >= step % 3 && (lane - step % 3) % 3 == 0 && lane + 2 < lane_count) begin
+        group_size.push_back(3);
+        lane += 3;
+      end else begin
+        group_size.push_back(1);
+        lane++;
+      end
+    end
+
+    group = 0;
+    words = 0;
+    forever begin
+      start_sample = -1;
+      if (group < group_first.size() && words >= PROFILE_GROUP_WORDS * (group + 1)) begin
+        last_lane = group_first[group] + group_size[group] - 1;
+        if (group_size[group] == 1) begin
+          start_sample = $urandom_range(0, 15);
+        end else begin
+
+          // wait for a word in which no timer point of a higher lane follows the group
+          start_sample = 15;
+          for (int l = last_lane + 1; l < lane_count; l++)
+            if (lanes_running[l] && lanes_next[l] == 16 * lanes_valid_words + 15) start_sample = -1;
+          if (start_sample >= 0) lanes_triples++;
+        end
+      end
+      for (int l = 0; l < lane_count; l++) data[16 * l +: 16] = {16{level[l]}};
+      if (start_sample >= 0) begin
+        for (int l = group_first[group]; l <= last_lane; l++) begin
+          data[16 * l +: 16] = level[l] ? ~(16'hffff << start_sample) : 16'hffff << start_sample;
+          level[l] = ~level[l];
+        end
+        group++;
+      end
+      lanes_push_word({1'b1, data});
+      lanes_model_word(data, words);
+      words++;
+      busy = group < group_first.size();
+      for (int l = 0; l < lane_count; l++) if (lanes_running[l]) busy = 1'b1;
+      if (!busy) break;
+      if (words == LANES_DEPTH - 48) begin
+        fail($sformatf("lanes profile phase %0d does not settle", step));
+        break;
+      end
+    end
+    for (int l = 0; l < lane_count; l++) data[16 * l +: 16] = {16{level[l]}};
+    for (int i = 0; i < 40; i++) begin
+      lanes_push_word({1'b1, data});
+      lanes_model_word(data, words + i);
+    end
+  endfunction
+
   // One lane at a time, six trains. A rising edge starts the timer. The first point arms the data phase for the next
   // point, a later data point arms the return four points ahead, and the first nominal point after it arms a target that
   // the timer has already generated. A falling edge late in its word and two idle points end the train. Both in-time
@@ -2207,15 +2289,42 @@ module sdt_tb;
     return (context_number - 1) % COMPARATORS;
   endfunction
 
-  task automatic bind_comparator(input int context_number);
+  // A comparator that matches one field type takes its masked value bits from the first record of its context that has
+  // another type, so that only the type keeps that record from hitting.
+  task automatic bind_comparator(input int context_number, input int first_record);
     int n;
     int i;
     n = lanes_comparator(context_number);
     i = context_number - 1;
+    if (!lanes_any_type[i]) begin
+      for (int r = first_record; r < lanes_expected_context.size(); r++) begin
+        if (lanes_expected_context[r] == context_number && lanes_expected_type[r] != lanes_type[i]) begin
+          lanes_value[i] = (lanes_value[i] & ~lanes_mask[i]) | (lanes_expected_data[r][31:0] & lanes_mask[i]);
+          lanes_type_blocks++;
+          break;
+        end
+      end
+    end
     write_register(ADDRESS_COMPARATOR + 16'(4 * n), lanes_value[i]);
     write_register(ADDRESS_COMPARATOR + 16'(4 * n + 1), lanes_mask[i]);
     write_register(ADDRESS_COMPARATOR + 16'(4 * n + 2), {18'h0, 1'b1, lanes_any_type[i], lanes_type[i], lanes_any_context[i],
                                                           7'(context_number)});
+  endtask
+
+  // Lane l uses profile (l + step) mod 8 with both edges, idle bits 2 and the idle level that its next edge leaves, so
+  // every lane takes a bit period from every profile. The periods of the second eight phases have bit 15 set.
+  task automatic setup_profile_phase(input int step);
+    if (step % 8 == 0) begin
+      for (int p = 0; p < 8; p++) begin
+        lanes_period[p] = profile_periods[p] + (step >= 8 ? PROFILE_LONG : 0);
+        lanes_point[p] = profile_points[p];
+        write_register(ADDRESS_PROFILE + 16'(p), {16'(lanes_point[p]), 16'(lanes_period[p])});
+      end
+    end
+    for (int l = 0; l < lane_count; l++) begin
+      lanes_control[l] = {5'd2, ~lanes_last[l], 3'd0, 3'((l + step) % 8), 1'b1, 1'b1, 1'b1, 1'b1};
+      write_register(ADDRESS_LANE_CTRL + 16'(l), {16'h0, lanes_control[l]});
+    end
   endtask
 
   // arm program in states 3 to 6 of one spare context, profile 0 nominal and profile 1 data, all timers off
@@ -2344,7 +2453,7 @@ module sdt_tb;
       write_register(ADDRESS_LANE_CTRL + 16'(l), {16'h0, lanes_control[l]});
     end
 
-    for (int phase = 0; phase < LANES_PHASES + LANES_SWEEPS + LANES_ARM_PHASES; phase++) begin
+    for (int phase = 0; phase < FIRST_ARM_PHASE + LANES_ARM_PHASES; phase++) begin
       if (phase < LANES_PHASES) begin
 
         // each lane runs without its timer in the phase three after its own
@@ -2353,15 +2462,6 @@ module sdt_tb;
             lanes_control[l][3] = ~lanes_control[l][3];
             write_register(ADDRESS_LANE_CTRL + 16'(l), {16'h0, lanes_control[l]});
           end
-        end
-
-        // trigger t and comparator (c - 1) mod COMPARATORS serve context c = 4 * phase + t + 1, and the mask bits of
-        // absent comparators are set to show that they are ignored
-        for (int t = 0; t < 4; t++) begin
-          context_number = 4 * phase + t + 1;
-          bind_comparator(context_number);
-          write_register(ADDRESS_TRIGGER + 16'(2 * t), 32'h1 << lanes_comparator(context_number) | ~COMPARATOR_BITS);
-          write_register(ADDRESS_TRIGGER + 16'(2 * t + 1), {23'h0, 1'b1, t % 2 == 1, 7'(context_number)});
         end
       end else if (phase == LANES_PHASES) begin
 
@@ -2374,17 +2474,31 @@ module sdt_tb;
           write_register(ADDRESS_LANE_CTRL + 16'(l), {16'h0, lanes_control[l]});
         end
         for (int t = 0; t < 4; t++) write_register(ADDRESS_TRIGGER + 16'(2 * t + 1), 32'h0);
-      end else if (phase >= LANES_PHASES + LANES_SWEEPS) begin
-        if (phase == LANES_PHASES + LANES_SWEEPS) setup_arms();
-        start_arm_phase(phase - LANES_PHASES - LANES_SWEEPS);
+      end else if (phase >= FIRST_PROFILE_PHASE && phase < FIRST_ARM_PHASE) begin
+        setup_profile_phase(phase - FIRST_PROFILE_PHASE);
+      end else if (phase >= FIRST_ARM_PHASE) begin
+        if (phase == FIRST_ARM_PHASE) setup_arms();
+        start_arm_phase(phase - FIRST_ARM_PHASE);
       end
       first_record = lanes_expected_context.size();
       first_trigger = lanes_seen_fired.size();
       lanes_issue_last = -16;
       lanes_issue_context = -1;
       if (phase < LANES_PHASES) lanes_make_phase(phase);
-      else if (phase < LANES_PHASES + LANES_SWEEPS) lanes_make_sweep(8 * (phase - LANES_PHASES));
-      else lanes_make_arms(phase - LANES_PHASES - LANES_SWEEPS);
+      else if (phase < FIRST_PROFILE_PHASE) lanes_make_sweep(8 * (phase - LANES_PHASES));
+      else if (phase < FIRST_ARM_PHASE) lanes_make_profiles(phase - FIRST_PROFILE_PHASE);
+      else lanes_make_arms(phase - FIRST_ARM_PHASE);
+
+      // trigger t and comparator (c - 1) mod COMPARATORS serve context c = 4 * phase + t + 1, and the mask bits of
+      // absent comparators are set to show that they are ignored
+      if (phase < LANES_PHASES) begin
+        for (int t = 0; t < 4; t++) begin
+          context_number = 4 * phase + t + 1;
+          bind_comparator(context_number, first_record);
+          write_register(ADDRESS_TRIGGER + 16'(2 * t), 32'h1 << lanes_comparator(context_number) | ~COMPARATOR_BITS);
+          write_register(ADDRESS_TRIGGER + 16'(2 * t + 1), {23'h0, 1'b1, t % 2 == 1, 7'(context_number)});
+        end
+      end
       if (lanes_arm_arrival.size() != 0) fail($sformatf("lanes phase %0d ends with an arm in flight", phase));
       @(posedge clk_acq);
       lanes_origin = acq_edge + 2;
@@ -2444,13 +2558,13 @@ module sdt_tb;
 
       // every arm phase ends with one late arm
       read_register(ADDRESS_STATUS, status);
-      if (phase < LANES_PHASES + LANES_SWEEPS) begin
+      if (phase < FIRST_ARM_PHASE) begin
         if (status != 0) fail($sformatf("STATUS is %h after lanes phase %0d, expected 0", status, phase));
       end else begin
         if (status != 32'h2) fail($sformatf("STATUS is %h after the arms of lane %0d, expected 2 (arm_late)", status,
-                                            phase - LANES_PHASES - LANES_SWEEPS));
+                                            phase - FIRST_ARM_PHASE));
         write_register(ADDRESS_STATUS, 32'h2);
-        end_arm_phase(phase - LANES_PHASES - LANES_SWEEPS);
+        end_arm_phase(phase - FIRST_ARM_PHASE);
       end
       if (first_trigger + fired != lanes_seen_fired.size())
         fail($sformatf("lanes phase %0d: %0d trigger records, expected %0d", phase, lanes_seen_fired.size() - first_trigger,
@@ -2460,6 +2574,11 @@ module sdt_tb;
              176, lanes_events, lanes_coincidences, lanes_seen_fired.size());
     $display("lanes: %0d arms, %0d of them late and %0d waiting in the queue, %0d phase switches", lanes_arms, lanes_late_arms,
              lanes_queued_arms, lanes_switches);
+    $display("lanes: %0d comparators kept from a matching record by its type, %0d lane triples last in their word",
+             lanes_type_blocks, lanes_triples);
+    if (lanes_type_blocks != (COMPARATORS < LANE_CONTEXTS ? COMPARATORS : LANE_CONTEXTS))
+      fail("a comparator of one field type met no record of another type");
+    if (lanes_triples != 10 * LANES_PROFILE_PHASES) fail("the profile phases did not start every lane triple");
     if (lanes_late_arms != LANES_ARM_PHASES * ARM_TRAINS || lanes_switches != 2 * LANES_ARM_PHASES * ARM_TRAINS)
       fail("the arm phases did not arm as planned");
     figure_lines.push_back($sformatf("FIGURE cycles %0d", acq_edge));
