@@ -489,7 +489,18 @@ proc clock_root {iterm} {
   return ""
 }
 
-# the SCD pins and scan outputs that a net reaches through buffers
+# the SCD pins and scan outputs that a net reaches through buffers, and
+# through the AND with scan_en that ends each chain
+proc scan_gate {iterm} {
+  global block
+  set inst [$iterm getInst]
+  if {![string match *__and2_* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
+    return 0
+  }
+  set enable [[$inst findITerm B] getNet]
+  return [expr {$enable ne "NULL" && $enable eq [[$block findBTerm scan_en] getNet]}]
+}
+
 proc scan_sinks {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -499,7 +510,7 @@ proc scan_sinks {net} {
     set inst [$iterm getInst]
     if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
       lappend found $iterm
-    } elseif {[passes [$inst getMaster]] && ![string match *__inv* [[$inst getMaster] getName]]} {
+    } elseif {([passes [$inst getMaster]] && ![string match *__inv* [[$inst getMaster] getName]]) || [scan_gate $iterm]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[scan_sinks [$output getNet]]
