@@ -472,8 +472,11 @@ tee -file $clock_file -append -quiet [list clock_report "built"]
 tee -file $timing -append -quiet [list timing_summary "tree built, before repair"]
 
 # repair
+# Setup repair is capped, since 3,500 moves at placement did not move WNS on
+# paths whose wires span the channel.
+set repair_iterations 3000
 repair_design -slew_margin $slew_margin
-repair_timing -setup -verbose
+repair_timing -setup -max_iterations $repair_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement -max_displacement {1000 300}

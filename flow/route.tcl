@@ -12,6 +12,8 @@ set hold_margin $::env(SDT_HOLD_MARGIN)
 set slew_margin $::env(SDT_SLEW_MARGIN)
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_rounds 4
+set repair_iterations 3000
+set route_iterations 24
 
 proc timing_summary {label} {
   global slow_corner fast_corner
@@ -35,7 +37,8 @@ foreach {layer adjustment} $grt_adjustment {
 }
 set_placement_padding -masters $tie_cell -left 1 -right 1
 tee -file $reports/route_global.txt -quiet \
-  [list global_route -congestion_report_file $reports/route_congestion.rpt -verbose]
+  [list global_route -congestion_iterations $grt_iterations -congestion_report_file $reports/route_congestion.rpt \
+    -allow_congestion -verbose]
 
 # antennas at global route
 # The SRAM pins carry a gate area in the run-time LEF, so nets into the macros
@@ -51,7 +54,7 @@ set timing $reports/route_timing.txt
 file delete $timing
 tee -file $timing -append -quiet [list timing_summary "global route, before repair"]
 repair_design -slew_margin $slew_margin
-repair_timing -setup -verbose
+repair_timing -setup -max_iterations $repair_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement -max_displacement {1000 300}
@@ -64,7 +67,9 @@ check_antennas -report_file $reports/route_antennas_global.txt
 write_db $out/grouted.odb
 
 # detailed route
-set route_args [list -output_drc $reports/route_drc.rpt -verbose 1]
+# The router stops after a fixed number of passes, so that a congested
+# layout still reaches the GDS and sign-off with its violations counted.
+set route_args [list -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1]
 detailed_route {*}$route_args
 
 # A diode added after detailed routing needs another routing pass, so the
