@@ -36,8 +36,11 @@ foreach {layer adjustment} $grt_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters $tie_cell -left 1 -right 1
+# Five rounds against overflow, not the placement's thirty: on place-5 each
+# took about 90 s without clearing it, and the router works from the guides
+# either way.
 tee -file $reports/route_global.txt -quiet \
-  [list global_route -congestion_iterations $grt_iterations -congestion_report_file $reports/route_congestion.rpt \
+  [list global_route -congestion_iterations 5 -congestion_report_file $reports/route_congestion.rpt \
     -allow_congestion -verbose]
 
 # antennas at global route
