@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 set hold_margin $::env(SDT_HOLD_MARGIN)
 set slew_margin $::env(SDT_SLEW_MARGIN)
 set diode_cell sky130_fd_sc_hd__diode_2
-set antenna_rounds 4
+set antenna_rounds 1
 set repair_iterations 3000
 set route_iterations 4
 
@@ -75,8 +75,8 @@ write_db $out/grouted.odb
 set route_args [list -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1]
 detailed_route {*}$route_args
 
-# A diode added after detailed routing needs another routing pass, so the
-# check and repair repeat a few times at most.
+# A diode added after detailed routing needs another routing pass. While the
+# router is held to four passes, one round of repair follows it.
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
   if {[check_antennas] == 0} {
     break
