@@ -13,6 +13,10 @@ set test_inputs [get_ports {scan_en test_mode}]
 set_max_delay 12.8 -ignore_clock_latency -from $test_inputs
 set_false_path -hold -from $test_inputs
 
+# scan_en reaches scan_out only through the gate at each chain's end, and it is static in both modes, so the bound above
+# less scan_out's own output delay would be a false miss.
+set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
+
 # The timer's setup check counts an input without a clock as unconstrained even under set_max_delay. An input delay of zero
 # on clk_acq satisfies it, and the bounds above still replace the clock relationship on every path from these ports.
 set_input_delay {*}$acq_clock 0.0 [get_ports {rst_acq_n rst_reg_n scan_en test_mode}]
