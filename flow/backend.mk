@@ -7,6 +7,9 @@ HOLD_MARGIN ?= 0.06
 SLEW_MARGIN ?= 20
 REPAIR := SDT_HOLD_MARGIN=$(HOLD_MARGIN) SDT_SLEW_MARGIN=$(SLEW_MARGIN)
 
+# detailed router passes
+ROUTE_PASSES ?= 4
+
 PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
@@ -33,7 +36,7 @@ cts: place
 route: cts
 	@$(STAGE) route $(OUT) "flow/route.tcl $(KIT) $(OUT)/cts.odb $(CONSTRAINTS)" \
 	  "$(OUT)/grouted.odb $(OUT)/routed.odb $(OUT)/reports/route_timing.txt $(OUT)/reports/route_summary.txt" \
-	  env SDT_SDC=$(FLOW_SDC) $(REPAIR) $(OPENROAD) flow/route.tcl
+	  env SDT_SDC=$(FLOW_SDC) $(REPAIR) SDT_ROUTE_PASSES=$(ROUTE_PASSES) $(OPENROAD) flow/route.tcl
 
 finish: route
 	@$(STAGE) finish $(OUT) "flow/finish.tcl $(KIT) $(OUT)/routed.odb" \

@@ -13,7 +13,7 @@ set slew_margin $::env(SDT_SLEW_MARGIN)
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_rounds 1
 set repair_iterations 3000
-set route_iterations 4
+set route_iterations [expr {[info exists ::env(SDT_ROUTE_PASSES)] ? $::env(SDT_ROUTE_PASSES) : 4}]
 
 proc timing_summary {label} {
   global slow_corner fast_corner
@@ -70,8 +70,9 @@ check_antennas -report_file $reports/route_antennas_global.txt
 write_db $out/grouted.odb
 
 # detailed route
-# The router stops after four passes, so that a layout whose global route
-# still overflows reaches the GDS and sign-off with its violations counted.
+# The router stops after four passes (SDT_ROUTE_PASSES), so that a layout
+# whose global route still overflows reaches the GDS and sign-off with its
+# violations counted.
 set route_args [list -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1]
 detailed_route {*}$route_args
 
