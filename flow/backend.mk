@@ -7,8 +7,12 @@ HOLD_MARGIN ?= 0.06
 SLEW_MARGIN ?= 20
 REPAIR := SDT_HOLD_MARGIN=$(HOLD_MARGIN) SDT_SLEW_MARGIN=$(SLEW_MARGIN)
 
-# detailed router passes
+# route stage effort: router passes, antenna repair rounds and setup moves
+# A congested layout's first pass can set them low to reach sign-off sooner.
 ROUTE_PASSES ?= 4
+ANTENNA_ITERATIONS ?= 5
+SETUP_MOVES ?= 3000
+ROUTE_EFFORT := SDT_ROUTE_PASSES=$(ROUTE_PASSES) SDT_ANTENNA_ITERATIONS=$(ANTENNA_ITERATIONS) SDT_SETUP_MOVES=$(SETUP_MOVES)
 
 PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
@@ -36,7 +40,7 @@ cts: place
 route: cts
 	@$(STAGE) route $(OUT) "flow/route.tcl $(KIT) $(OUT)/cts.odb $(CONSTRAINTS)" \
 	  "$(OUT)/grouted.odb $(OUT)/routed.odb $(OUT)/reports/route_timing.txt $(OUT)/reports/route_summary.txt" \
-	  env SDT_SDC=$(FLOW_SDC) $(REPAIR) SDT_ROUTE_PASSES=$(ROUTE_PASSES) $(OPENROAD) flow/route.tcl
+	  env SDT_SDC=$(FLOW_SDC) $(REPAIR) $(ROUTE_EFFORT) $(OPENROAD) flow/route.tcl
 
 finish: route
 	@$(STAGE) finish $(OUT) "flow/finish.tcl $(KIT) $(OUT)/routed.odb" \

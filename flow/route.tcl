@@ -12,8 +12,14 @@ set hold_margin $::env(SDT_HOLD_MARGIN)
 set slew_margin $::env(SDT_SLEW_MARGIN)
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_rounds 1
-set repair_iterations 3000
-set route_iterations [expr {[info exists ::env(SDT_ROUTE_PASSES)] ? $::env(SDT_ROUTE_PASSES) : 4}]
+
+# effort, settable from make
+proc effort {name default} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+set antenna_iterations [effort SDT_ANTENNA_ITERATIONS 5]
+set repair_iterations [effort SDT_SETUP_MOVES 3000]
+set route_iterations [effort SDT_ROUTE_PASSES 4]
 
 proc timing_summary {label} {
   global slow_corner fast_corner
@@ -48,7 +54,9 @@ tee -file $reports/route_global.txt -quiet \
 # are repaired like any other. Diodes go in ahead of the timing repair, which
 # then sees their load. No ratio margin is asked for, since one of 30% put up
 # to 90 diodes on a single net and slowed its edges past 1.2 ns.
-repair_antennas $diode_cell -iterations 5
+if {$antenna_iterations > 0} {
+  repair_antennas $diode_cell -iterations $antenna_iterations
+}
 check_placement -verbose
 
 # repair at global route
@@ -57,7 +65,9 @@ set timing $reports/route_timing.txt
 file delete $timing
 tee -file $timing -append -quiet [list timing_summary "global route, before repair"]
 repair_design -slew_margin $slew_margin
-repair_timing -setup -max_iterations $repair_iterations -verbose
+if {$repair_iterations > 0} {
+  repair_timing -setup -max_iterations $repair_iterations -verbose
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement -max_displacement {1000 300}
@@ -78,11 +88,11 @@ detailed_route {*}$route_args
 
 # A diode added after detailed routing needs another routing pass. While the
 # router is held to four passes, one round of repair follows it.
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
+for {set round 1} {$antenna_iterations > 0 && $round <= $antenna_rounds} {incr round} {
   if {[check_antennas] == 0} {
     break
   }
-  repair_antennas $diode_cell -iterations 5
+  repair_antennas $diode_cell -iterations $antenna_iterations
   global_connect
   detailed_route {*}$route_args
 }
