@@ -7,12 +7,15 @@ HOLD_MARGIN ?= 0.06
 SLEW_MARGIN ?= 20
 REPAIR := SDT_HOLD_MARGIN=$(HOLD_MARGIN) SDT_SLEW_MARGIN=$(SLEW_MARGIN)
 
-# route stage effort: router passes, antenna repair rounds and setup moves
+# route stage effort: router passes, antenna repair rounds, setup moves and
+# whether the global route's repair runs at all
 # A congested layout's first pass can set them low to reach sign-off sooner.
 ROUTE_PASSES ?= 4
 ANTENNA_ITERATIONS ?= 5
 SETUP_MOVES ?= 3000
-ROUTE_EFFORT := SDT_ROUTE_PASSES=$(ROUTE_PASSES) SDT_ANTENNA_ITERATIONS=$(ANTENNA_ITERATIONS) SDT_SETUP_MOVES=$(SETUP_MOVES)
+GLOBAL_REPAIR ?= 1
+ROUTE_EFFORT := SDT_ROUTE_PASSES=$(ROUTE_PASSES) SDT_ANTENNA_ITERATIONS=$(ANTENNA_ITERATIONS) \
+  SDT_SETUP_MOVES=$(SETUP_MOVES) SDT_GLOBAL_REPAIR=$(GLOBAL_REPAIR)
 
 PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef

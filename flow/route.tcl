@@ -20,6 +20,7 @@ proc effort {name default} {
 set antenna_iterations [effort SDT_ANTENNA_ITERATIONS 5]
 set repair_iterations [effort SDT_SETUP_MOVES 3000]
 set route_iterations [effort SDT_ROUTE_PASSES 4]
+set global_repair [effort SDT_GLOBAL_REPAIR 1]
 
 proc timing_summary {label} {
   global slow_corner fast_corner
@@ -64,18 +65,20 @@ estimate_parasitics -global_routing
 set timing $reports/route_timing.txt
 file delete $timing
 tee -file $timing -append -quiet [list timing_summary "global route, before repair"]
-repair_design -slew_margin $slew_margin
-if {$repair_iterations > 0} {
-  repair_timing -setup -max_iterations $repair_iterations -verbose
+if {$global_repair} {
+  repair_design -slew_margin $slew_margin
+  if {$repair_iterations > 0} {
+    repair_timing -setup -max_iterations $repair_iterations -verbose
+  }
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  global_route -start_incremental
+  detailed_placement -max_displacement {1000 300}
+  global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+  global_connect
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  tee -file $timing -append -quiet [list timing_summary "global route, after repair"]
 }
-repair_timing -hold -hold_margin $hold_margin -verbose
-global_route -start_incremental
-detailed_placement -max_displacement {1000 300}
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
-global_connect
-check_placement -verbose
-estimate_parasitics -global_routing
-tee -file $timing -append -quiet [list timing_summary "global route, after repair"]
 check_antennas -report_file $reports/route_antennas_global.txt
 write_db $out/grouted.odb
 
