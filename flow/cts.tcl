@@ -348,18 +348,16 @@ dict for {clock root} $clock_roots {
     set load_y [expr {$load_y + $y / double($dbu) / [llength $loads]}]
   }
   set count [expr {int((abs($load_x - $port_x) + abs($load_y - $port_y)) / $port_buffer_step)}]
+  # insert_buffer keeps the port's name on the port side and moves the loads
+  # to a renamed net, so each buffer goes in on the port's net
+  set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
   for {set index 1} {$index <= $count} {incr index} {
     set share [expr {double($index) / ($count + 1)}]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$root getName] \
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $port \
       -buffer_name ${clock}_port_buffer_$index -net_name ${clock}_port_wire \
       -location [list [expr {$load_x + $share * ($port_x - $load_x)}] [expr {$load_y + $share * ($port_y - $load_y)}]]
   }
-  # the net on the port keeps the port's name
-  set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
-  if {[$root getName] ne $port} {
-    [$block findNet $port] rename ${clock}_port_wire
-    $root rename $port
-  }
+  dict set clock_roots $clock [[$block findBTerm $port] getNet]
   puts "cts: $count buffers on the wire from port $port"
 }
 set_dont_use $clock_buffers
