@@ -33,6 +33,12 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
 reason = "the kit's Liberty limits these address and mask inputs to 0.04 ns, which no sky130hd driver reaches at the slow corner; they are held to the design's 1.2 ns"
 
+# comparator numbers
+[[allow]]
+what = "constant_output"
+names = ["trg_comparator[4]", "trg_comparator[9]", "trg_comparator[14]", "trg_comparator[19]"]
+reason = "each trigger's comparator number is 5 bits wide for the legal range of 16 to 32 comparators, and with the delivered 16 its top bit is always 0"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
