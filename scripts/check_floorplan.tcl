@@ -497,8 +497,24 @@ proc scan_gate {iterm} {
   if {![string match *__and2_* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
     return 0
   }
+  # repair may have buffered scan_en on its way to the gate
+  set port_net [[$block findBTerm scan_en] getNet]
   set enable [[$inst findITerm B] getNet]
-  return [expr {$enable ne "NULL" && $enable eq [[$block findBTerm scan_en] getNet]}]
+  for {set depth 0} {$depth < 64 && $enable ne "NULL"} {incr depth} {
+    if {$enable eq $port_net} {
+      return 1
+    }
+    set driver [driver_of $enable]
+    if {$driver eq "" || [string match *dbBTerm* $driver]} {
+      return 0
+    }
+    set buffer [$driver getInst]
+    if {![passes [$buffer getMaster]] || [string match *inv* [[$buffer getMaster] getName]]} {
+      return 0
+    }
+    set enable [[$buffer findITerm A] getNet]
+  }
+  return 0
 }
 
 proc scan_sinks {net} {
