@@ -70,3 +70,43 @@ with a 10% derate and are estimates.
      - not run
      - 823,694
      - Third placement
+   * - place-4
+     - eb74f46
+     - placement, global route
+     - -12.776 (-5.99 with placement parasitics)
+     - -8653.1
+     - +0.066
+     - 46,457
+     - not run
+     - 950,614
+     - Fourth placement
+   * - synth-2
+     - 8f4067b
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 536,223 (by unit)
+     - Second synthesis with 16 comparators
+   * - place-5
+     - 8f4067b
+     - placement, global route, clock tree
+     - -15.891 (-4.62 with placement parasitics, -5.83 after the tree)
+     - -11201.6
+     - +0.057 after the tree
+     - 42,947
+     - not run
+     - 900,870
+     - Fifth placement and its clock tree
+   * - route-1
+     - 8f4067b
+     - routing (two router passes, repair and antenna steps left out), GDS, whole sign-off
+     - -14.354
+     - -81544.3
+     - -1.240 (ss), -0.476 (ff)
+     - 65,169
+     - 168,094 (router), 36,926 (sign-off's checker)
+     - 914,961
+     - First route, First whole sign-off run

@@ -1,29 +1,32 @@
 # Antlion-SDT serial-bus decode trigger
 
-`sdt_top` is the serial-bus decode trigger of the Antlion acquisition ASIC: one flat hard block in the sky130 high-density cells (sky130hd) with seven SRAM macros, clocked at 78.125 MHz. It takes 32 logic lanes at 16 samples per clock, turns lane transitions and asynchronous bit sample points into time-ordered events, decodes I2C, SPI, UART, LIN and CAN FD in a microcoded bit engine over 128 contexts at one event per cycle, compares every completed field against a bank of masked comparators, and sends decoded-field and trigger records east. The design is described in the specification and the interface document under `doc/`.
+`sdt_top` is the serial-bus decode trigger of the Antlion acquisition ASIC: one flat hard block in the sky130 high-density cells (sky130hd) with seven SRAM macros, clocked at 78.125 MHz. It takes 32 logic lanes at 16 samples per clock, turns lane transitions and asynchronous bit sample points into time-ordered events, decodes I2C, SPI, UART, LIN and CAN FD in a microcoded bit engine over 128 contexts at one event per cycle, compares every completed field against a bank of 16 masked comparators, and sends decoded-field and trigger records east. The design is described in the specification and the interface document under `doc/`.
 
-![Placed sdt_top, run place-3](runs/place-3.png)
+![Routed sdt_top, run route-1](runs/route-1.png)
 
-The block is not signed off. The figures below come from commit 059c22f's bench and from the runs named beside them; place-3 is the flow that this repository holds (RTL of commit eb74f46), and place-1 is the best placed setup figure so far. The design has been taken through placement only. Clock tree, routing and the whole sign-off run are open.
+The block is not signed off. It has been taken through the whole flow once, to a routed database and GDS, and through one whole sign-off run, which fails (runs/signoff-1.rst; its DRC and LVS had not finished when the record was written). Setup misses by several nanoseconds and the global route overflows, both from the front end's placement (runs/place-4.rst). The figures come from the bench of commit 27b81fe and from the runs named beside them; route-1 is the route stage of commit 27b81fe, run once with its repair and antenna steps left out (`ROUTE_PASSES=1 ANTENNA_ITERATIONS=0 SETUP_MOVES=0 GLOBAL_REPAIR=0`), on the clock tree of place-5 (netlist of commit 8f4067b).
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | -2.777 ns (place-1), -5.60 ns (place-3, placement parasitics) after placement; -0.71 ns after a clock tree trial on place-1 | place-1, place-3, cts-trial |
-| hold at ss and ff, 40 ps uncertainty | >= 0 | +0.063 ns after placement, ideal clocks | place-3 |
-| clk_reg 25 MHz, asynchronous | met | met after placement | place-3 |
+| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | -14.35 ns after routing (extracted); -4.62 ns after placement (placement parasitics) | route-1, place-5 |
+| hold at ss and ff, 40 ps uncertainty | >= 0 | -1.24 ns at ss and -0.48 ns at ff after routing, with the repair at global route left out; +0.057 ns at ff after the tree | signoff-1, place-5 |
+| clk_reg 25 MHz, asynchronous | met | met after routing: setup +19.45 ns, hold +0.28 ns at ss and +0.05 ns at ff | route-1 |
 | throughput | 1,000 events per kcycle | 1,000 | bench workload |
 | latency, sample word to trigger | at most 12 cycles | 10 | bench workload |
-| utilization | 46% | 40% after placement, before the tree and routing repair | place-3 |
-| outline | about 2:1, long side west to east | 3,470 x 1,735 um (2.00:1) | place-3 |
-| global route overflow | 0 | 70,542 | place-3 |
-| max transition on signal nets | 1.2 ns | not measured | |
-| hold buffers | under 8% of cell area | 1.28% after the clock tree trial, before routing | cts-trial |
-| static IR drop | under 2% per rail | not measured | |
-| cells | about 36,000 (estimate) | 56,672 after synthesis | synth-1 |
+| utilization | 46% | 42.9% on the routed database | route-1 |
+| outline | about 2:1, long side west to east | 3,424 x 1,735 um (1.97:1) | place-5 |
+| global route overflow | 0 | 42,947 at placement, 65,169 at the route stage | place-5, route-1 |
+| router violations | 0 | 168,094 by the router after two passes; 36,926 markers from sign-off's checker | route-1, signoff-1 |
+| max transition on signal nets | 1.2 ns | 3,252 pins over at ss, worst 5.59 ns | signoff-1 |
+| hold buffers | under 8% of cell area | 1.62% after the clock tree | place-5 tree |
+| static IR drop | under 2% per rail | 0.49% VPWR, 0.47% VGND (estimate: SRAM power as the requirements assume) | signoff-1 |
+| cells | about 36,000 (estimate) | 49,674 by unit, 68,549 in the flat netlist | synth-2 |
+
+Figures through the SRAM macros rest on their typical-only Liberty with a 10% derate and are estimates.
 
 ## What is needed
 
-`signoff` (the installed sign-off command) is required: it is the project's sign-off and CI calls it. The flow also needs Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3, all as installed on the chip machine, and the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros).
+`signoff` (the installed sign-off command) is required: it is the project's sign-off, and CI and `make signoff` call it. The flow also needs Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3, all as installed on the chip machine, and the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros).
 
 ## Test command
 
@@ -31,9 +34,11 @@ The block is not signed off. The figures below come from commit 059c22f's bench 
 bash .ci/run
 ```
 
-It runs `signoff run signoff/sdt.toml --only lock,design,bench,coverage,mutants`, the flow through placement (`make place`), `signoff run signoff/sdt.toml --early build/sdt/placed.odb` and the floorplan check, and ends with a line `N passed, N failed`. The placement stage takes about an hour at this size, so a CI run takes about 90 minutes, well over the 20 minutes aimed at.
+It checks that the committed vectors are what the model writes, runs `signoff run signoff/sdt.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement (`make gplace`: synthesis, floorplan, power grid, scan replacement, global placement, chain stitching and legalization), then `signoff run signoff/sdt.toml --early` on that database and the floorplan check, and ends with a line `N passed, N failed`. A run at two threads took 656 s: 245 s to global placement with the function checks (502 s) beside it, then 110 s for the early run and 39 s for the floorplan check.
 
-## Layout of the repository
+## Building
+
+`make gplace`, `make place`, `make cts`, `make route`, `make gds` and `make handoff` build into `build/sdt/` (build/ may be a link to a cache folder). Each stage is redone when the content of its inputs, or its command, changes; the thread count is part of the command, so keep `THREADS` fixed. `make signoff` builds the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, constraints), runs the whole sign-off and every project check, and fails if any of them fails. `ROUTE_PASSES` (four by default) bounds the detailed router. `python3 model/gen_vectors.py --out tb/vectors` regenerates the bench vectors.
 
 | folder | contents |
 |---|---|
@@ -41,19 +46,21 @@ It runs `signoff run signoff/sdt.toml --only lock,design,bench,coverage,mutants`
 | `tb/` | top-level bench `sdt_tb`, four-state and scan benches, SRAM simulation models, generated vectors |
 | `model/` | Python reference model, microcode assembler and programs, vector generator |
 | `constraints/` | SDC files: `sdt_func.sdc` and `sdt_shift.sdc` for sign-off, `sdt_flow.sdc` for the flow |
-| `flow/` | Yosys and OpenROAD stage scripts |
+| `flow/` | Yosys and OpenROAD stage scripts, make rules for the back end and the checks |
 | `scripts/` | run-time SRAM views and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and records |
-
-`make place` builds synthesis, floorplan, power grid and placement into `build/sdt/` (build/ may be a link to a cache folder). Each stage is redone when the content of its inputs changes. `python3 model/gen_vectors.py --out tb/vectors` regenerates the bench vectors.
+| `tests/cases/` | bad inputs on which each project check was seen to fail |
 
 ## Open items
 
-- Placed setup misses (-2.78 ns in place-1, -5.60 ns in place-3 with placement parasitics) and global routing overflows; runs/place-1.rst to runs/place-3.rst give the paths and causes. The early sign-off run passes every check it makes on place-3.
-- Surviving mutants (the bars are met): the arm logic of the lane timers (`generated_before`, `arm_pending`), a queue point-number bit, `fall_enabled[30]` in the merger, and two flops without reset (`u_reg_if.in_flight`, `u_comparators.hit_op_write`). The bench's own program uses no arms.
-- Clock tree, routing, finishing, GDS and the hand-off views are not run yet, so no whole sign-off run exists. The B-stepping ECO is not started.
-- `COMPARATORS` stays at 24. The first synthesis gives 56,672 cells, and 16 comparators (the nearest allowed value to 36,000 cells) would still give about 54,100. A trial at 16 failed the bench runs resets and lanes, whose register sweeps still address comparators 16 to 23 (runs/synth-1.rst).
+- Setup misses at ss: the lane timers' count loops, the queue's ring clock-gate enables, reset recovery into the comparators and the trigger, and the merger's search (-4.62 ns after placement, -5.83 ns after the tree, -14.35 ns after routing). Repair cannot shorten them: the flat front end spreads each lane timer's flops over up to 2 mm of the channel (runs/place-4.rst). The next step is to keep the front end's hierarchy through synthesis and place the lane timers, the queue and the merger in regions by data flow.
+- The global route overflows (42,947 at placement, 65,169 at the route stage) and the router left 168,094 violations after its two passes. route-1 skipped antenna repair and the repair at global route, to reach sign-off at all; the full route stage (antenna repair, setup and hold repair at global route, four router passes) did not finish within the session on this layout.
+- The whole sign-off run (runs/signoff-1.rst) fails; each failing check stands in `signoff/pending` with its figure and cause.
+- RTL freeze is not declared. The timing misses above may still need RTL changes to the front end, and no routed run meets the targets yet.
+- The B-stepping ECO is not started.
+- Two mutants survive, both flops without reset whose reset value reaches no output (`u_reg_if.in_flight`, `u_comparators.hit_op_write`); 29 of 30 detected.
+- test_mode bypasses the two reset synchronizers only, not the synchronous-reset synchronizer or the register interface's toggle-clear synchronizer (see the specification).
 - The locked limit plans 72,000 cells where the requirements estimate about 36,000. The project keeps the locked figure and lists the difference in `signoff/pending`.
 - This is one flat level, so flat timing across a hierarchy does not apply.
