@@ -6,11 +6,11 @@ commit 27b81fe, with its repair and antenna steps left out and the router
 held to its first two passes (``ROUTE_PASSES=1 ANTENNA_ITERATIONS=0
 SETUP_MOVES=0 GLOBAL_REPAIR=0``), then fill, GDS and the hand-off views.
 The stage took 2,490 s at seven threads, of which the router took 1,952 s.
-The full route stage was started twice on the same tree and stopped. With
-antenna repair at global route, one round (6,211 diodes, 3,873 nets
-rerouted) ran for over 20 minutes; without it, the incremental global route
-after the setup and hold repair ran for over 35 minutes. Neither would have
-reached sign-off within the session.
+The route stage was started three times on the same tree with more of its
+steps and stopped. Twice, with antenna repair at global route, one round
+(6,211 diodes, 3,873 nets rerouted) ran for over 20 minutes; once, without
+it, the incremental global route after the setup and hold repair ran for
+over 35 minutes. None would have reached sign-off within the session.
 
 .. list-table::
    :header-rows: 1

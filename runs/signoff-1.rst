@@ -50,10 +50,15 @@ hierarchy does not apply.
    * - routing
      - fail
      - 36,926 markers (18,249 shorts, 17,366 metal spacing, 1,299 cut)
-   * - drc, lvs
+   * - lvs
+     - fail
+     - 2,775 shorts, supplies among them; wires touching the SRAMs' inner
+       met1 (92,755 faults at the 1 kB macros, 5,223 at the 2 kB)
+   * - drc
      - not finished
-     - both still ran when this record was written; shorts alone make LVS
-       fail
+     - KLayout's deck had run 27 minutes on route-1's GDS when this record
+       was written, so the run's report.json and runs/signoff.csv were not
+       written either
 
 .. code-block:: text
 

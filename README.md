@@ -4,7 +4,7 @@
 
 ![Routed sdt_top, run route-1](runs/route-1.png)
 
-The block is not signed off. It has been taken through the whole flow once, to a routed database and GDS, and through one whole sign-off run, which fails (runs/signoff-1.rst; its DRC and LVS had not finished when the record was written). Setup misses by several nanoseconds and the global route overflows, both from the front end's placement (runs/place-4.rst). The figures come from the bench of commit 27b81fe and from the runs named beside them; route-1 is the route stage of commit 27b81fe, run once with its repair and antenna steps left out (`ROUTE_PASSES=1 ANTENNA_ITERATIONS=0 SETUP_MOVES=0 GLOBAL_REPAIR=0`), on the clock tree of place-5 (netlist of commit 8f4067b).
+The block is not signed off. It has been taken through the whole flow once, to a routed database and GDS, and through one whole sign-off run, which fails (runs/signoff-1.rst; its DRC had not finished, and so its record was not written, when this was landed). Setup misses by several nanoseconds and the global route overflows, both from the front end's placement (runs/place-4.rst). The figures come from the bench of commit 27b81fe and from the runs named beside them; route-1 is the route stage of commit 27b81fe, run once with its repair and antenna steps left out (`ROUTE_PASSES=1 ANTENNA_ITERATIONS=0 SETUP_MOVES=0 GLOBAL_REPAIR=0`), on the clock tree of place-5 (netlist of commit 8f4067b).
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
