@@ -33,7 +33,7 @@ export SDT_SDC := $(FLOW_SDC)
 export THREADS
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all views synth floorplan pdn gplace place cts route finish handoff eco clean
+.PHONY: all views synth floorplan pdn gplace trial-route place cts route finish handoff eco clean
 all: place
 
 views:
@@ -65,6 +65,12 @@ gplace: pdn
 	@$(STAGE) gplace $(OUT) "flow/global_place.tcl flow/scan.tcl $(KIT) $(OUT)/pdn.odb $(CONSTRAINTS)" \
 	  "$(OUT)/gplaced.odb $(OUT)/reports/scan_chains.txt" \
 	  env SDT_SDC=$(FLOW_SDC) $(OPENROAD) flow/global_place.tcl
+
+# A trial global route of the globally placed database, to judge floorplan
+# and placement settings before the place stage (not part of the flow).
+trial-route: gplace
+	@$(STAGE) trial_route $(OUT) "flow/trial_route.tcl $(KIT) $(OUT)/gplaced.odb" \
+	  "$(OUT)/reports/trial_route.txt $(OUT)/reports/trial_route.png" $(OPENROAD) flow/trial_route.tcl
 
 place: gplace
 	@$(STAGE) place $(OUT) "flow/place.tcl $(KIT) $(OUT)/gplaced.odb $(CONSTRAINTS)" \

@@ -1117,7 +1117,7 @@ Regions follow the data from west to east.
      - Width
      - Contents
    * - West
-     - 700 um
+     - 1,450 um
      - Capture register beside the smp_* pins, lane timers, word queue and
        merger. The configuration macro stands at the south edge above the
        corridor, with logic on both of its long edges. The register interface
@@ -1127,13 +1127,21 @@ Regions follow the data from west to east.
      - The six engine macros in a north and a south row, with the bit engine
        in the channel between them
    * - East
-     - 400 um
+     - 170 um
      - Comparator bank, trigger unit and the east pins
+
+The first plan gave the west region 700 um and the east region 400 um. The
+front end holds about three quarters of the trial netlist's cells, and a trial
+global route of the globally placed netlist with the west region at 24% of the
+core width and the east region at 14% overflowed by 44,583 in the west region
+and the west end of the channel. With 42% and 5% it overflowed by 1,038, so the
+regions are set at those shares of the core width (run records, floorplan
+trials).
 
 The north row holds context 0, context 1 and microcode 0, and the south row
 context 2, context 3 and microcode 1. A row is 479.78 + 479.78 + 683.1 =
 1,642.7 um of macros, which leaves about 62 um at each of the three gaps of the
-middle region. Each row stands about 95 um off the core edge, which leaves a
+middle region (half a gap at each end). Each row stands about 95 um off the core edge, which leaves a
 routing corridor behind it, so the channel between the context macros is
 1,465 - 2 x 95 - 2 x 397.5 = 480 um, and 442 um between the taller microcode
 macros.

@@ -10,7 +10,9 @@ REPAIR := SDT_HOLD_MARGIN=$(HOLD_MARGIN) SDT_SLEW_MARGIN=$(SLEW_MARGIN)
 # route stage effort: router passes, antenna repair rounds, setup moves and
 # whether the global route's repair runs at all
 # A congested layout's first pass can set them low to reach sign-off sooner.
-ROUTE_PASSES ?= 4
+# Twelve router passes bound the stage's time on a layout whose global route
+# is nearly clean; the passes left unused cost nothing.
+ROUTE_PASSES ?= 12
 ANTENNA_ITERATIONS ?= 5
 SETUP_MOVES ?= 3000
 GLOBAL_REPAIR ?= 1

@@ -1,6 +1,9 @@
 # project checks and the whole sign-off run, included by the Makefile
 
 CHECKS ?= $(OUT)/checks
+# extra arguments of the sign-off command, such as --record for a run whose
+# figures are kept in runs/signoff.csv
+SIGNOFF_ARGS ?=
 CHECK_ODB ?= $(OUT)/final.odb
 CHECK_NETLIST ?= $(OUT)/final.v
 SCAN_CHAINS ?= $(OUT)/reports/scan_chains.txt
@@ -63,7 +66,7 @@ check-eco-misses:
 
 signoff-run:
 	@mkdir -p $(CHECKS)
-	@set -o pipefail; signoff run signoff/sdt.toml -j $(THREADS) --out $(OUT)/signoff 2>&1 | tee $(CHECKS)/signoff-run.log
+	@set -o pipefail; signoff run signoff/sdt.toml -j $(THREADS) --out $(OUT)/signoff $(SIGNOFF_ARGS) 2>&1 | tee $(CHECKS)/signoff-run.log
 
 # whole sign-off
 # Every item runs even after one has failed, so that one run gives all the

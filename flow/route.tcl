@@ -19,7 +19,7 @@ proc effort {name default} {
 }
 set antenna_iterations [effort SDT_ANTENNA_ITERATIONS 5]
 set repair_iterations [effort SDT_SETUP_MOVES 3000]
-set route_iterations [effort SDT_ROUTE_PASSES 4]
+set route_iterations [effort SDT_ROUTE_PASSES 12]
 set global_repair [effort SDT_GLOBAL_REPAIR 1]
 
 proc timing_summary {label} {
@@ -83,21 +83,25 @@ check_antennas -report_file $reports/route_antennas_global.txt
 write_db $out/grouted.odb
 
 # detailed route
-# The router stops after four passes (SDT_ROUTE_PASSES), so that a layout
-# whose global route still overflows reaches the GDS and sign-off with its
-# violations counted.
+# The router stops after SDT_ROUTE_PASSES passes (twelve from make), so that a
+# layout whose global route still overflows reaches the GDS and sign-off with
+# its violations counted.
+# The router's own log is kept, since its marker report holds at most 10,000
+# markers of each kind and the summary counts from the log's last total.
 set route_args [list -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1]
-detailed_route {*}$route_args
+set route_log $reports/route_detailed.txt
+file delete $route_log
+tee -file $route_log -append [list detailed_route {*}$route_args]
 
 # A diode added after detailed routing needs another routing pass. While the
-# router is held to four passes, one round of repair follows it.
+# router's passes are bounded, one round of repair follows it.
 for {set round 1} {$antenna_iterations > 0 && $round <= $antenna_rounds} {incr round} {
   if {[check_antennas] == 0} {
     break
   }
   repair_antennas $diode_cell -iterations $antenna_iterations
   global_connect
-  detailed_route {*}$route_args
+  tee -file $route_log -append [list detailed_route {*}$route_args]
 }
 check_antennas -report_file $reports/route_antennas.txt
 
@@ -126,7 +130,11 @@ tee -file $timing -append -quiet [list timing_summary "routed"]
 # router figures
 set overflow ?
 regexp -line {^Total\s.*\s(\d+)\s*$} [read [open $reports/route_global.txt]] match overflow
-set violations [regexp -all -line {violation type:} [read [open $reports/route_drc.rpt]]]
+set totals [regexp -all -inline -line {Number of violations = (\d+)} [read [open $route_log]]]
+if {[llength $totals] == 0} {
+  error "no violation total in the router's log $route_log"
+}
+set violations [lindex $totals end]
 set report [open $reports/route_summary.txt w]
 puts $report "global route overflow $overflow"
 puts $report "router violations $violations"

@@ -46,10 +46,11 @@ set abc_load_ff 10
 
 # floorplan
 # Utilization is cells, taps and macros over the core on the routed database.
-# Taps, repair and the tree add 7 to 10 points, so the outline is sized for
-# 8.5 points less, with scan flops counted already.
+# Taps, repair and the tree added 6 points on route-1 (36.9% at the
+# floorplan, 42.9% routed), so the outline is sized for 6 points less, with
+# scan flops counted already.
 set utilization 0.46
-set utilization_growth 0.085
+set utilization_growth 0.06
 set aspect_ratio 2.0
 # The outline grows in steps of 100 sites and 10 rows, so that small netlist
 # changes leave the die, the pins and the grid's feed points where they are.
@@ -64,8 +65,13 @@ set macro_top_offset 0.8
 set macro_corridor 95.0
 set macro_gap_min 60.0
 set macro_halo 8.0
-set west_fraction 0.24
-set east_fraction 0.14
+# The front end (capture, lane timers, word queue, merger) holds three
+# quarters of the cells, so the west region takes 42% of the core width and
+# the east region, with the comparators and the trigger unit, 5%. With 24% and
+# 14% the trial global route overflowed by 44,583 in the west and the channel;
+# with 42% and 5% by 1,038 (runs/floorplan-trials.rst).
+set west_fraction 0.42
+set east_fraction 0.05
 set signal_layers met1-met4
 set clock_layers met3-met4
 set pin_layer_vertical_edge met3
@@ -96,11 +102,11 @@ set strap5_width 3.2
 set strap5_pitch 54.4
 
 # placement
-# Cells fill about a fifth of the free core, so a target density of 0.55 packed
-# them into the channel and the west region, left the east region empty and
-# overflowed the global route. 0.35 spreads them over about 60% of the free
-# area.
-set place_density 0.35
+# Routability-driven placement at a target density of 0.45: on the wider west
+# region 0.40 and 0.50 (plain wire-length driven) overflowed the trial global
+# route more (runs/floorplan-trials.rst), and 0.35 spread the front end over
+# the channel with the 24% west region.
+set place_density 0.45
 set tie_separation 5.0
 set scan_chains_acq 7
 set scan_chain_reg 7

@@ -91,69 +91,67 @@ reason = "asynchronous assertion and two-stage release in the reset synchronizer
 # coordinates of the current floorplan, copied from build/sdt/reports/power_sources.txt, and the floorplan check fails
 # once they no longer match the database.
 sources.VPWR = [
-  ["met5", 0.500, 1683.680], ["met5", 3423.740, 1683.680],
-  ["met5", 0.500, 1629.280], ["met5", 3423.740, 1629.280],
-  ["met5", 0.500, 1574.880], ["met5", 3423.740, 1574.880],
-  ["met5", 0.500, 1520.480], ["met5", 3423.740, 1520.480],
-  ["met5", 0.500, 1466.080], ["met5", 3423.740, 1466.080],
-  ["met5", 0.500, 1411.680], ["met5", 3423.740, 1411.680],
-  ["met5", 0.500, 1357.280], ["met5", 3423.740, 1357.280],
-  ["met5", 0.500, 1302.880], ["met5", 3423.740, 1302.880],
-  ["met5", 0.500, 1248.480], ["met5", 3423.740, 1248.480],
-  ["met5", 0.500, 1194.080], ["met5", 3423.740, 1194.080],
-  ["met5", 0.500, 1139.680], ["met5", 3423.740, 1139.680],
-  ["met5", 0.500, 1085.280], ["met5", 3423.740, 1085.280],
-  ["met5", 0.500, 1030.880], ["met5", 3423.740, 1030.880],
-  ["met5", 0.500, 976.480], ["met5", 3423.740, 976.480],
-  ["met5", 0.500, 922.080], ["met5", 3423.740, 922.080],
-  ["met5", 0.500, 867.680], ["met5", 3423.740, 867.680],
-  ["met5", 0.500, 813.280], ["met5", 3423.740, 813.280],
-  ["met5", 0.500, 758.880], ["met5", 3423.740, 758.880],
-  ["met5", 0.500, 704.480], ["met5", 3423.740, 704.480],
-  ["met5", 0.500, 650.080], ["met5", 3423.740, 650.080],
-  ["met5", 0.500, 595.680], ["met5", 3423.740, 595.680],
-  ["met5", 0.500, 541.280], ["met5", 3423.740, 541.280],
-  ["met5", 0.500, 486.880], ["met5", 3423.740, 486.880],
-  ["met5", 0.500, 432.480], ["met5", 3423.740, 432.480],
-  ["met5", 0.500, 378.080], ["met5", 3423.740, 378.080],
-  ["met5", 0.500, 323.680], ["met5", 3423.740, 323.680],
-  ["met5", 0.500, 269.280], ["met5", 3423.740, 269.280],
-  ["met5", 0.500, 214.880], ["met5", 3423.740, 214.880],
-  ["met5", 0.500, 160.480], ["met5", 3423.740, 160.480],
-  ["met5", 0.500, 106.080], ["met5", 3423.740, 106.080],
-  ["met5", 0.500, 51.680], ["met5", 3423.740, 51.680]
+  ["met5", 0.500, 1629.280], ["met5", 3469.740, 1629.280],
+  ["met5", 0.500, 1574.880], ["met5", 3469.740, 1574.880],
+  ["met5", 0.500, 1520.480], ["met5", 3469.740, 1520.480],
+  ["met5", 0.500, 1466.080], ["met5", 3469.740, 1466.080],
+  ["met5", 0.500, 1411.680], ["met5", 3469.740, 1411.680],
+  ["met5", 0.500, 1357.280], ["met5", 3469.740, 1357.280],
+  ["met5", 0.500, 1302.880], ["met5", 3469.740, 1302.880],
+  ["met5", 0.500, 1248.480], ["met5", 3469.740, 1248.480],
+  ["met5", 0.500, 1194.080], ["met5", 3469.740, 1194.080],
+  ["met5", 0.500, 1139.680], ["met5", 3469.740, 1139.680],
+  ["met5", 0.500, 1085.280], ["met5", 3469.740, 1085.280],
+  ["met5", 0.500, 1030.880], ["met5", 3469.740, 1030.880],
+  ["met5", 0.500, 976.480], ["met5", 3469.740, 976.480],
+  ["met5", 0.500, 922.080], ["met5", 3469.740, 922.080],
+  ["met5", 0.500, 867.680], ["met5", 3469.740, 867.680],
+  ["met5", 0.500, 813.280], ["met5", 3469.740, 813.280],
+  ["met5", 0.500, 758.880], ["met5", 3469.740, 758.880],
+  ["met5", 0.500, 704.480], ["met5", 3469.740, 704.480],
+  ["met5", 0.500, 650.080], ["met5", 3469.740, 650.080],
+  ["met5", 0.500, 595.680], ["met5", 3469.740, 595.680],
+  ["met5", 0.500, 541.280], ["met5", 3469.740, 541.280],
+  ["met5", 0.500, 486.880], ["met5", 3469.740, 486.880],
+  ["met5", 0.500, 432.480], ["met5", 3469.740, 432.480],
+  ["met5", 0.500, 378.080], ["met5", 3469.740, 378.080],
+  ["met5", 0.500, 323.680], ["met5", 3469.740, 323.680],
+  ["met5", 0.500, 269.280], ["met5", 3469.740, 269.280],
+  ["met5", 0.500, 214.880], ["met5", 3469.740, 214.880],
+  ["met5", 0.500, 160.480], ["met5", 3469.740, 160.480],
+  ["met5", 0.500, 106.080], ["met5", 3469.740, 106.080],
+  ["met5", 0.500, 51.680], ["met5", 3469.740, 51.680]
 ]
 sources.VGND = [
-  ["met5", 0.500, 1710.880], ["met5", 3423.740, 1710.880],
-  ["met5", 0.500, 1656.480], ["met5", 3423.740, 1656.480],
-  ["met5", 0.500, 1602.080], ["met5", 3423.740, 1602.080],
-  ["met5", 0.500, 1547.680], ["met5", 3423.740, 1547.680],
-  ["met5", 0.500, 1493.280], ["met5", 3423.740, 1493.280],
-  ["met5", 0.500, 1438.880], ["met5", 3423.740, 1438.880],
-  ["met5", 0.500, 1384.480], ["met5", 3423.740, 1384.480],
-  ["met5", 0.500, 1330.080], ["met5", 3423.740, 1330.080],
-  ["met5", 0.500, 1275.680], ["met5", 3423.740, 1275.680],
-  ["met5", 0.500, 1221.280], ["met5", 3423.740, 1221.280],
-  ["met5", 0.500, 1166.880], ["met5", 3423.740, 1166.880],
-  ["met5", 0.500, 1112.480], ["met5", 3423.740, 1112.480],
-  ["met5", 0.500, 1058.080], ["met5", 3423.740, 1058.080],
-  ["met5", 0.500, 1003.680], ["met5", 3423.740, 1003.680],
-  ["met5", 0.500, 949.280], ["met5", 3423.740, 949.280],
-  ["met5", 0.500, 894.880], ["met5", 3423.740, 894.880],
-  ["met5", 0.500, 840.480], ["met5", 3423.740, 840.480],
-  ["met5", 0.500, 786.080], ["met5", 3423.740, 786.080],
-  ["met5", 0.500, 731.680], ["met5", 3423.740, 731.680],
-  ["met5", 0.500, 677.280], ["met5", 3423.740, 677.280],
-  ["met5", 0.500, 622.880], ["met5", 3423.740, 622.880],
-  ["met5", 0.500, 568.480], ["met5", 3423.740, 568.480],
-  ["met5", 0.500, 514.080], ["met5", 3423.740, 514.080],
-  ["met5", 0.500, 459.680], ["met5", 3423.740, 459.680],
-  ["met5", 0.500, 405.280], ["met5", 3423.740, 405.280],
-  ["met5", 0.500, 350.880], ["met5", 3423.740, 350.880],
-  ["met5", 0.500, 296.480], ["met5", 3423.740, 296.480],
-  ["met5", 0.500, 242.080], ["met5", 3423.740, 242.080],
-  ["met5", 0.500, 187.680], ["met5", 3423.740, 187.680],
-  ["met5", 0.500, 133.280], ["met5", 3423.740, 133.280],
-  ["met5", 0.500, 78.880], ["met5", 3423.740, 78.880],
-  ["met5", 0.500, 24.480], ["met5", 3423.740, 24.480]
+  ["met5", 0.500, 1656.480], ["met5", 3469.740, 1656.480],
+  ["met5", 0.500, 1602.080], ["met5", 3469.740, 1602.080],
+  ["met5", 0.500, 1547.680], ["met5", 3469.740, 1547.680],
+  ["met5", 0.500, 1493.280], ["met5", 3469.740, 1493.280],
+  ["met5", 0.500, 1438.880], ["met5", 3469.740, 1438.880],
+  ["met5", 0.500, 1384.480], ["met5", 3469.740, 1384.480],
+  ["met5", 0.500, 1330.080], ["met5", 3469.740, 1330.080],
+  ["met5", 0.500, 1275.680], ["met5", 3469.740, 1275.680],
+  ["met5", 0.500, 1221.280], ["met5", 3469.740, 1221.280],
+  ["met5", 0.500, 1166.880], ["met5", 3469.740, 1166.880],
+  ["met5", 0.500, 1112.480], ["met5", 3469.740, 1112.480],
+  ["met5", 0.500, 1058.080], ["met5", 3469.740, 1058.080],
+  ["met5", 0.500, 1003.680], ["met5", 3469.740, 1003.680],
+  ["met5", 0.500, 949.280], ["met5", 3469.740, 949.280],
+  ["met5", 0.500, 894.880], ["met5", 3469.740, 894.880],
+  ["met5", 0.500, 840.480], ["met5", 3469.740, 840.480],
+  ["met5", 0.500, 786.080], ["met5", 3469.740, 786.080],
+  ["met5", 0.500, 731.680], ["met5", 3469.740, 731.680],
+  ["met5", 0.500, 677.280], ["met5", 3469.740, 677.280],
+  ["met5", 0.500, 622.880], ["met5", 3469.740, 622.880],
+  ["met5", 0.500, 568.480], ["met5", 3469.740, 568.480],
+  ["met5", 0.500, 514.080], ["met5", 3469.740, 514.080],
+  ["met5", 0.500, 459.680], ["met5", 3469.740, 459.680],
+  ["met5", 0.500, 405.280], ["met5", 3469.740, 405.280],
+  ["met5", 0.500, 350.880], ["met5", 3469.740, 350.880],
+  ["met5", 0.500, 296.480], ["met5", 3469.740, 296.480],
+  ["met5", 0.500, 242.080], ["met5", 3469.740, 242.080],
+  ["met5", 0.500, 187.680], ["met5", 3469.740, 187.680],
+  ["met5", 0.500, 133.280], ["met5", 3469.740, 133.280],
+  ["met5", 0.500, 78.880], ["met5", 3469.740, 78.880],
+  ["met5", 0.500, 24.480], ["met5", 3469.740, 24.480]
 ]
