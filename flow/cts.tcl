@@ -308,8 +308,21 @@ proc timing_summary {label} {
 # The tree builder puts macros on a tree of their own, which clocks them well
 # ahead of the registers. Their clock pins leave the clock net here and join
 # the register tree once it is built.
-set macro_pins [macro_clock_pins]
-foreach {iterm net} $macro_pins {
+# Each pin's clock is noted here, since buffering the port's wire later moves
+# the loads to a new net.
+set macro_pins {}
+foreach {iterm net} [macro_clock_pins] {
+  set clock ""
+  foreach candidate [all_clocks] {
+    set bterm [$block findBTerm [get_full_name [lindex [get_property $candidate sources] 0]]]
+    if {$bterm ne "NULL" && [$bterm getNet] eq $net} {
+      set clock [get_name $candidate]
+    }
+  }
+  if {$clock eq ""} {
+    error "macro pin [pin_name $iterm] is on [$net getName], where no clock starts"
+  }
+  lappend macro_pins $iterm $clock
   $iterm disconnect
 }
 puts "cts: [expr {[llength $macro_pins] / 2}] macro clock pins taken off the clock nets"
@@ -406,16 +419,7 @@ dict for {clock root} $clock_roots {
 }
 unset_dont_use $clock_buffers
 set macro_moves {}
-foreach {iterm net} $macro_pins {
-  set clock ""
-  dict for {name root} $clock_roots {
-    if {[$root getName] eq [$net getName]} {
-      set clock $name
-    }
-  }
-  if {$clock eq ""} {
-    error "macro pin [pin_name $iterm] was on [$net getName], where no clock starts"
-  }
+foreach {iterm clock} $macro_pins {
   set pin [pin_name $iterm]
   dict set macro_clock $pin $clock
   set taps [dict get $clock_taps $clock]
