@@ -110,3 +110,23 @@ with a 10% derate and are estimates.
      - 168,094 (router), 36,926 (sign-off's checker)
      - 914,961
      - First route, First whole sign-off run
+   * - floorplan trials v0 to v8
+     - 8f4067b
+     - global placement, trial global route
+     - not timed
+     - not timed
+     - not timed
+     - 44,583 (v0) to 162 (v4); 1,038 (v8, kept)
+     - not run
+     - not repaired
+     - Floorplan trials
+   * - place-6
+     - 8f4067b
+     - placement, global route, clock tree
+     - -10.175 (-0.555 with placement parasitics, -3.843 after the tree)
+     - -1986.8 (-5491.5 after the tree)
+     - -0.193 (ff) after the tree, before the route stage's repair
+     - 90
+     - not run
+     - 862,227
+     - Sixth placement
