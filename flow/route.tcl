@@ -43,11 +43,10 @@ foreach {layer adjustment} $grt_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters $tie_cell -left 1 -right 1
-# Five rounds against overflow, not the placement's thirty: on place-5 each
-# took about 90 s without clearing it, and the router works from the guides
-# either way.
+# Fifteen rounds against overflow: on place-6 five left 3,251 (the place
+# stage's thirty had left 90 before the tree).
 tee -file $reports/route_global.txt -quiet \
-  [list global_route -congestion_iterations 5 -congestion_report_file $reports/route_congestion.rpt \
+  [list global_route -congestion_iterations 15 -congestion_report_file $reports/route_congestion.rpt \
     -allow_congestion -verbose]
 
 # antennas at global route
@@ -55,8 +54,11 @@ tee -file $reports/route_global.txt -quiet \
 # are repaired like any other. Diodes go in ahead of the timing repair, which
 # then sees their load. No ratio margin is asked for, since one of 30% put up
 # to 90 diodes on a single net and slowed its edges past 1.2 ns.
+# The repair's own reroute must allow the overflow that the global route
+# left: without -allow_congestion it fought that overflow single-threaded
+# and had not finished after 20 minutes on place-6 (and on place-5).
 if {$antenna_iterations > 0} {
-  repair_antennas $diode_cell -iterations $antenna_iterations
+  repair_antennas $diode_cell -iterations $antenna_iterations -allow_congestion
 }
 check_placement -verbose
 
@@ -73,7 +75,7 @@ if {$global_repair} {
   repair_timing -hold -hold_margin $hold_margin -verbose
   global_route -start_incremental
   detailed_placement -max_displacement {1000 300}
-  global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
   global_connect
   check_placement -verbose
   estimate_parasitics -global_routing
