@@ -1,5 +1,6 @@
 module sdt_word_queue #(
-  parameter int WIDTH = 1020
+  parameter int WIDTH = 1020,
+  parameter int SLICE = 128
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -12,13 +13,14 @@ module sdt_word_queue #(
   output logic             dropped
 );
 
+  localparam int SLICES = (WIDTH + SLICE - 1) / SLICE;
+
   logic [WIDTH-1:0] ring_head;
-  logic [2:0]       ring_clk;
   logic [2:0]       ring_load;
   logic [2:0]       read_slot;
   logic [2:0]       write_slot;
   logic [1:0]       count;
-  logic             head_clk;
+  logic             head_load;
   logic             head_free;
   logic             ring_empty;
   logic             ring_full;
@@ -53,42 +55,58 @@ module sdt_word_queue #(
   end
 
   // ring entries behind the head
+  // Each entry is clocked through one gate per slice of SLICE bits, all with
+  // the same enable, so that no gate drives a tree over the whole entry.
   for (genvar slot = 0; slot < 3; slot++) begin : g_ring
     logic [WIDTH-1:0] entry;
 
     assign ring_load[slot] = push & write_slot[slot];
 
-    sdt_clock_gate u_gate (
-      .clk(clk),
-      .enable(ring_load[slot]),
-      .test_enable(scan_en),
-      .gclk(ring_clk[slot])
-    );
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      localparam int LOW = slice * SLICE;
+      localparam int BITS = (WIDTH - LOW < SLICE) ? WIDTH - LOW : SLICE;
+      logic slice_clk;
 
-    always_ff @(posedge ring_clk[slot] or negedge rst_n) begin
-      if (!rst_n) begin
-        entry <= '0;
-      end else begin
-        entry <= write_entry;
+      sdt_clock_gate u_gate (
+        .clk(clk),
+        .enable(ring_load[slot]),
+        .test_enable(scan_en),
+        .gclk(slice_clk)
+      );
+
+      always_ff @(posedge slice_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry[LOW +: BITS] <= '0;
+        end else begin
+          entry[LOW +: BITS] <= write_entry[LOW +: BITS];
+        end
       end
     end
   end
 
   assign ring_head = ({WIDTH{read_slot[0]}} & g_ring[0].entry) | ({WIDTH{read_slot[1]}} & g_ring[1].entry) | ({WIDTH{read_slot[2]}} & g_ring[2].entry);
 
-  // head
-  sdt_clock_gate u_head_gate (
-    .clk(clk),
-    .enable(take_ring | take_word),
-    .test_enable(scan_en),
-    .gclk(head_clk)
-  );
+  // head, gated by slices like the ring entries
+  assign head_load = take_ring | take_word;
 
-  always_ff @(posedge head_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      head_entry <= '0;
-    end else begin
-      head_entry <= ring_empty ? write_entry : ring_head;
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_head_slice
+    localparam int LOW = slice * SLICE;
+    localparam int BITS = (WIDTH - LOW < SLICE) ? WIDTH - LOW : SLICE;
+    logic slice_clk;
+
+    sdt_clock_gate u_gate (
+      .clk(clk),
+      .enable(head_load),
+      .test_enable(scan_en),
+      .gclk(slice_clk)
+    );
+
+    always_ff @(posedge slice_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_entry[LOW +: BITS] <= '0;
+      end else begin
+        head_entry[LOW +: BITS] <= ring_empty ? write_entry[LOW +: BITS] : ring_head[LOW +: BITS];
+      end
     end
   end
 
