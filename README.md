@@ -2,25 +2,25 @@
 
 `sdt_top` is the serial-bus decode trigger of the Antlion acquisition ASIC: one flat hard block in the sky130 high-density cells (sky130hd) with seven SRAM macros, clocked at 78.125 MHz. It takes 32 logic lanes at 16 samples per clock, turns lane transitions and asynchronous bit sample points into time-ordered events, decodes I2C, SPI, UART, LIN and CAN FD in a microcoded bit engine over 128 contexts at one event per cycle, compares every completed field against a bank of 16 masked comparators, and sends decoded-field and trigger records east. The design is described in the specification and the interface document under `doc/`.
 
-![Routed sdt_top, run route-1](runs/route-1.png)
+![Placed sdt_top, run place-6](runs/place-6.png)
 
-The block is not signed off. It has been taken through the whole flow once, to a routed database and GDS, and through one whole sign-off run, which fails (runs/signoff-1.rst; its DRC had not finished, and so its record was not written, when this was landed). Setup misses by several nanoseconds and the global route overflows, both from the front end's placement (runs/place-4.rst). The figures come from the bench of commit 27b81fe and from the runs named beside them; route-1 is the route stage of commit 27b81fe, run once with its repair and antenna steps left out (`ROUTE_PASSES=1 ANTENNA_ITERATIONS=0 SETUP_MOVES=0 GLOBAL_REPAIR=0`), on the clock tree of place-5 (netlist of commit 8f4067b).
+The block is not signed off. The last whole sign-off run is still the first one (runs/signoff-1.rst, on route-1, whose DRC had not finished when it was landed). Since then the floorplan gives the front end 42% of the core width (runs/floorplan-trials.rst), which brought the placed setup from -4.62 to -0.555 ns and the placement's global route overflow from 42,947 to 90 (place-6, runs/place-6.rst). A clean `make signoff` run of commit ffb0a03 continues place-6; its route stage (route-2, runs/route-2.rst) was still repairing hold at global route when this was landed, so no second whole sign-off run and no routed figures of it are recorded yet. The picture above is place-6; runs/route-1.png is the last routed layout. The figures come from the bench of the RTL of commit 14693ae (CI) and from the runs named beside them.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | -14.35 ns after routing (extracted); -4.62 ns after placement (placement parasitics) | route-1, place-5 |
-| hold at ss and ff, 40 ps uncertainty | >= 0 | -1.24 ns at ss and -0.48 ns at ff after routing, with the repair at global route left out; +0.057 ns at ff after the tree | signoff-1, place-5 |
+| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | -0.555 ns after placement (placement parasitics), -3.84 ns after the tree, -4.65 ns at global route after setup repair; -14.35 ns routed on the old floorplan | place-6, route-2, route-1 |
+| hold at ss and ff, 40 ps uncertainty | >= 0 | -2.53 ns at ss and -1.38 ns at ff at global route before hold repair (the word queue's gated entries); -1.24 ns at ss and -0.48 ns at ff routed on the old floorplan | route-2, signoff-1 |
 | clk_reg 25 MHz, asynchronous | met | met after routing: setup +19.45 ns, hold +0.28 ns at ss and +0.05 ns at ff | route-1 |
 | throughput | 1,000 events per kcycle | 1,000 | bench workload |
 | latency, sample word to trigger | at most 12 cycles | 10 | bench workload |
-| utilization | 46% | 42.9% on the routed database | route-1 |
-| outline | about 2:1, long side west to east | 3,424 x 1,735 um (1.97:1) | place-5 |
-| global route overflow | 0 | 42,947 at placement, 65,169 at the route stage | place-5, route-1 |
-| router violations | 0 | 168,094 by the router after two passes; 36,926 markers from sign-off's checker | route-1, signoff-1 |
-| max transition on signal nets | 1.2 ns | 3,252 pins over at ss, worst 5.59 ns | signoff-1 |
-| hold buffers | under 8% of cell area | 1.62% after the clock tree | place-5 tree |
+| utilization | 46% | 41.7% after placement, 43.5% after the tree (routed: 42.9% on the old floorplan) | place-6, route-1 |
+| outline | about 2:1, long side west to east | 3,470 x 1,681 um (2.06:1) | place-6 |
+| global route overflow | 0 | 90 at placement (thirty rounds), 1,767 at the route stage (fifteen rounds, after the tree) | place-6, route-2 |
+| router violations | 0 | not routed yet on this floorplan; 168,094 on the old one | route-1 |
+| max transition on signal nets | 1.2 ns | 2,059 slew misses at global route before repair; 3,252 pins over at ss on the old floorplan's routed run | route-2, signoff-1 |
+| hold buffers | under 8% of cell area | 2.17% after the clock tree | place-6 tree |
 | static IR drop | under 2% per rail | 0.49% VPWR, 0.47% VGND (estimate: SRAM power as the requirements assume) | signoff-1 |
-| cells | about 36,000 (estimate) | 49,674 by unit, 68,549 in the flat netlist | synth-2 |
+| cells | about 36,000 (estimate) | 49,674 by unit, 68,549 in the flat netlist (68,013 with the sliced queue gates) | synth-2, 14693ae |
 
 Figures through the SRAM macros rest on their typical-only Liberty with a 10% derate and are estimates.
 
@@ -55,12 +55,13 @@ It checks that the committed vectors are what the model writes, runs `signoff ru
 
 ## Open items
 
-- Setup misses at ss: the lane timers' count loops, the queue's ring clock-gate enables, reset recovery into the comparators and the trigger, and the merger's search (-4.62 ns after placement, -5.83 ns after the tree, -14.35 ns after routing). Repair cannot shorten them: the flat front end spreads each lane timer's flops over up to 2 mm of the channel (runs/place-4.rst). The next step is to keep the front end's hierarchy through synthesis and place the lane timers, the queue and the merger in regions by data flow.
-- The global route overflows (42,947 at placement, 65,169 at the route stage) and the router left 168,094 violations after its two passes. route-1 skipped antenna repair and the repair at global route, to reach sign-off at all; the full route stage (antenna repair, setup and hold repair at global route, four router passes) did not finish within the session on this layout.
-- The whole sign-off run (runs/signoff-1.rst) fails; each failing check stands in `signoff/pending` with its figure and cause.
-- RTL freeze is not declared. The timing misses above may still need RTL changes to the front end, and no routed run meets the targets yet.
+- No whole sign-off run on the new floorplan yet. The clean `make signoff` run of commit ffb0a03 (place-6, route-2) was in the route stage's hold repair when this was landed; its routed figures, the second whole sign-off run and `runs/signoff.csv` are still to come. The first whole run (signoff-1) stands in `signoff/pending`, each failing check with its figure and cause.
+- Setup misses at ss. After the tree the worst paths are the merger's search (`u_merge.slot_after`, `m1_point`, -3.84 ns) and the enables of the word queue's clock gates; at global route setup repair stopped at -4.65 ns after 1,270 moves. The lane timers' count loops follow (-0.555 ns at placement).
+- Hold at global route: 5,703 endpoints, worst -2.53 ns at ss, on the word queue's ring entries, each clocked through one gate over 1,020 bits whose subtree the global route made about 3.5 ns later than the tree stage estimated. Commit 14693ae clocks each entry and the head through eight gates of 128 bits (same enables; bench, coverage and mutants pass). A clean run of that commit had placed it (setup -1.485 ns at placement, a different placement of the changed netlist) when this was landed; its tree and route are not yet seen.
+- Port registers stand up to 0.681 ns off the mean clock arrival at ss after the tree, over the 0.5 ns that sign-off allows.
+- RTL freeze is not declared: the timing above still calls for front-end RTL changes.
 - The B-stepping ECO is not started.
-- Two mutants survive, both flops without reset whose reset value reaches no output (`u_reg_if.in_flight`, `u_comparators.hit_op_write`); 29 of 30 detected.
+- Three mutants have survived in the draws so far: two flops without reset whose reset value reaches no output (`u_reg_if.in_flight`, `u_comparators.hit_op_write`), and, in the draw of commit 14693ae, `u_edge.g_lane[10].u_timer.position[3]` stuck at 1 in the sample pick `samples[position[3:0]]`. The bench does not catch the last one; the likely reason, found by reading and not yet checked, is that no run has a lane whose level differs between a timer point at positions 0 to 7 of a word and the sample eight later. A better test is still to be written.
 - test_mode bypasses the two reset synchronizers only, not the synchronous-reset synchronizer or the register interface's toggle-clear synchronizer (see the specification).
 - The locked limit plans 72,000 cells where the requirements estimate about 36,000. The project keeps the locked figure and lists the difference in `signoff/pending`.
 - This is one flat level, so flat timing across a hierarchy does not apply.
