@@ -52,3 +52,9 @@ Hold repair found 5,703 endpoints; the worst, the word queue's ring entry 1
 (``u_edge.u_queue.g_ring[1].entry[789]``, -1.888 ns), is clocked through the
 gate of all 1,020 bits of that entry, whose subtree the global route made
 about 3.5 ns later than the tree stage had estimated.
+
+When this record was written, hold repair had run about 4,300 iterations in
+2 hours and added 1.2% of area; the worst hold slack read -1.704 ns and the
+total -364 ns, both at ss. Detailed routing had not started. Commit 14693ae
+slices those gates (runs/place-7.rst), after which the tree stage's hold
+repair leaves no miss.

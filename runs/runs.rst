@@ -130,3 +130,23 @@ with a 10% derate and are estimates.
      - not run
      - 862,227
      - Sixth placement
+   * - route-2
+     - 8f4067b
+     - route stage of place-6's tree: global route, antenna repair, setup and hold repair at global route (unfinished)
+     - -7.821 at global route before repair, -4.647 after setup repair
+     - -23473.6 before repair, -5062.1 after setup repair
+     - -2.532 (ss), -1.378 (ff) before hold repair
+     - 1,767
+     - not routed yet
+     - not recorded
+     - Second route (unfinished)
+   * - place-7
+     - 14693ae
+     - placement, global route, clock tree
+     - -11.895 (-1.485 with placement parasitics, -2.540 after the tree)
+     - -3011.3 (-2262.7 after the tree)
+     - +0.303 (ss), +0.057 (ff) after the tree
+     - 954
+     - not run
+     - 876,843
+     - Seventh placement and its clock tree

@@ -4,11 +4,11 @@
 
 ![Placed sdt_top, run place-6](runs/place-6.png)
 
-The block is not signed off. The last whole sign-off run is still the first one (runs/signoff-1.rst, on route-1, whose DRC had not finished when it was landed). Since then the floorplan gives the front end 42% of the core width (runs/floorplan-trials.rst), which brought the placed setup from -4.62 to -0.555 ns and the placement's global route overflow from 42,947 to 90 (place-6, runs/place-6.rst). A clean `make signoff` run of commit ffb0a03 continues place-6; its route stage (route-2, runs/route-2.rst) was still repairing hold at global route when this was landed, so no second whole sign-off run and no routed figures of it are recorded yet. The picture above is place-6; runs/route-1.png is the last routed layout. The figures come from the bench of the RTL of commit 14693ae (CI) and from the runs named beside them.
+The block is not signed off. The last whole sign-off run is still the first one (runs/signoff-1.rst, on route-1, whose DRC had not finished when it was landed). Since then the floorplan gives the front end 42% of the core width (runs/floorplan-trials.rst), which brought the placed setup from -4.62 to -0.555 ns and the placement's global route overflow from 42,947 to 90 (place-6, runs/place-6.rst). A clean `make signoff` run of commit ffb0a03 continues place-6; its route stage (route-2, runs/route-2.rst) was still repairing hold at global route when this was landed, so no second whole sign-off run and no routed figures of it are recorded yet. A second clean run, of commit 14693ae with the word queue's clock gates sliced, had built its tree (place-7, runs/place-7.rst). The picture above is place-6; runs/route-1.png is the last routed layout. The figures come from the bench of the RTL of commit 14693ae (CI) and from the runs named beside them.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | -0.555 ns after placement (placement parasitics), -3.84 ns after the tree, -4.65 ns at global route after setup repair; -14.35 ns routed on the old floorplan | place-6, route-2, route-1 |
+| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | -0.555 ns after placement (placement parasitics), -3.84 ns after the tree, -4.65 ns at global route after setup repair; -2.54 ns after the tree with the queue's gates sliced; -14.35 ns routed on the old floorplan | place-6, route-2, place-7, route-1 |
 | hold at ss and ff, 40 ps uncertainty | >= 0 | -2.53 ns at ss and -1.38 ns at ff at global route before hold repair (the word queue's gated entries); -1.24 ns at ss and -0.48 ns at ff routed on the old floorplan | route-2, signoff-1 |
 | clk_reg 25 MHz, asynchronous | met | met after routing: setup +19.45 ns, hold +0.28 ns at ss and +0.05 ns at ff | route-1 |
 | throughput | 1,000 events per kcycle | 1,000 | bench workload |
@@ -18,7 +18,7 @@ The block is not signed off. The last whole sign-off run is still the first one 
 | global route overflow | 0 | 90 at placement (thirty rounds), 1,767 at the route stage (fifteen rounds, after the tree) | place-6, route-2 |
 | router violations | 0 | not routed yet on this floorplan; 168,094 on the old one | route-1 |
 | max transition on signal nets | 1.2 ns | 2,059 slew misses at global route before repair; 3,252 pins over at ss on the old floorplan's routed run | route-2, signoff-1 |
-| hold buffers | under 8% of cell area | 2.17% after the clock tree | place-6 tree |
+| hold buffers | under 8% of cell area | 2.17% after the clock tree; 1.37% with the queue's gates sliced | place-6, place-7 |
 | static IR drop | under 2% per rail | 0.49% VPWR, 0.47% VGND (estimate: SRAM power as the requirements assume) | signoff-1 |
 | cells | about 36,000 (estimate) | 49,674 by unit, 68,549 in the flat netlist (68,013 with the sliced queue gates) | synth-2, 14693ae |
 
@@ -57,7 +57,7 @@ It checks that the committed vectors are what the model writes, runs `signoff ru
 
 - No whole sign-off run on the new floorplan yet. The clean `make signoff` run of commit ffb0a03 (place-6, route-2) was in the route stage's hold repair when this was landed; its routed figures, the second whole sign-off run and `runs/signoff.csv` are still to come. The first whole run (signoff-1) stands in `signoff/pending`, each failing check with its figure and cause.
 - Setup misses at ss. After the tree the worst paths are the merger's search (`u_merge.slot_after`, `m1_point`, -3.84 ns) and the enables of the word queue's clock gates; at global route setup repair stopped at -4.65 ns after 1,270 moves. The lane timers' count loops follow (-0.555 ns at placement).
-- Hold at global route: 5,703 endpoints, worst -2.53 ns at ss, on the word queue's ring entries, each clocked through one gate over 1,020 bits whose subtree the global route made about 3.5 ns later than the tree stage estimated. Commit 14693ae clocks each entry and the head through eight gates of 128 bits (same enables; bench, coverage and mutants pass). A clean run of that commit had placed it (setup -1.485 ns at placement, a different placement of the changed netlist) when this was landed; its tree and route are not yet seen.
+- Hold at global route: 5,703 endpoints, worst -2.53 ns at ss, on the word queue's ring entries, each clocked through one gate over 1,020 bits whose subtree the global route made about 3.5 ns later than the tree stage estimated. Commit 14693ae clocks each entry and the head through eight gates of 128 bits (same enables; bench, coverage and mutants pass). A clean run of that commit (place-7, runs/place-7.rst) placed it worse (setup -1.485 ns at placement, overflow 954), yet after its tree setup reads -2.54 ns against place-6's -3.84 ns, the insertion delay is 0.8 ns shorter and hold is met at ss and ff with 1.37% hold buffers; its route stage had just started when this was landed.
 - Port registers stand up to 0.681 ns off the mean clock arrival at ss after the tree, over the 0.5 ns that sign-off allows.
 - RTL freeze is not declared: the timing above still calls for front-end RTL changes.
 - The B-stepping ECO is not started.
