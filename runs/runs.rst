@@ -150,3 +150,13 @@ with a 10% derate and are estimates.
      - not run
      - 876,843
      - Seventh placement and its clock tree
+   * - tree probes a to f
+     - 8f4067b
+     - clock tree up to its report, on place-5's placed database
+     - not repaired
+     - not repaired
+     - not repaired
+     - not routed
+     - not run
+     - not recorded
+     - Clock tree probes
