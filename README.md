@@ -34,7 +34,7 @@ Figures through the SRAM macros rest on their typical-only Liberty with a 10% de
 bash .ci/run
 ```
 
-It checks that the committed vectors are what the model writes, runs `signoff run signoff/sdt.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement (`make gplace`: synthesis, floorplan, power grid, scan replacement, global placement, chain stitching and legalization), then `signoff run signoff/sdt.toml --early` on that database and the floorplan check, and ends with a line `N passed, N failed`. A run at two threads took 656 s: 245 s to global placement with the function checks (502 s) beside it, then 110 s for the early run and 39 s for the floorplan check.
+It checks that the committed vectors are what the model writes, runs `signoff run signoff/sdt.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement (`make gplace`: synthesis, floorplan, power grid, scan replacement, global placement, chain stitching and legalization), then `signoff run signoff/sdt.toml --early` on that database and the floorplan check, and ends with a line `N passed, N failed`. A run at three threads on commit a8c8eba took about 590 s: 366 s to global placement with the function checks (473 s) beside it, then 87 s for the early run and 23 s for the floorplan check.
 
 ## Building
 
