@@ -1643,8 +1643,10 @@ module sdt_tb;
   localparam int LANES_SWEEPS = 4;
   localparam int LANES_PROFILE_PHASES = 16;
   localparam int LANES_ARM_PHASES = 32;
+  localparam int LANES_PICK_PHASES = 4;
   localparam int FIRST_PROFILE_PHASE = LANES_PHASES + LANES_SWEEPS;
   localparam int FIRST_ARM_PHASE = FIRST_PROFILE_PHASE + LANES_PROFILE_PHASES;
+  localparam int FIRST_PICK_PHASE = FIRST_ARM_PHASE + LANES_ARM_PHASES;
   localparam int ARM_TRAINS = 6;
 
   localparam int LANE_CONTEXTS = 24;
@@ -1656,6 +1658,9 @@ module sdt_tb;
   localparam int ARM_RETURN_AHEAD = 4;
   localparam int PROFILE_GROUP_WORDS = 12;
   localparam int PROFILE_LONG = 32768;
+  localparam int PICK_PROFILE = 2;
+  localparam int PICK_PERIOD = 64;
+  localparam int PICK_POINT = 64;
   int profile_periods [8] = '{33, 47, 58, 71, 36, 90, 52, 64};
   int profile_points [8] = '{16, 23, 29, 35, 18, 45, 26, 32};
   int lanes_period [8] = '{32, 48, 40, 64, 20, 100, 36, 80};
@@ -1716,6 +1721,7 @@ module sdt_tb;
   int lanes_coincidences = 0;
   int lanes_type_blocks = 0;
   int lanes_triples = 0;
+  logic [15:0] lanes_picked [32];
 
   function automatic void collect_lanes_records();
     if (fld_valid) begin
@@ -1832,6 +1838,7 @@ module sdt_tb;
           if ((moves & ((16'h1 << point) - 16'h1)) == 0) begin
             generated = 1'b1;
             keys.push_back(64 * point + 2 * l + 1);
+            if ((moves >> (point + 1)) != 0) lanes_picked[l][point] = 1'b1;
             numbers[l] = lanes_counter[l];
             lanes_counter[l] = (lanes_counter[l] + 1) % 64;
             if (lanes_arm_pending[l] && lanes_arm_target[l] == numbers[l]) begin
@@ -2285,6 +2292,78 @@ module sdt_tb;
     end
   endfunction
 
+  // One lane at a time, one test for each sample p from 0 to 14. An edge at sample p starts the timer, whose first point
+  // falls on sample p four words later, and an edge back to the idle level follows at sample p + 1 of that word. The
+  // point must take its level from sample p, before that edge, and so count no idle bit. With idle bits 2 the timer then
+  // stops on the second point after the edge. A level taken from any later sample of the word stops it one point early.
+  function automatic void lanes_make_picks(int first_lane);
+    logic [511:0] data;
+    logic [15:0] mask;
+    logic level [32];
+    int lane;
+    int sample;
+    int step;
+    int toggle_sample;
+    int words;
+    bit busy;
+    lanes_word_count = 0;
+    for (int l = 0; l < lane_count; l++) level[l] = lanes_last[l];
+    lane = first_lane;
+    sample = 0;
+    step = 0;
+    words = 0;
+    forever begin
+      toggle_sample = -1;
+      if (lane < first_lane + 8) begin
+        case (step)
+          0: begin
+            if (!lanes_running[lane]) begin
+              toggle_sample = sample;
+              step = 1;
+            end
+          end
+          1: begin
+            if (lanes_running[lane] && lanes_next[lane] >= 16 * lanes_valid_words &&
+                lanes_next[lane] < 16 * lanes_valid_words + 16) begin
+              toggle_sample = int'(lanes_next[lane] - 16 * lanes_valid_words) + 1;
+              step = 2;
+            end
+          end
+          default: begin
+            if (!lanes_running[lane]) begin
+              step = 0;
+              sample++;
+              if (sample == 15) begin
+                lane++;
+                sample = 0;
+              end
+            end
+          end
+        endcase
+      end
+      for (int l = 0; l < lane_count; l++) data[16 * l +: 16] = {16{level[l]}};
+      if (toggle_sample >= 0 && toggle_sample < 16) begin
+        mask = 16'hffff << toggle_sample;
+        data[16 * lane +: 16] = level[lane] ? ~mask : mask;
+        level[lane] = ~level[lane];
+      end
+      lanes_push_word({1'b1, data});
+      lanes_model_word(data, words);
+      words++;
+      busy = 1'b0;
+      for (int l = 0; l < lane_count; l++) if (lanes_running[l]) busy = 1'b1;
+      if (lane >= first_lane + 8 && !busy) break;
+      if (words == LANES_DEPTH - 48) begin
+        fail($sformatf("lanes pick phase from lane %0d does not settle", first_lane));
+        break;
+      end
+    end
+    for (int i = 0; i < 40; i++) begin
+      lanes_push_word({1'b1, data});
+      lanes_model_word(data, words + i);
+    end
+  endfunction
+
   function automatic int lanes_comparator(int context_number);
     return (context_number - 1) % COMPARATORS;
   endfunction
@@ -2395,6 +2474,17 @@ module sdt_tb;
     write_register(ADDRESS_LANE_MAP + 16'(lane), 32'(lanes_map[lane]));
   endtask
 
+  // every lane on the pick profile with both edges, idle bits 2 and its present level as idle level
+  task automatic setup_picks();
+    lanes_period[PICK_PROFILE] = PICK_PERIOD;
+    lanes_point[PICK_PROFILE] = PICK_POINT;
+    write_register(ADDRESS_PROFILE + 16'(PICK_PROFILE), {16'(PICK_POINT), 16'(PICK_PERIOD)});
+    for (int l = 0; l < lane_count; l++) begin
+      lanes_control[l] = {5'd2, lanes_last[l], 3'd0, 3'(PICK_PROFILE), 1'b1, 1'b1, 1'b1, 1'b1};
+      write_register(ADDRESS_LANE_CTRL + 16'(l), {16'h0, lanes_control[l]});
+    end
+  endtask
+
   task automatic run_lanes();
     logic [31:0] status;
     logic [31:0] expected_time;
@@ -2448,12 +2538,13 @@ module sdt_tb;
       lanes_phase[l] = 1'b0;
       lanes_counter[l] = 0;
       lanes_arm_pending[l] = 1'b0;
+      lanes_picked[l] = 16'h0;
       lanes_map[l] = 1 + l % LANE_CONTEXTS;
       write_register(ADDRESS_LANE_MAP + 16'(l), 32'(lanes_map[l]));
       write_register(ADDRESS_LANE_CTRL + 16'(l), {16'h0, lanes_control[l]});
     end
 
-    for (int phase = 0; phase < FIRST_ARM_PHASE + LANES_ARM_PHASES; phase++) begin
+    for (int phase = 0; phase < FIRST_PICK_PHASE + LANES_PICK_PHASES; phase++) begin
       if (phase < LANES_PHASES) begin
 
         // each lane runs without its timer in the phase three after its own
@@ -2476,9 +2567,11 @@ module sdt_tb;
         for (int t = 0; t < 4; t++) write_register(ADDRESS_TRIGGER + 16'(2 * t + 1), 32'h0);
       end else if (phase >= FIRST_PROFILE_PHASE && phase < FIRST_ARM_PHASE) begin
         setup_profile_phase(phase - FIRST_PROFILE_PHASE);
-      end else if (phase >= FIRST_ARM_PHASE) begin
+      end else if (phase >= FIRST_ARM_PHASE && phase < FIRST_PICK_PHASE) begin
         if (phase == FIRST_ARM_PHASE) setup_arms();
         start_arm_phase(phase - FIRST_ARM_PHASE);
+      end else if (phase == FIRST_PICK_PHASE) begin
+        setup_picks();
       end
       first_record = lanes_expected_context.size();
       first_trigger = lanes_seen_fired.size();
@@ -2487,7 +2580,8 @@ module sdt_tb;
       if (phase < LANES_PHASES) lanes_make_phase(phase);
       else if (phase < FIRST_PROFILE_PHASE) lanes_make_sweep(8 * (phase - LANES_PHASES));
       else if (phase < FIRST_ARM_PHASE) lanes_make_profiles(phase - FIRST_PROFILE_PHASE);
-      else lanes_make_arms(phase - FIRST_ARM_PHASE);
+      else if (phase < FIRST_PICK_PHASE) lanes_make_arms(phase - FIRST_ARM_PHASE);
+      else lanes_make_picks(8 * (phase - FIRST_PICK_PHASE));
 
       // trigger t and comparator (c - 1) mod COMPARATORS serve context c = 4 * phase + t + 1, and the mask bits of
       // absent comparators are set to show that they are ignored
@@ -2558,7 +2652,7 @@ module sdt_tb;
 
       // every arm phase ends with one late arm
       read_register(ADDRESS_STATUS, status);
-      if (phase < FIRST_ARM_PHASE) begin
+      if (phase < FIRST_ARM_PHASE || phase >= FIRST_PICK_PHASE) begin
         if (status != 0) fail($sformatf("STATUS is %h after lanes phase %0d, expected 0", status, phase));
       end else begin
         if (status != 32'h2) fail($sformatf("STATUS is %h after the arms of lane %0d, expected 2 (arm_late)", status,
@@ -2579,6 +2673,10 @@ module sdt_tb;
     if (lanes_type_blocks != (COMPARATORS < LANE_CONTEXTS ? COMPARATORS : LANE_CONTEXTS))
       fail("a comparator of one field type met no record of another type");
     if (lanes_triples != 10 * LANES_PROFILE_PHASES) fail("the profile phases did not start every lane triple");
+    for (int l = 0; l < lane_count; l++)
+      if ((lanes_picked[l] & 16'h7fff) != 16'h7fff)
+        fail($sformatf("lane %0d lacks a timer point with a later edge in its word at some sample from 0 to 14 (%h)", l,
+                       lanes_picked[l]));
     if (lanes_late_arms != LANES_ARM_PHASES * ARM_TRAINS || lanes_switches != 2 * LANES_ARM_PHASES * ARM_TRAINS)
       fail("the arm phases did not arm as planned");
     figure_lines.push_back($sformatf("FIGURE cycles %0d", acq_edge));
