@@ -347,7 +347,12 @@ foreach clock [all_clocks] {
 # middle of the die unbuffered (over 1 mm and 0.9 ns of slew at ss). A chain of
 # buffers along it delays every sink alike. The buffer next to the loads goes
 # in first, since each one takes over all loads of the port's net.
-set port_buffer_step 800.0
+# Buffers stand 300 um apart. With 800 um, the global route of place-7 took
+# clk_acq from its port buffer to the root (900 um) through the west region's
+# overflow at 1.53 pF (0.21 pF estimated), with 2.2 ns edges at the root, and
+# paths from the free registers' tree to the gated ones saw about 2 ns of
+# skew.
+set port_buffer_step 300.0
 dict for {clock root} $clock_roots {
   set box [[lindex [[lindex [$root getBTerms] 0] getBPins] 0] getBBox]
   set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -479,6 +484,12 @@ tee -file $timing -append -quiet [list timing_summary "tree built, before repair
 set repair_iterations 3000
 repair_design -slew_margin $slew_margin
 repair_timing -setup -max_iterations $repair_iterations -verbose
+
+# A second setup pass that tries buffer removal first. On place-7's tree the
+# first pass stopped at -2.54 ns with chains of up to 41 rebuffers on the
+# lane timers' paths, and this pass took it to -1.23 ns (TNS -2,176 to
+# -467 ns) for 0.3% of area, with hold unchanged.
+repair_timing -setup -max_iterations 1000 -sequence "unbuffer,sizeup,swap,buffer,clone" -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement -max_displacement {1000 300}
