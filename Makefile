@@ -33,7 +33,7 @@ export SDT_SDC := $(FLOW_SDC)
 export THREADS
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all views synth floorplan pdn gplace trial-route place cts route finish handoff eco clean
+.PHONY: all views synth floorplan pdn gplace trial-route place cts groute route finish handoff eco clean
 all: place
 
 views:
@@ -82,7 +82,7 @@ place: gplace
 ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
 else
-cts route finish handoff:
+cts groute route finish handoff:
 	@echo "$@: not implemented yet" >&2; exit 1
 endif
 

@@ -11,8 +11,9 @@ HOLD_MARGIN ?= 0.06
 SLEW_MARGIN ?= 35
 REPAIR := SDT_HOLD_MARGIN=$(HOLD_MARGIN) SDT_SLEW_MARGIN=$(SLEW_MARGIN)
 
-# route stage effort: router passes, antenna repair rounds, setup moves and
-# whether the global route's repair runs at all
+# route effort: antenna repair rounds, setup moves and whether the global
+# route's repair runs at all (groute stage), router passes before and after
+# the last antenna repair (route stage)
 # A congested layout's first pass can set them low to reach sign-off sooner.
 # Twelve router passes bound the stage's time on a layout whose global route
 # is nearly clean; the passes left unused cost nothing.
@@ -20,8 +21,11 @@ ROUTE_PASSES ?= 12
 ANTENNA_ITERATIONS ?= 5
 SETUP_MOVES ?= 3000
 GLOBAL_REPAIR ?= 1
+ANTENNA_ROUTE_PASSES ?= 3
+GROUTE_EFFORT := SDT_ANTENNA_ITERATIONS=$(ANTENNA_ITERATIONS) SDT_SETUP_MOVES=$(SETUP_MOVES) \
+  SDT_GLOBAL_REPAIR=$(GLOBAL_REPAIR)
 ROUTE_EFFORT := SDT_ROUTE_PASSES=$(ROUTE_PASSES) SDT_ANTENNA_ITERATIONS=$(ANTENNA_ITERATIONS) \
-  SDT_SETUP_MOVES=$(SETUP_MOVES) SDT_GLOBAL_REPAIR=$(GLOBAL_REPAIR)
+  SDT_ANTENNA_ROUTE_PASSES=$(ANTENNA_ROUTE_PASSES)
 
 PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
@@ -46,9 +50,14 @@ cts: place
 	  "$(OUT)/cts.odb $(OUT)/reports/cts_clock.txt $(OUT)/reports/cts_timing.txt $(OUT)/reports/cts_hold.txt" \
 	  env SDT_SDC=$(FLOW_SDC) $(REPAIR) $(OPENROAD) flow/cts.tcl
 
-route: cts
-	@$(STAGE) route $(OUT) "flow/route.tcl $(KIT) $(OUT)/cts.odb $(CONSTRAINTS)" \
-	  "$(OUT)/grouted.odb $(OUT)/routed.odb $(OUT)/reports/route_timing.txt $(OUT)/reports/route_summary.txt" \
+groute: cts
+	@$(STAGE) groute $(OUT) "flow/groute.tcl $(KIT) $(OUT)/cts.odb $(CONSTRAINTS)" \
+	  "$(OUT)/grouted.odb $(OUT)/reports/route_global.txt $(OUT)/reports/route_timing.txt" \
+	  env SDT_SDC=$(FLOW_SDC) $(REPAIR) $(GROUTE_EFFORT) $(OPENROAD) flow/groute.tcl
+
+route: groute
+	@$(STAGE) route $(OUT) "flow/route.tcl $(KIT) $(OUT)/grouted.odb $(OUT)/reports/route_global.txt $(CONSTRAINTS)" \
+	  "$(OUT)/routed.odb $(OUT)/reports/routed_timing.txt $(OUT)/reports/route_summary.txt" \
 	  env SDT_SDC=$(FLOW_SDC) $(REPAIR) $(ROUTE_EFFORT) $(OPENROAD) flow/route.tcl
 
 finish: route

@@ -1,6 +1,6 @@
 source flow/kit.tcl
 
-read_db $out/cts.odb
+read_db $out/grouted.odb
 load_layers
 load_dont_use
 set block [ord::get_db_block]
@@ -18,9 +18,8 @@ proc effort {name default} {
   expr {[info exists ::env($name)] ? $::env($name) : $default}
 }
 set antenna_iterations [effort SDT_ANTENNA_ITERATIONS 5]
-set repair_iterations [effort SDT_SETUP_MOVES 3000]
 set route_iterations [effort SDT_ROUTE_PASSES 12]
-set global_repair [effort SDT_GLOBAL_REPAIR 1]
+set antenna_route_iterations [effort SDT_ANTENNA_ROUTE_PASSES 3]
 
 proc timing_summary {label} {
   global slow_corner fast_corner
@@ -37,53 +36,6 @@ proc timing_summary {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# global route
-# Signals stay on met1 to met4, and met5 carries the grid only.
-foreach {layer adjustment} $grt_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_placement_padding -masters $tie_cell -left 1 -right 1
-# Fifteen rounds against overflow: on place-6 five left 3,251 (the place
-# stage's thirty had left 90 before the tree).
-tee -file $reports/route_global.txt -quiet \
-  [list global_route -congestion_iterations 15 -congestion_report_file $reports/route_congestion.rpt \
-    -allow_congestion -verbose]
-
-# antennas at global route
-# The SRAM pins carry a gate area in the run-time LEF, so nets into the macros
-# are repaired like any other. Diodes go in ahead of the timing repair, which
-# then sees their load. No ratio margin is asked for, since one of 30% put up
-# to 90 diodes on a single net and slowed its edges past 1.2 ns.
-# The repair's own reroute must allow the overflow that the global route
-# left: without -allow_congestion it fought that overflow single-threaded
-# and had not finished after 20 minutes on place-6 (and on place-5).
-if {$antenna_iterations > 0} {
-  repair_antennas $diode_cell -iterations $antenna_iterations -allow_congestion
-}
-check_placement -verbose
-
-# repair at global route
-estimate_parasitics -global_routing
-set timing $reports/route_timing.txt
-file delete $timing
-tee -file $timing -append -quiet [list timing_summary "global route, before repair"]
-if {$global_repair} {
-  repair_design -slew_margin $slew_margin
-  if {$repair_iterations > 0} {
-    repair_timing -setup -max_iterations $repair_iterations -verbose
-  }
-  repair_timing -hold -hold_margin $hold_margin -verbose
-  global_route -start_incremental
-  detailed_placement -max_displacement {1000 300}
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
-  global_connect
-  check_placement -verbose
-  estimate_parasitics -global_routing
-  tee -file $timing -append -quiet [list timing_summary "global route, after repair"]
-}
-check_antennas -report_file $reports/route_antennas_global.txt
-write_db $out/grouted.odb
-
 # detailed route
 # The router stops after SDT_ROUTE_PASSES passes (twelve from make), so that a
 # layout whose global route still overflows reaches the GDS and sign-off with
@@ -96,14 +48,17 @@ file delete $route_log
 tee -file $route_log -append [list detailed_route {*}$route_args]
 
 # A diode added after detailed routing needs another routing pass. While the
-# router's passes are bounded, one round of repair follows it.
+# router's passes are bounded, one round of repair follows it, with three
+# passes: on route-3 each late pass took 10 to 20 minutes over the overflow's
+# leftover violations and cleared about a tenth of them.
+set antenna_route_args [lreplace $route_args 3 3 $antenna_route_iterations]
 for {set round 1} {$antenna_iterations > 0 && $round <= $antenna_rounds} {incr round} {
   if {[check_antennas] == 0} {
     break
   }
   repair_antennas $diode_cell -iterations $antenna_iterations
   global_connect
-  tee -file $route_log -append [list detailed_route {*}$route_args]
+  tee -file $route_log -append [list detailed_route {*}$antenna_route_args]
 }
 check_antennas -report_file $reports/route_antennas.txt
 
@@ -127,7 +82,7 @@ dict for {corner rules} $rcx_rules {
 dict for {corner rules} $rcx_rules {
   read_spef -corner $corner $out/routed_$corner.spef
 }
-tee -file $timing -append -quiet [list timing_summary "routed"]
+tee -file $reports/routed_timing.txt -quiet [list timing_summary "routed"]
 
 # router figures
 set overflow ?
