@@ -115,8 +115,12 @@ record of the flow.
        from 46% to about 48%.
      - medium
      - Eight timing profiles selected per lane, and the outline sized from the
-       trial synthesis.
-     - Run record: cell count by unit at the first synthesis
+       trial synthesis. Each timer now also keeps a copy of the two profiles
+       that its lane selects (2,048 flip-flops in all), which takes the
+       256-bit profile broadcast out of the timers' reload loop for 0.7% more
+       cell area.
+     - Run record: cell count by unit at the first synthesis; the lanes run
+       (rewrite phases) for the copies
    * - DR-13
      - A lane that is disabled or selects one edge direction. Levels rebuilt
        from the queued edge mask missed its transitions, so its snapshot level

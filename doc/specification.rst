@@ -236,6 +236,17 @@ bit. Two points of one lane are therefore at least 16 samples apart, and a lane
 has at most one timer point in a word. The queue entry, the event and the timer
 logic rely on this.
 
+Each timer holds a copy of the two profiles that its lane selects, with the
+sample point rule already applied, and reads only that copy. A profile write
+loads the new value into the copy of every lane that selects the profile, at
+the edge at which the profile register takes it. A lane control write loads the
+copies of the two profiles that the new value selects, at the edge at which the
+lane control takes it, from one profile select shared by all lanes. The copies
+therefore equal the selected profiles in every cycle, and the one-cycle reload
+of a timer picks between two local values instead of eight profiles wired to
+every lane. After reset every lane selects profile 0, and its copies hold the
+reset value of profile 0 (P = 32, S = 16).
+
 Timer state and point generation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1021,9 +1032,9 @@ bypass loop end at macro pins.
 
 Clock gates (``sdt_clock_gate``, a ``sky130_fd_sc_hd__sdlclkp_2`` whose test
 enable is scan_en) gate the word queue entries, the lane control and profile
-registers, the position registers of the lane timers, the comparator
-registers, the bypass entries, the write-back data and the field record and
-arm registers of E4. With scan_en set every gate passes its clock.
+registers, the profile copies and position registers of the lane timers, the
+comparator registers, the bypass entries, the write-back data and the field
+record and arm registers of E4. With scan_en set every gate passes its clock.
 
 .. list-table::
    :header-rows: 1

@@ -41,9 +41,11 @@ module sdt_edge_extract (
   logic [7:0]             profile_clk;
   logic [7:0]             profile_write;
   logic [15:0]            period_written;
-  logic [127:0]           bit_periods;
-  logic [127:0]           sample_points;
   logic [31:0]            profiles [8];
+  logic [31:0]            nominal_source;
+  logic [31:0]            data_source;
+  logic [31:0]            nominal_update;
+  logic [31:0]            data_update;
 
   logic [15:0]            lane_control [32];
   logic [31:0]            lane_previous;
@@ -114,12 +116,20 @@ module sdt_edge_extract (
       end
     end
 
-    assign bit_periods[16*p +: 16] = bit_period;
-
-    // sample points under 16 act as 16 but read back as written
-    assign sample_points[16*p +: 16] = (sample_point[15:4] == 12'd0) ? 16'd16 : sample_point;
     assign profiles[p] = {sample_point, bit_period};
   end
+
+  // profile copies for the lanes
+  // A profile write loads the written value into the lane copies of that
+  // profile, and a lane control write loads the two profiles that its data
+  // selects, through one select shared by all lanes. The two writes never meet
+  // in one cycle, because both decode the single register operation at M2.
+  assign nominal_source = profile_selected ? {xreg_wdata[31:16], period_written} : profiles[xreg_wdata[6:4]];
+  assign data_source = profile_selected ? {xreg_wdata[31:16], period_written} : profiles[xreg_wdata[9:7]];
+
+  // sample points under 16 act as 16 but read back as written
+  assign nominal_update = {(nominal_source[31:20] == 12'd0) ? 16'd16 : nominal_source[31:16], nominal_source[15:0]};
+  assign data_update = {(data_source[31:20] == 12'd0) ? 16'd16 : data_source[31:16], data_source[15:0]};
 
   // lanes
   for (genvar l = 0; l < 32; l++) begin : g_lane
@@ -131,8 +141,10 @@ module sdt_edge_extract (
       .samples(word_samples[16*l +: 16]),
       .control_write(register_write & control_selected & (xreg_addr[4:0] == 5'(l))),
       .control_data(xreg_wdata[15:0]),
-      .bit_periods(bit_periods),
-      .sample_points(sample_points),
+      .profile_write(register_write & profile_selected),
+      .profile_number(xreg_addr[2:0]),
+      .nominal_update(nominal_update),
+      .data_update(data_update),
       .arm_valid(arm_valid & (arm_lane == 5'(l))),
       .arm_point(arm_point),
       .arm_to_data(arm_to_data),

@@ -6,8 +6,10 @@ module sdt_lane_timer (
   input  logic [15:0]  samples,
   input  logic         control_write,
   input  logic [15:0]  control_data,
-  input  logic [127:0] bit_periods,
-  input  logic [127:0] sample_points,
+  input  logic         profile_write,
+  input  logic [2:0]   profile_number,
+  input  logic [31:0]  nominal_update,
+  input  logic [31:0]  data_update,
   input  logic         arm_valid,
   input  logic [5:0]   arm_point,
   input  logic         arm_to_data,
@@ -21,6 +23,8 @@ module sdt_lane_timer (
 );
 
   logic        control_clk;
+  logic        nominal_clk;
+  logic        data_clk;
   logic        position_clk;
   logic        enable;
   logic        rising;
@@ -30,6 +34,13 @@ module sdt_lane_timer (
   logic [2:0]  data_profile;
   logic        idle_level;
   logic [4:0]  idle_bits;
+
+  logic        nominal_load;
+  logic        data_load;
+  logic [15:0] nominal_period;
+  logic [15:0] nominal_point;
+  logic [15:0] data_period;
+  logic [15:0] data_point;
 
   logic [15:0] prior;
   logic [15:0] transitions;
@@ -61,13 +72,8 @@ module sdt_lane_timer (
   logic        switched;
   logic        phase_point;
   logic        phase_new;
-  logic [7:0]  nominal_select;
-  logic [7:0]  data_select;
-  logic [7:0]  profile_select;
-  logic [15:4] period_pick;
-  logic [15:4] point_pick;
-  logic [3:0]  nominal_low;
-  logic [3:0]  data_low;
+  logic [15:0] nominal_step;
+  logic [15:0] data_step;
   logic [15:4] interval;
   logic [3:0]  base;
   logic [4:0]  nominal_position;
@@ -101,6 +107,46 @@ module sdt_lane_timer (
   assign data_profile = control[9:7];
   assign idle_level = control[10];
   assign idle_bits = control[15:11];
+
+  // profile copies
+  // A copy loads at the same edge as its profile register or the lane control,
+  // to stay equal to the profile that the lane selects in every cycle.
+  assign nominal_load = control_write | (profile_write & (profile_number == nominal_profile));
+  assign data_load = control_write | (profile_write & (profile_number == data_profile));
+
+  sdt_clock_gate u_nominal_gate (
+    .clk(clk),
+    .enable(nominal_load),
+    .test_enable(scan_en),
+    .gclk(nominal_clk)
+  );
+
+  always_ff @(posedge nominal_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nominal_period <= 16'd32;
+      nominal_point <= 16'd16;
+    end else begin
+      nominal_period <= nominal_update[15:0];
+      nominal_point <= nominal_update[31:16];
+    end
+  end
+
+  sdt_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(data_load),
+    .test_enable(scan_en),
+    .gclk(data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_period <= 16'd32;
+      data_point <= 16'd16;
+    end else begin
+      data_period <= data_update[15:0];
+      data_point <= data_update[31:16];
+    end
+  end
 
   // transitions against the previous word
   assign prior = {samples[14:0], previous};
@@ -145,30 +191,16 @@ module sdt_lane_timer (
   assign phase_new = point ? phase_point : phase;
 
   // next point
-  // The profile is picked by a one-hot select that phase_new switches last,
-  // because phase_new arrives late and the profile fields are static.
-  assign nominal_select = 8'd1 << nominal_profile;
-  assign data_select = 8'd1 << data_profile;
-  assign profile_select = phase_new ? data_select : nominal_select;
-
-  always_comb begin
-    period_pick = 12'd0;
-    point_pick = 12'd0;
-    for (int p = 0; p < 8; p++) begin
-      period_pick = period_pick | (profile_select[p] ? bit_periods[16*p+4 +: 12] : 12'd0);
-      point_pick = point_pick | (profile_select[p] ? sample_points[16*p+4 +: 12] : 12'd0);
-    end
-  end
-
-  // The position of the next point is summed for both phases ahead of
-  // phase_new, to keep the adder out of the reload loop.
-  assign nominal_low = restart ? sample_points[16*nominal_profile +: 4] : bit_periods[16*nominal_profile +: 4];
-  assign data_low = restart ? sample_points[16*data_profile +: 4] : bit_periods[16*data_profile +: 4];
+  // The step and the position of the next point are formed for both phases
+  // ahead of phase_new, which arrives late, so the reload loop ends in a 2:1
+  // select and the adder stays out of it.
+  assign nominal_step = restart ? nominal_point : nominal_period;
+  assign data_step = restart ? data_point : data_period;
   assign base = restart ? last_transition : position[3:0];
-  assign nominal_position = {1'b0, base} + {1'b0, nominal_low};
-  assign data_position = {1'b0, base} + {1'b0, data_low};
+  assign nominal_position = {1'b0, base} + {1'b0, nominal_step[3:0]};
+  assign data_position = {1'b0, base} + {1'b0, data_step[3:0]};
 
-  assign interval = restart ? point_pick : period_pick;
+  assign interval = phase_new ? data_step[15:4] : nominal_step[15:4];
   assign reload = restart | point;
   assign position_enable = word_valid & (restart | (timer_on & running));
 

@@ -1644,9 +1644,11 @@ module sdt_tb;
   localparam int LANES_PROFILE_PHASES = 16;
   localparam int LANES_ARM_PHASES = 32;
   localparam int LANES_PICK_PHASES = 4;
+  localparam int LANES_REWRITE_PHASES = 8;
   localparam int FIRST_PROFILE_PHASE = LANES_PHASES + LANES_SWEEPS;
   localparam int FIRST_ARM_PHASE = FIRST_PROFILE_PHASE + LANES_PROFILE_PHASES;
   localparam int FIRST_PICK_PHASE = FIRST_ARM_PHASE + LANES_ARM_PHASES;
+  localparam int FIRST_REWRITE_PHASE = FIRST_PICK_PHASE + LANES_PICK_PHASES;
   localparam int ARM_TRAINS = 6;
 
   localparam int LANE_CONTEXTS = 24;
@@ -1661,6 +1663,11 @@ module sdt_tb;
   localparam int PICK_PROFILE = 2;
   localparam int PICK_PERIOD = 64;
   localparam int PICK_POINT = 64;
+  localparam int REWRITE_CONTEXT = ARM_CONTEXT + 1;
+  localparam int REWRITE_LANES = 4;
+  localparam int REWRITE_FIRST_WORD = 48;
+  localparam int REWRITE_SPACING = 56;
+  localparam int REWRITE_WAIT = 32;
   int profile_periods [8] = '{33, 47, 58, 71, 36, 90, 52, 64};
   int profile_points [8] = '{16, 23, 29, 35, 18, 45, 26, 32};
   int lanes_period [8] = '{32, 48, 40, 64, 20, 100, 36, 80};
@@ -1673,10 +1680,10 @@ module sdt_tb;
   longint lanes_valid_words = 0;
   longint lanes_toggle [32][8];
   int lanes_toggle_count [32];
-  logic [63:0] lanes_sr [ARM_CONTEXT + 1];
-  int lanes_data_lane [ARM_CONTEXT + 1];
-  int lanes_aux_lane [ARM_CONTEXT + 1];
-  int lanes_state [ARM_CONTEXT + 1];
+  logic [63:0] lanes_sr [REWRITE_CONTEXT + REWRITE_LANES];
+  int lanes_data_lane [REWRITE_CONTEXT + REWRITE_LANES];
+  int lanes_aux_lane [REWRITE_CONTEXT + REWRITE_LANES];
+  int lanes_state [REWRITE_CONTEXT + REWRITE_LANES];
   int lanes_map [32];
   logic [63:0] lanes_expected_data[$];
   logic [3:0] lanes_expected_type[$];
@@ -1722,6 +1729,21 @@ module sdt_tb;
   int lanes_type_blocks = 0;
   int lanes_triples = 0;
   logic [15:0] lanes_picked [32];
+
+  // timed profile writes of a rewrite phase, by the word whose capture edge is their M2 edge
+  int lanes_rewrite_word[$];
+  int lanes_rewrite_profile[$];
+  logic [31:0] lanes_rewrite_value[$];
+  int lanes_rewrite_applied = 0;
+  int lanes_rewrite_at [int];
+
+  // positions computed with a rewritten profile, by edge or point, word of the write or the word before, and phase
+  int lanes_rewrite_cover [8];
+  int lanes_rewrite_total [8];
+  int lanes_rewrite_held [2];
+  int lanes_rewrite_shared = 0;
+  int lanes_rewrites = 0;
+  bit lanes_rewrite_unused [32][2];
 
   function automatic void collect_lanes_records();
     if (fld_valid) begin
@@ -1825,6 +1847,12 @@ module sdt_tb;
       end
     end
 
+    // profile writes act on the positions computed for words captured at their M2 edge or later
+    while (lanes_rewrite_applied < lanes_rewrite_word.size() && lanes_rewrite_word[lanes_rewrite_applied] <= index) begin
+      lanes_apply_rewrite(lanes_rewrite_applied);
+      lanes_rewrite_applied++;
+    end
+
     for (int l = 0; l < lane_count; l++) begin
       bits = data[16 * l +: 16];
       moves = bits ^ {bits[14:0], lanes_last[l]};
@@ -1857,6 +1885,7 @@ module sdt_tb;
         profile = lanes_phase[l] ? int'(lanes_control[l][9:7]) : int'(lanes_control[l][6:4]);
         period = lanes_period[profile] < 32 ? 32 : lanes_period[profile];
         sample_point = lanes_point[profile] < 16 ? 16 : lanes_point[profile];
+        if (moves != 0 || (generated && lanes_running[l])) lanes_note_rewrite(l, index, profile, moves != 0);
         if (moves != 0) begin
           last_move = 0;
           for (int s = 0; s < sample_count_per_word; s++) if (moves[s]) last_move = s;
@@ -1914,6 +1943,36 @@ module sdt_tb;
       end else if (state == 6 && event_class == 4) begin
         lanes_state[context_number] = 3;
       end
+    end
+  endfunction
+
+  function automatic void lanes_apply_rewrite(int number);
+    int written;
+    int users;
+    written = lanes_rewrite_profile[number];
+    lanes_period[written] = int'(lanes_rewrite_value[number][15:0]);
+    lanes_point[written] = int'(lanes_rewrite_value[number][31:16]);
+    users = 0;
+    for (int l = 0; l < lane_count; l++) begin
+      if (lanes_control[l][0] && lanes_control[l][3] && lanes_running[l]) begin
+        if (int'(lanes_control[l][6:4]) == written || int'(lanes_control[l][9:7]) == written) users++;
+        if (int'(lanes_control[l][6:4]) == written && lanes_phase[l]) lanes_rewrite_unused[l][0] = 1'b1;
+        if (int'(lanes_control[l][9:7]) == written && !lanes_phase[l]) lanes_rewrite_unused[l][1] = 1'b1;
+      end
+    end
+    if (users >= 2) lanes_rewrite_shared++;
+  endfunction
+
+  // counts a position computed next to a profile write, and the first use of a copy written while the lane was in its
+  // other phase
+  function automatic void lanes_note_rewrite(int lane, int index, int profile, bit restart);
+    int phase;
+    phase = int'(lanes_phase[lane]);
+    if (lanes_rewrite_at.exists(index) && lanes_rewrite_at[index] == profile) lanes_rewrite_cover[4 * restart + phase]++;
+    if (lanes_rewrite_at.exists(index + 1) && lanes_rewrite_at[index + 1] == profile) lanes_rewrite_cover[4 * restart + 2 + phase]++;
+    if (lanes_rewrite_unused[lane][phase]) begin
+      lanes_rewrite_held[phase]++;
+      lanes_rewrite_unused[lane][phase] = 1'b0;
     end
   endfunction
 
@@ -2364,6 +2423,217 @@ module sdt_tb;
     end
   endfunction
 
+  // Profiles X, Y and Z of rewrite phase k are 3k, 3k + 1 and 3k + 2 modulo 8. Lanes 0 and 1 of the group use X in the
+  // nominal phase and lanes 2 and 3 use it in the data phase, while Y and Z are the other profile of two lanes each.
+  function automatic int rewrite_profile(int step, int role, bit data_phase);
+    int first;
+    first = 3 * step;
+    if (!data_phase) return (first + (role < 2 ? 0 : role - 1)) % 8;
+    return (first + (role < 2 ? role + 1 : 0)) % 8;
+  endfunction
+
+  // periods of 224 samples or more keep every arm in time and the queue short
+  function automatic logic [31:0] rewrite_value(int profile);
+    int period;
+    int sample_point;
+    do period = $urandom_range(224, 400); while (period == lanes_period[profile]);
+    do sample_point = $urandom_range(96, 200); while (sample_point == lanes_point[profile]);
+    return {16'(sample_point), 16'(period)};
+  endfunction
+
+  // Lanes 4k to 4k + 3 each run one train on a spare context with the arm program, 60 words apart. A rising edge starts
+  // the timer, the sixth nominal point arms the data phase for the next point, the twelfth data point arms the return
+  // four points ahead, and after six more nominal points a falling edge and two idle points stop the timer. Profile
+  // writes at least REWRITE_SPACING words apart act at the word of a point or of a short low pulse of a running lane
+  // whose present phase uses the profile, or at the word after, or write the profile of the phase that a lane is not in.
+  function automatic void lanes_make_rewrites(int step);
+    logic [511:0] data;
+    logic level [32];
+    int lane [REWRITE_LANES];
+    int stage [REWRITE_LANES];
+    int count [REWRITE_LANES];
+    int toggle_sample [REWRITE_LANES];
+    bit aux_high [REWRITE_LANES];
+    int pulse_lane;
+    int pulse_first;
+    int pulse_last;
+    int words;
+    int next_write;
+    int planned [2];
+    int least;
+    int best;
+    int best_lane;
+    int best_case;
+    int candidate;
+    int after;
+    int role;
+    int written;
+    bit point_here;
+    bit data_met;
+    bit all_met;
+    bit busy;
+    lanes_word_count = 0;
+    lanes_rewrite_at.delete();
+    lanes_rewrite_word.delete();
+    lanes_rewrite_profile.delete();
+    lanes_rewrite_value.delete();
+    lanes_rewrite_applied = 0;
+    for (int c = 0; c < 8; c++) lanes_rewrite_cover[c] = 0;
+    lanes_rewrite_held = '{0, 0};
+    for (int l = 0; l < lane_count; l++) begin
+      level[l] = lanes_last[l];
+      lanes_rewrite_unused[l] = '{1'b0, 1'b0};
+    end
+    for (int i = 0; i < REWRITE_LANES; i++) begin
+      lane[i] = 4 * step + i;
+      stage[i] = 0;
+      count[i] = 0;
+    end
+    words = 0;
+    next_write = REWRITE_FIRST_WORD;
+    planned = '{0, 0};
+    forever begin
+
+      // Each step of a train lasts a few points longer while a case that it serves is still missing.
+      data_met = planned[0] > 0 && lanes_rewrite_cover[1] > 0 && lanes_rewrite_cover[3] > 0 && lanes_rewrite_cover[5] > 0 &&
+                 lanes_rewrite_cover[7] > 0;
+      all_met = data_met && planned[1] > 0 && lanes_rewrite_cover[0] > 0 && lanes_rewrite_cover[2] > 0 &&
+                lanes_rewrite_cover[4] > 0 && lanes_rewrite_cover[6] > 0;
+      for (int i = 0; i < REWRITE_LANES; i++) begin
+        toggle_sample[i] = -1;
+        aux_high[i] = 1'b0;
+        point_here = lanes_running[lane[i]] && lanes_next[lane[i]] >= 16 * lanes_valid_words &&
+                     lanes_next[lane[i]] < 16 * lanes_valid_words + 16;
+        case (stage[i])
+          0: begin
+            if (level[lane[i]]) begin
+              toggle_sample[i] = 0;
+            end else if (!lanes_running[lane[i]] && words >= 4 + 60 * i) begin
+              toggle_sample[i] = $urandom_range(0, 15);
+              stage[i] = 1;
+            end
+          end
+          1: begin
+            if (point_here) count[i]++;
+            if (point_here && count[i] >= 6 && (planned[1] > 0 || count[i] >= 24)) begin
+              aux_high[i] = 1'b1;
+              stage[i] = 2;
+            end
+          end
+          2, 3: begin
+            if (stage[i] == 2 && lanes_phase[lane[i]]) begin
+              stage[i] = 3;
+              count[i] = 0;
+            end
+            if (stage[i] == 3 && point_here) count[i]++;
+            if (stage[i] == 3 && point_here && count[i] >= 12 && (data_met || count[i] >= 40)) begin
+              aux_high[i] = 1'b1;
+              stage[i] = 4;
+            end
+          end
+          4, 5: begin
+            if (stage[i] == 4 && !lanes_phase[lane[i]]) begin
+              stage[i] = 5;
+              count[i] = 0;
+            end
+            if (stage[i] == 5 && point_here) count[i]++;
+            if (stage[i] == 5 && point_here && count[i] >= 6 && (all_met || count[i] >= 24)) stage[i] = 6;
+          end
+          6: begin
+            toggle_sample[i] = $urandom_range(0, 15);
+            stage[i] = 7;
+          end
+          7: if (!lanes_running[lane[i]]) stage[i] = 8;
+          default: ;
+        endcase
+      end
+
+      // A timed write takes the least met case among the running lanes, numbered 4 * pulse + 2 * after + phase, or one
+      // that writes a copy of another lane for the phase that it is not in. It waits up to REWRITE_WAIT words for a lane
+      // that offers a case met less often than those on offer.
+      pulse_lane = -1;
+      if (words >= next_write) begin
+        best_case = -1;
+        best = 0;
+        least = planned[0] < planned[1] ? planned[0] : planned[1];
+        for (int c = 0; c < 8; c++) if (lanes_rewrite_cover[c] < least) least = lanes_rewrite_cover[c];
+        for (int j = 0; j < REWRITE_LANES; j++) begin
+          role = (j + lanes_rewrites) % REWRITE_LANES;
+          if (stage[role] < 1 || stage[role] > 5 || toggle_sample[role] >= 0) continue;
+          point_here = lanes_running[lane[role]] && lanes_next[lane[role]] >= 16 * lanes_valid_words &&
+                       lanes_next[lane[role]] < 16 * lanes_valid_words + 16;
+          if (point_here && lanes_arm_pending[lane[role]] && lanes_arm_target[lane[role]] == lanes_counter[lane[role]]) continue;
+
+          // no pulse while an arm is on its way, because the restart would bring its target point too close
+          for (after = 0; after < 2; after++) begin
+            candidate = 4 * int'(!point_here) + 2 * after + int'(lanes_phase[lane[role]]);
+            if (!point_here && (stage[role] == 2 || stage[role] == 4)) continue;
+            if (best_case < 0 || lanes_rewrite_cover[candidate] < best) begin
+              best_case = candidate;
+              best_lane = role;
+              best = lanes_rewrite_cover[candidate];
+            end
+          end
+
+          // Case 8 writes the nominal profile of a lane in the data phase and case 9 the data profile of a lane before it.
+          // They win a tie, because their windows are short.
+          candidate = stage[role] <= 2 ? 9 : 8;
+          if (stage[role] != 5 && (best_case < 0 || planned[candidate - 8] <= best)) begin
+            best_case = candidate;
+            best_lane = role;
+            best = planned[candidate - 8];
+          end
+        end
+        if (best_case >= 0 && best > least && words < next_write + REWRITE_WAIT) best_case = -1;
+        if (best_case >= 0) begin
+          written = rewrite_profile(step, best_lane, best_case >= 8 ? best_case == 9 : lanes_phase[lane[best_lane]]);
+          after = best_case < 8 ? best_case / 2 % 2 : 0;
+          lanes_rewrite_word.push_back(words + after);
+          lanes_rewrite_profile.push_back(written);
+          lanes_rewrite_value.push_back(rewrite_value(written));
+          lanes_rewrite_at[words + after] = written;
+          next_write = words + after + REWRITE_SPACING;
+          lanes_rewrites++;
+          if (best_case >= 8) planned[best_case - 8]++;
+          if (best_case >= 4 && best_case < 8) begin
+            pulse_lane = lane[best_lane];
+            pulse_first = $urandom_range(0, 13);
+            pulse_last = pulse_first + $urandom_range(0, 1);
+          end
+        end
+      end
+
+      busy = lanes_arm_arrival.size() != 0;
+      for (int i = 0; i < REWRITE_LANES; i++) if (stage[i] != 8) busy = 1'b1;
+      if (!busy) break;
+
+      for (int i = 0; i < REWRITE_LANES; i++) level[lanes_aux_lane[REWRITE_CONTEXT + i]] = aux_high[i];
+      for (int l = 0; l < lane_count; l++) data[16 * l +: 16] = {16{level[l]}};
+      for (int i = 0; i < REWRITE_LANES; i++) begin
+        if (toggle_sample[i] >= 0) begin
+          data[16 * lane[i] +: 16] = level[lane[i]] ? ~(16'hffff << toggle_sample[i]) : 16'hffff << toggle_sample[i];
+          level[lane[i]] = ~level[lane[i]];
+        end
+      end
+      if (pulse_lane >= 0)
+        for (int s = pulse_first; s <= pulse_last; s++) data[16 * pulse_lane + s] = 1'b0;
+      lanes_push_word({1'b1, data});
+      lanes_model_word(data, words);
+      words++;
+      if (words == LANES_DEPTH - 48) begin
+        fail($sformatf("lanes rewrite phase %0d does not settle", step));
+        break;
+      end
+    end
+    for (int i = 0; i < REWRITE_LANES; i++) level[lanes_aux_lane[REWRITE_CONTEXT + i]] = 1'b0;
+    for (int l = 0; l < lane_count; l++) data[16 * l +: 16] = {16{level[l]}};
+    for (int i = 0; i < 40; i++) begin
+      lanes_push_word({1'b1, data});
+      lanes_model_word(data, words + i);
+    end
+    for (int c = 0; c < 8; c++) lanes_rewrite_total[c] += lanes_rewrite_cover[c];
+  endfunction
+
   function automatic int lanes_comparator(int context_number);
     return (context_number - 1) % COMPARATORS;
   endfunction
@@ -2485,6 +2755,88 @@ module sdt_tb;
     end
   endtask
 
+  // The group's lanes go to the spare contexts in state 6 of the arm program, with the lane 16 apart as a disabled aux
+  // lane, and every other lane keeps edges only. The profiles are written after the lane controls, so the copies of the
+  // group take them from the profile writes.
+  task automatic setup_rewrites(input int step);
+    logic [15:0] control;
+    logic [31:0] value;
+    int role;
+    int map;
+    int context_number;
+    int written;
+    for (int l = 0; l < lane_count; l++) begin
+      role = (l - 4 * step + 32) % 32;
+      control = {5'd2, 1'b0, 3'd1, 3'd0, 1'b0, 1'b1, 1'b1, 1'b1};
+      map = 1 + l % LANE_CONTEXTS;
+      if (role < REWRITE_LANES) begin
+        control = {5'd2, 1'b0, 3'(rewrite_profile(step, role, 1'b1)), 3'(rewrite_profile(step, role, 1'b0)), 1'b1, 1'b1, 1'b1,
+                   1'b1};
+        map = REWRITE_CONTEXT + role;
+      end else if (role >= 16 && role < 16 + REWRITE_LANES) begin
+        control[0] = 1'b0;
+      end
+      if (control != lanes_control[l]) begin
+        lanes_control[l] = control;
+        write_register(ADDRESS_LANE_CTRL + 16'(l), {16'h0, control});
+      end
+      if (map != lanes_map[l]) begin
+        lanes_map[l] = map;
+        write_register(ADDRESS_LANE_MAP + 16'(l), 32'(map));
+      end
+    end
+    for (role = 0; role < REWRITE_LANES; role++) begin
+      context_number = REWRITE_CONTEXT + role;
+      lanes_data_lane[context_number] = 4 * step + role;
+      lanes_aux_lane[context_number] = (4 * step + role + 16) % 32;
+      lanes_sr[context_number] = own_sr(context_number);
+      lanes_state[context_number] = 6;
+      write_register(ADDRESS_CONTEXT + 16'(4 * context_number), 32'h6);
+      write_register(ADDRESS_CONTEXT + 16'(4 * context_number + 1), 32'h0);
+      write_register(ADDRESS_CONTEXT + 16'(4 * context_number + 2), own_sr_low(context_number));
+      write_register(ADDRESS_CONTEXT + 16'(4 * context_number + 3), own_sr_high(context_number));
+      write_register(ADDRESS_CONFIG + 16'(context_number), 32'h0002_8000 | 32'(lanes_aux_lane[context_number]) << 10 |
+                                                           32'(lanes_data_lane[context_number]) << 5 |
+                                                           32'(lanes_data_lane[context_number]));
+      write_register(ADDRESS_CONFIG + 16'(128 + context_number), 32'h0);
+    end
+    for (int k = 0; k < 3; k++) begin
+      written = (3 * step + k) % 8;
+      value = rewrite_value(written);
+      lanes_period[written] = int'(value[15:0]);
+      lanes_point[written] = int'(value[31:16]);
+      write_register(ADDRESS_PROFILE + 16'(written), value);
+    end
+  endtask
+
+  // each write launched so that its M2 edge is the capture edge of its word
+  task automatic place_rewrites();
+    logic [31:0] rdata;
+    bit error;
+    bit placed;
+    int outcome;
+    foreach (lanes_rewrite_word[i]) begin
+      wait_reg_edge_at(acq_edge_ps(lanes_origin + lanes_rewrite_word[i] - op_latency) + reg_phase_ps, placed);
+      if (!placed) fail($sformatf("profile write %0d for word %0d could not be placed", i, lanes_rewrite_word[i]));
+      note($sformatf("PROFILE[%0d] = %h at the capture edge of word %0d", lanes_rewrite_profile[i], lanes_rewrite_value[i],
+                     lanes_rewrite_word[i]));
+      access(1'b1, ADDRESS_PROFILE + 16'(lanes_rewrite_profile[i]), lanes_rewrite_value[i], rdata, error, outcome);
+      if (outcome != OUTCOME_DONE || error) fail($sformatf("profile write %0d for word %0d failed", i, lanes_rewrite_word[i]));
+    end
+  endtask
+
+  // every case of a write next to a position, and a copy of each phase written while the lane ran in the other
+  task automatic check_rewrites(input int step);
+    string cases [8] = '{"a nominal point at", "a data point at", "a nominal point before", "a data point before",
+                         "a nominal restart at", "a data restart at", "a nominal restart before", "a data restart before"};
+    note($sformatf("rewrite phase %0d: cases %p, copies written in the other phase and used %0d %0d", step,
+                   lanes_rewrite_cover, lanes_rewrite_held[0], lanes_rewrite_held[1]));
+    for (int c = 0; c < 8; c++)
+      if (lanes_rewrite_cover[c] == 0) fail($sformatf("rewrite phase %0d has no profile write with %s its word", step, cases[c]));
+    if (lanes_rewrite_held[0] == 0) fail($sformatf("rewrite phase %0d wrote no nominal profile of a lane in the data phase", step));
+    if (lanes_rewrite_held[1] == 0) fail($sformatf("rewrite phase %0d wrote no data profile of a lane in the nominal phase", step));
+  endtask
+
   task automatic run_lanes();
     logic [31:0] status;
     logic [31:0] expected_time;
@@ -2496,6 +2848,12 @@ module sdt_tb;
     watchdog_ns = 5.0e6;
     power_on_reset();
     check_identity();
+    calibrate();
+    if (op_latency < 0) return;
+    write_register(ADDRESS_LANE_CTRL, 32'h0);
+    clear_own_program();
+    idle_data = '0;
+    lane0_level = 1'b0;
     register_sweep();
 
     // program, profiles, lanes and comparators
@@ -2544,7 +2902,7 @@ module sdt_tb;
       write_register(ADDRESS_LANE_CTRL + 16'(l), {16'h0, lanes_control[l]});
     end
 
-    for (int phase = 0; phase < FIRST_PICK_PHASE + LANES_PICK_PHASES; phase++) begin
+    for (int phase = 0; phase < FIRST_REWRITE_PHASE + LANES_REWRITE_PHASES; phase++) begin
       if (phase < LANES_PHASES) begin
 
         // each lane runs without its timer in the phase three after its own
@@ -2572,6 +2930,8 @@ module sdt_tb;
         start_arm_phase(phase - FIRST_ARM_PHASE);
       end else if (phase == FIRST_PICK_PHASE) begin
         setup_picks();
+      end else if (phase >= FIRST_REWRITE_PHASE) begin
+        setup_rewrites(phase - FIRST_REWRITE_PHASE);
       end
       first_record = lanes_expected_context.size();
       first_trigger = lanes_seen_fired.size();
@@ -2581,7 +2941,8 @@ module sdt_tb;
       else if (phase < FIRST_PROFILE_PHASE) lanes_make_sweep(8 * (phase - LANES_PHASES));
       else if (phase < FIRST_ARM_PHASE) lanes_make_profiles(phase - FIRST_PROFILE_PHASE);
       else if (phase < FIRST_PICK_PHASE) lanes_make_arms(phase - FIRST_ARM_PHASE);
-      else lanes_make_picks(8 * (phase - FIRST_PICK_PHASE));
+      else if (phase < FIRST_REWRITE_PHASE) lanes_make_picks(8 * (phase - FIRST_PICK_PHASE));
+      else lanes_make_rewrites(phase - FIRST_REWRITE_PHASE);
 
       // trigger t and comparator (c - 1) mod COMPARATORS serve context c = 4 * phase + t + 1, and the mask bits of
       // absent comparators are set to show that they are ignored
@@ -2600,6 +2961,7 @@ module sdt_tb;
                      acq_edge_ps(lanes_origin) / 1000));
       record_mode = RECORDS_LANES;
       stream_mode = STREAM_LANES;
+      place_rewrites();
       while (acq_edge < lanes_origin + lanes_word_count + 40) @(posedge clk_acq);
       stream_mode = STREAM_IDLE;
       record_mode = RECORDS_NONE;
@@ -2663,6 +3025,7 @@ module sdt_tb;
       if (first_trigger + fired != lanes_seen_fired.size())
         fail($sformatf("lanes phase %0d: %0d trigger records, expected %0d", phase, lanes_seen_fired.size() - first_trigger,
                        fired));
+      if (phase >= FIRST_REWRITE_PHASE) check_rewrites(phase - FIRST_REWRITE_PHASE);
     end
     $display("lanes: %0d registers swept, %0d events of all 32 lanes checked (%0d edges and points on one sample), %0d trigger records",
              176, lanes_events, lanes_coincidences, lanes_seen_fired.size());
@@ -2677,8 +3040,15 @@ module sdt_tb;
       if ((lanes_picked[l] & 16'h7fff) != 16'h7fff)
         fail($sformatf("lane %0d lacks a timer point with a later edge in its word at some sample from 0 to 14 (%h)", l,
                        lanes_picked[l]));
-    if (lanes_late_arms != LANES_ARM_PHASES * ARM_TRAINS || lanes_switches != 2 * LANES_ARM_PHASES * ARM_TRAINS)
-      fail("the arm phases did not arm as planned");
+    if (lanes_late_arms != LANES_ARM_PHASES * ARM_TRAINS ||
+        lanes_switches != 2 * LANES_ARM_PHASES * ARM_TRAINS + 2 * REWRITE_LANES * LANES_REWRITE_PHASES)
+      fail("the arm and rewrite phases did not arm as planned");
+    $display("lanes: %0d timed profile writes, %0d of them while several running lanes selected the profile", lanes_rewrites,
+             lanes_rewrite_shared);
+    $display("lanes: positions from a written profile at the write's word (point, pulse) nominal %0d %0d, data %0d %0d",
+             lanes_rewrite_total[0], lanes_rewrite_total[4], lanes_rewrite_total[1], lanes_rewrite_total[5]);
+    $display("lanes: positions from the old profile in the word before (point, pulse) nominal %0d %0d, data %0d %0d",
+             lanes_rewrite_total[2], lanes_rewrite_total[6], lanes_rewrite_total[3], lanes_rewrite_total[7]);
     figure_lines.push_back($sformatf("FIGURE cycles %0d", acq_edge));
   endtask
 
