@@ -49,8 +49,9 @@ tee -file $route_log -append [list detailed_route {*}$route_args]
 
 # A diode added after detailed routing needs another routing pass. While the
 # router's passes are bounded, one round of repair follows it, with three
-# passes: on route-3 each late pass took 10 to 20 minutes over the overflow's
-# leftover violations and cleared about a tenth of them.
+# passes: on route-3 the passes after the eighth took 4 to over 25 minutes
+# each over the overflow's leftover violations and cleared about a tenth of
+# them a pass.
 set antenna_route_args [lreplace $route_args 3 3 $antenna_route_iterations]
 for {set round 1} {$antenna_iterations > 0 && $round <= $antenna_rounds} {incr round} {
   if {[check_antennas] == 0} {
