@@ -160,3 +160,33 @@ with a 10% derate and are estimates.
      - not run
      - not recorded
      - Clock tree probes
+   * - route-3
+     - 14693ae
+     - route stage of place-7's tree without repair at global route (stopped in the twelfth router pass)
+     - -7.701 at global route, before repair
+     - -27930.5 at global route
+     - -1.651 (ss), -1.256 (ff) at global route
+     - 5,801
+     - 1,836 router violations after eleven passes
+     - not recorded
+     - Third route (stopped)
+   * - cts-8
+     - 14693ae
+     - tree stage of 437aef9 on place-7's placed database, then a global route probe
+     - -2.358 after the tree (-9.134 at global route)
+     - -1089.4 after the tree (-2680.1 at global route)
+     - +0.304 (ss), +0.059 (ff) after the tree; -0.978 (ss), -0.863 (ff) at global route
+     - 5,953
+     - not routed
+     - 978,975 after the tree
+     - Global route probes on place-7's tree
+   * - place-8
+     - 303def3
+     - placement, global route, clock tree
+     - -2.911 (-0.629 with placement parasitics, -0.811 after the tree)
+     - -512.9 (-103.0 after the tree)
+     - +0.235 (ss), +0.053 (ff) after the tree
+     - 0
+     - not run
+     - 828,499
+     - Eighth placement and its clock tree
