@@ -26,11 +26,17 @@ rule or, for the simulations, through its script with the database named.
      - good input and result
    * - check-floorplan
      - placed database with u_context0 turned from MX to R0
-       (``flip_context0.tcl``)
+       (``flip_context0.tcl``); route-4's routed database with a net
+       carrying a 20 um wire on li1 (``li1_wire.tcl``)
      - ``FAIL macros/orientation u_context0 R0 (wants MX)`` and
        ``FAIL macros/positions u_context0 outside the core; ...``,
-       ``2 failed``
-     - placed database: 13 of 13 pass, ``0 failed``
+       ``2 failed``; ``FAIL layers li1_case is routed on li1``,
+       ``1 failed``
+     - placed database: 13 of 13 pass, ``0 failed``; route-4's routed
+       database: ``PASS layers signals within met1 to met4, grid on met1,
+       met4 and met5``. Before the fix that came with this case, the layers item failed every
+       routed database, since it counted each path that starts on a cell
+       pin on li1 and leaves it through mcon as a wire on li1.
    * - check-fourstate
      - ``fourstate_unknown_trigger.v``, an ``sdt_top`` whose trg_valid
        comes from a flop without reset

@@ -382,14 +382,24 @@ foreach net [$block getNets] {
       }
     }
   } elseif {[set wire [$net getWire]] ne "NULL"} {
+    # A path that starts on a cell pin on li1 and leaves it through mcon is
+    # no wire on li1: only two points of one path on one layer make a wire.
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set last {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode ni [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set last {}
+        continue
+      }
       set layer [[$decoder getLayer] getName]
-      if {![dict exists $levels $layer] || [dict get $levels $layer] > 4} {
+      set point [list $layer {*}[$decoder getPoint]]
+      if {[lindex $last 0] eq $layer && $last ne $point &&
+          (![dict exists $levels $layer] || [dict get $levels $layer] > 4)} {
         lappend faults "[$net getName] is routed on $layer"
         break
       }
+      set last $point
     }
   }
 }
