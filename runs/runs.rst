@@ -190,3 +190,23 @@ with a 10% derate and are estimates.
      - not run
      - 828,499
      - Eighth placement and its clock tree
+   * - route-4
+     - 14693ae
+     - tree of 437aef9, global route without repair, detailed route (six passes, antenna round of three), GDS
+     - -14.721 (routed, signoff-2)
+     - -6065.4 (routed)
+     - -3.498 (ss), -1.308 (ff), routed
+     - 5,953
+     - 8,581 router violations; sign-off DRC: 780 m1.2, 684 m2.2 and others
+     - 938,269
+     - Fourth route
+   * - signoff-2
+     - 14693ae
+     - whole sign-off run of route-4, both modes, three corners
+     - -14.721 (ss), -4.288 (tt)
+     - -3546 (ss, sign-off's sum)
+     - -3.498 (ss), -1.308 (ff)
+     - 5,953
+     - 2,041 + 1,460 + 550 shorts by sign-off's checker
+     - 938,269
+     - Second whole sign-off run
