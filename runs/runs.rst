@@ -210,3 +210,23 @@ with a 10% derate and are estimates.
      - 2,041 + 1,460 + 550 shorts by sign-off's checker
      - 938,269
      - Second whole sign-off run
+   * - route-5
+     - 303def3
+     - place-8's tree, global route with repair, detailed route (nine passes to 0, antenna round of three), GDS
+     - -3.944 (routed)
+     - -1002.3 (routed)
+     - +0.143 (ss), +0.007 (ff), routed
+     - 337
+     - 197 router violations
+     - 911,671
+     - Fifth route
+   * - signoff-3
+     - 303def3
+     - whole sign-off run of route-5, both modes, three corners
+     - -3.944 (ss), met at tt
+     - -457.5 (ss, sign-off's sum)
+     - met at every corner
+     - 337
+     - 41 sign-off DRC markers, 42 LVS shorts
+     - 911,671
+     - Third whole sign-off run

@@ -2,24 +2,28 @@
 
 `sdt_top` is the serial-bus decode trigger of the Antlion acquisition ASIC: one flat hard block in the sky130 high-density cells (sky130hd) with seven SRAM macros, clocked at 78.125 MHz. It takes 32 logic lanes at 16 samples per clock, turns lane transitions and asynchronous bit sample points into time-ordered events, decodes I2C, SPI, UART, LIN and CAN FD in a microcoded bit engine over 128 contexts at one event per cycle, compares every completed field against a bank of 16 masked comparators, and sends decoded-field and trigger records east. The design is described in the specification and the interface document under `doc/`.
 
-![Routed sdt_top, run route-4](runs/route-4.png)
+![Routed sdt_top, run route-5](runs/route-5.png)
 
-The block is not signed off. The last whole sign-off run is signoff-2 (runs/signoff-2.rst): route-4, the first routed database on the current floorplan, built by `make signoff THREADS=7 GLOBAL_REPAIR=0 ROUTE_PASSES=6 SIGNOFF_ARGS=--record` at commit f8ffe1a (RTL of commit 14693ae), with every check in both modes at three corners and its figures in `runs/signoff.csv`. It was a first pass, however dirty: no repair at global route, and a global route that overflowed by 5,953 in the west region, so routing, LVS, DRC, slack, clocks and electrical stand open in `signoff/pending`, each with its figure and cause. Two pending rows were found stale by that run and are removed (the tree stage's renaming fault holds fixed on a routed database). The main routing load was the lane timers' 256-bit profile broadcast: commit 303def3 gives each timer a copy of its two profiles, and its placement (place-8, runs/place-8.rst, picture runs/place-8.png) needs 7.28 m of wire instead of 12.09 m, with no overflow, and reads setup -0.81 ns after the tree. Its route (route-5) had not finished when this was landed. The figures come from the bench of the RTL of commit 303def3 (CI) and from the runs named beside them.
+The block is not signed off. The last whole sign-off run is signoff-3 (runs/signoff-3.rst): route-5, the netlist of commit 303def3 routed with the committed defaults by `make signoff THREADS=5 SIGNOFF_ARGS=--record` (checkout of commit 53af396), every check in both modes at three corners, figures in `runs/signoff.csv`. 21 checks pass, hold is met at every corner and setup at tt and ff; setup at ss misses by 3.94 ns on the word queue's clock-gate enables, and routing, LVS, DRC, antenna, clocks and electrical stand open in `signoff/pending` with small counts (41 DRC markers, 42 LVS shorts), each with its figure and cause. The profile copies of commit 303def3 took the lane timers' 256-bit profile broadcast off the wires: the placement needs 7.28 m of wire instead of 12.09 m with no overflow (place-8, runs/place-8.rst). The run before it, signoff-2 on the old netlist without repair at global route (route-4), is kept as the first pass on this floorplan. The figures come from the bench of the RTL of commit 303def3 (CI) and from the runs named beside them.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | -0.629 ns after placement (placement parasitics), -0.811 ns after the tree, -4.66 ns at global route before repair, -2.76 ns after repair (TNS -630 ns); routed on the old netlist without repair: -14.72 ns | place-8, route-5, signoff-2 |
-| hold at ss and ff, 40 ps uncertainty | >= 0 | +0.235 / +0.053 ns after the tree; -0.505 / -0.200 ns at global route before repair, +0.070 / +0.055 ns after; routed on the old netlist without repair: -3.50 / -1.31 ns | place-8, route-5, signoff-2 |
-| clk_reg 25 MHz, asynchronous | met | met after routing | signoff-2 |
+| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | -3.94 ns routed (276 endpoints, the word queue's gate enables); -0.811 ns after the tree | signoff-3, place-8 |
+| clk_acq setup at tt_025C_1v80 | WNS >= 0 | met | signoff-3 |
+| hold at ss and ff, 40 ps uncertainty | >= 0 | met at every corner in both modes | signoff-3 |
+| clk_reg 25 MHz, asynchronous | met | met after routing | signoff-3 |
 | throughput | 1,000 events per kcycle | 1,000 | bench workload |
 | latency, sample word to trigger | at most 12 cycles | 10 | bench workload |
-| utilization | 46% | 41% after placement, 43% after the tree; routed 44.1% on the old netlist | place-8, signoff-2 |
-| outline | about 2:1, long side west to east | 3,470 x 1,681 um (2.06:1) | place-8, signoff-2 |
-| global route overflow | 0 | 0 at placement, 337 after the tree (fifteen rounds); 5,953 on the old netlist | place-8, route-5, route-4 |
-| router violations | 0 | 8,581 on the old netlist (six passes, antenna round of three) | route-4 |
-| max transition on signal nets | 1.2 ns | 1,661 pins over at ss on the old netlist without repair | signoff-2 |
-| hold buffers | under 8% of cell area | 1.63% after the tree; 1.41% routed on the old netlist | place-8, signoff-2 |
-| static IR drop | under 2% per rail | 0.52% VPWR, 0.50% VGND (estimate: SRAM power as the requirements assume) | signoff-2 |
+| utilization | 46% | 43.6% routed (window 44 to 48%) | signoff-3 |
+| outline | about 2:1, long side west to east | 3,470 x 1,681 um (2.06:1) | signoff-3 |
+| global route overflow | 0 | 0 at placement, 337 after the tree (fifteen rounds) | place-8, route-5 |
+| router violations | 0 | 0 after nine passes, 197 after the antenna round's three | route-5 |
+| sign-off DRC, LVS | clean | 41 DRC markers, 42 shorts | signoff-3 |
+| max transition on signal nets | 1.2 ns | 45 pins over at ss, worst 2.47 ns | signoff-3 |
+| port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.566 ns (15 of 679), 194 ps (84 of 12,713 pins) | signoff-3 |
+| hold buffers | under 8% of cell area | 2.50% | signoff-3 |
+| static IR drop | under 2% per rail | 0.47% VPWR, 0.45% VGND (estimate: SRAM power as the requirements assume) | signoff-3 |
+| B-stepping misses | under 3% of instances | 724 against 2,452 | signoff-3 |
 | cells | about 36,000 (estimate) | 61,166 in the flat netlist (68,013 before the profile copies) | 303def3 |
 
 Figures through the SRAM macros rest on their typical-only Liberty with a 10% derate and are estimates.
@@ -55,11 +59,12 @@ It checks that the committed vectors are what the model writes, runs `signoff ru
 
 ## Open items
 
-- The whole sign-off run (signoff-2) is of the old netlist without repair at global route; routing, antenna, DRC, LVS, slack, clocks and electrical stand open in `signoff/pending`. The netlist of commit 303def3 has not been routed: its route (route-5, `make signoff THREADS=5` from place-8) had reached the router when this was landed, after repair at global route that left setup at -2.76 ns and hold met at both corners.
-- Setup after the tree on place-8: the merger (`u_merge.m1_levels`, `m1_point`, -0.81 ns) and the arm-late status (-0.78 ns). At global route the word queue's clock-gate enables lead (-2.76 ns after repair).
-- The router's round after the last antenna repair cost more than it mended on route-4 (1,660 diodes, violations from 3,003 to 8,581 in three passes); the tool warns that a repair on detailed routes should run one round.
-- RTL freeze is not declared: the place-8 and route-5 figures come from the RTL change of commit 303def3, which no routed database or whole sign-off run has yet judged.
-- The B-stepping ECO is not started. route-4 counted 2,694 B misses against a budget of 2,719.
+- Setup at ss: the word queue's clock-gate enables (-3.94 ns routed, 276 endpoints). The enable is formed from all 32 lanes' activity in the capture cycle and must reach gates clocked about 2 ns ahead of the registers, which repair cannot recover; it calls for an enable known a cycle earlier in the RTL. After the tree the merger (`u_merge.m1_levels`, `m1_point`) and the arm-late status follow at -0.8 ns.
+- The router's round after the last antenna repair undoes its work: on route-5 the first router run reached 0 violations in nine passes, the repair then put in 1,567 diodes over five rounds (the tool asks for one, GRT-0121), and the three passes after it left 197 violations, 33 antenna nets, the DRC markers and the LVS shorts. A route with one repair round and twelve passes after it had not finished when this was landed.
+- Port registers (0.566 ns at ss, limit 0.5) and clock-pin slew at tt on the word queue's slice gates (194 ps, limit 150) still miss; u_config's clk0 stands 0.591 ns after the mean (budget 0.5).
+- Utilization reads 43.6% on the routed database, under the 44 to 48% window, since the outline was sized for the old netlist; it follows once the netlist settles.
+- RTL freeze is not declared: the gate-enable path above still calls for an RTL change.
+- The B-stepping ECO is not started. route-5 counted 724 B misses against a budget of 2,452.
 - Two mutants survive the draws: flops without reset whose reset value reaches no output (`u_reg_if.in_flight`, `u_comparators.hit_op_write`). The third, `u_edge.g_lane[10].u_timer.position[3]` stuck at 1 in the sample pick, is caught since commit c467eac (the lanes run's pick phases).
 - test_mode bypasses the two reset synchronizers only, not the synchronous-reset synchronizer or the register interface's toggle-clear synchronizer (see the specification).
 - The locked limit plans 72,000 cells where the requirements estimate about 36,000. The project keeps the locked figure and lists the difference in `signoff/pending`.
