@@ -19,7 +19,7 @@ proc effort {name default} {
 }
 set antenna_iterations [effort SDT_ANTENNA_ITERATIONS 5]
 set route_iterations [effort SDT_ROUTE_PASSES 12]
-set antenna_route_iterations [effort SDT_ANTENNA_ROUTE_PASSES 3]
+set antenna_route_iterations [effort SDT_ANTENNA_ROUTE_PASSES 12]
 
 proc timing_summary {label} {
   global slow_corner fast_corner
@@ -48,16 +48,17 @@ file delete $route_log
 tee -file $route_log -append [list detailed_route {*}$route_args]
 
 # A diode added after detailed routing needs another routing pass. While the
-# router's passes are bounded, one round of repair follows it, with three
-# passes: on route-3 the passes after the eighth took 4 to over 25 minutes
-# each over the overflow's leftover violations and cleared about a tenth of
-# them a pass.
+# router's passes are bounded, one round of repair follows it, and the repair
+# itself runs once, as the tool asks of a repair on detailed routes
+# (GRT-0121). On route-5 five repair rounds put in 1,567 diodes and the three
+# router passes after them left 197 violations of a clean route; one round
+# (933 diodes) and up to twelve passes routed it clean again in eight.
 set antenna_route_args [lreplace $route_args 3 3 $antenna_route_iterations]
 for {set round 1} {$antenna_iterations > 0 && $round <= $antenna_rounds} {incr round} {
   if {[check_antennas] == 0} {
     break
   }
-  repair_antennas $diode_cell -iterations $antenna_iterations
+  repair_antennas $diode_cell -iterations 1
   global_connect
   tee -file $route_log -append [list detailed_route {*}$antenna_route_args]
 }
