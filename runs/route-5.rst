@@ -80,3 +80,27 @@ the registers' mean, so the fix is in the RTL (an enable known a cycle
 earlier) rather than in repair.
 
 .. image:: route-5.png
+
+route-5b
+--------
+
+route-5b repeated the route stage alone from route-5's global route database
+(same inputs, five threads, a checkout of 2745056 with the change below not
+yet committed): one antenna repair round after the first router run instead
+of five, and up to twelve passes after it (``ANTENNA_ROUTE_PASSES=12``).
+
+.. code-block:: text
+
+   first router run      52,125 ... 14, 14, 0            (as route-5)
+   antenna repair        306 nets, 933 diodes in one round
+   after the repair      13,755, 2,365, 1,882, 126, 16, 4, 4, 0   (7 min 40 s)
+
+   global route overflow 337
+   router violations 0
+   antenna violations 40
+   ss_100C_1v60 setup wns -3.913 ns, tns -990.824 ns, hold wns 0.139 ns
+   ff_n40C_1v95 setup wns 3.701 ns, tns 0.000 ns, hold wns 0.011 ns
+
+Commit 83dfb2e makes this the route stage's default. The 40 nets over the
+antenna rule are left for a repair at global route with some margin. No
+sign-off run has judged route-5b.

@@ -230,3 +230,13 @@ with a 10% derate and are estimates.
      - 41 sign-off DRC markers, 42 LVS shorts
      - 911,671
      - Third whole sign-off run
+   * - route-5b
+     - 303def3
+     - route stage alone from route-5's global route, one antenna repair round and twelve passes after it
+     - -3.913 (routed)
+     - -990.8 (routed)
+     - +0.139 (ss), +0.011 (ff), routed
+     - 337
+     - 0 router violations, 40 antenna nets
+     - not recorded
+     - Fifth route (route-5b)
