@@ -60,7 +60,7 @@ It checks that the committed vectors are what the model writes, runs `signoff ru
 ## Open items
 
 - Setup at ss: the word queue's clock-gate enables (-3.94 ns routed, 276 endpoints). The enable is formed from all 32 lanes' activity in the capture cycle and must reach gates clocked about 2 ns ahead of the registers, which repair cannot recover; it calls for an enable known a cycle earlier in the RTL. After the tree the merger (`u_merge.m1_levels`, `m1_point`) and the arm-late status follow at -0.8 ns.
-- The router's round after the last antenna repair undoes its work: on route-5 the first router run reached 0 violations in nine passes, the repair then put in 1,567 diodes over five rounds (the tool asks for one, GRT-0121), and the three passes after it left 197 violations, 33 antenna nets, the DRC markers and the LVS shorts. Commit 83dfb2e runs one repair round and up to twelve passes after it: from route-5's global route that gave 0 router violations and 40 antenna nets (route-5b, runs/route-5.rst), not yet judged by a sign-off run.
+- Routing, DRC and LVS faults of signoff-3 come from the router's round after the last antenna repair: on route-5 the first router run reached 0 violations in nine passes, the repair then put in 1,567 diodes over five rounds (the tool asks for one, GRT-0121), and the three passes after it left 197 violations, 33 antenna nets, the DRC markers and the LVS shorts. Commit 83dfb2e runs one repair round and up to twelve passes after it: from route-5's global route that gave 0 router violations and 40 antenna nets (route-5b, runs/route-5.rst), not yet judged by a sign-off run.
 - Port registers (0.566 ns at ss, limit 0.5) and clock-pin slew at tt on the word queue's slice gates (194 ps, limit 150) still miss; u_config's clk0 stands 0.591 ns after the mean (budget 0.5).
 - Utilization reads 43.6% on the routed database, under the 44 to 48% window, since the outline was sized for the old netlist; it follows once the netlist settles.
 - RTL freeze is not declared: the gate-enable path above still calls for an RTL change.
