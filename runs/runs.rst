@@ -240,3 +240,13 @@ with a 10% derate and are estimates.
      - 0 router violations, 40 antenna nets
      - not recorded
      - Fifth route (route-5b)
+   * - signoff-4
+     - 303def3
+     - whole sign-off run of route-5b, both modes, three corners
+     - -3.913 (ss), met at tt
+     - -451.6 (ss, sign-off's sum)
+     - met at every corner
+     - 337
+     - 1 sign-off DRC marker (npc.2), LVS clean, router checker clean
+     - 910,084
+     - Fourth whole sign-off run

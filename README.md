@@ -4,23 +4,23 @@
 
 ![Routed sdt_top, run route-5](runs/route-5.png)
 
-The block is not signed off. The last whole sign-off run is signoff-3 (runs/signoff-3.rst): route-5, the netlist of commit 303def3 routed with the committed defaults by `make signoff THREADS=5 SIGNOFF_ARGS=--record` (checkout of commit 53af396), every check in both modes at three corners, figures in `runs/signoff.csv`. 21 checks pass, hold is met at every corner and setup at tt and ff; setup at ss misses by 3.94 ns on the word queue's clock-gate enables, and routing, LVS, DRC, antenna, clocks and electrical stand open in `signoff/pending` with small counts (41 DRC markers, 42 LVS shorts), each with its figure and cause. The profile copies of commit 303def3 took the lane timers' 256-bit profile broadcast off the wires: the placement needs 7.28 m of wire instead of 12.09 m with no overflow (place-8, runs/place-8.rst). The run before it, signoff-2 on the old netlist without repair at global route (route-4), is kept as the first pass on this floorplan. The figures come from the bench of the RTL of commit 303def3 (CI) and from the runs named beside them.
+The block is not signed off. The last whole sign-off run is signoff-4 (runs/signoff-4.rst) on route-5b, the netlist of commit 303def3 routed with the route stage of commit 83dfb2e; signoff-3 (runs/signoff-3.rst) judged route-5, the same global route with the route stage of commit 53af396 (`make signoff THREADS=5 SIGNOFF_ARGS=--record`). Both ran every check in both modes at three corners, and `runs/signoff.csv` holds signoff-4's figures. In signoff-4, 22 checks pass and routing and LVS find no fault; hold is met at every corner and setup at tt and ff. Setup at ss misses by 3.91 ns on the word queue's clock-gate enables, and one DRC marker, 40 antenna nets, the clocks' port skew and clock-pin slew and 43 slew pins stand open in `signoff/pending`, each with its figure and cause. The profile copies of commit 303def3 took the lane timers' 256-bit profile broadcast off the wires: the placement needs 7.28 m of wire instead of 12.09 m with no overflow (place-8, runs/place-8.rst). signoff-2, on the old netlist without repair at global route (route-4), is kept as the first pass on this floorplan. The figures come from the bench of the RTL of commit 303def3 (CI) and from the runs named beside them.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | -3.94 ns routed (276 endpoints, the word queue's gate enables); -0.811 ns after the tree | signoff-3, place-8 |
-| clk_acq setup at tt_025C_1v80 | WNS >= 0 | met | signoff-3 |
-| hold at ss and ff, 40 ps uncertainty | >= 0 | met at every corner in both modes | signoff-3 |
-| clk_reg 25 MHz, asynchronous | met | met after routing | signoff-3 |
+| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | -3.91 ns routed (278 endpoints, the word queue's gate enables); -0.811 ns after the tree | signoff-4, place-8 |
+| clk_acq setup at tt_025C_1v80 | WNS >= 0 | met | signoff-4 |
+| hold at ss and ff, 40 ps uncertainty | >= 0 | met at every corner in both modes | signoff-4 |
+| clk_reg 25 MHz, asynchronous | met | met after routing | signoff-4 |
 | throughput | 1,000 events per kcycle | 1,000 | bench workload |
 | latency, sample word to trigger | at most 12 cycles | 10 | bench workload |
 | utilization | 46% | 43.6% routed (window 44 to 48%) | signoff-3 |
 | outline | about 2:1, long side west to east | 3,470 x 1,681 um (2.06:1) | signoff-3 |
 | global route overflow | 0 | 0 at placement, 337 after the tree (fifteen rounds) | place-8, route-5 |
 | router violations | 0 | 0 after nine passes, 197 after the antenna round's three; 0 with one repair round and twelve passes | route-5, route-5b |
-| sign-off DRC, LVS | clean | 41 DRC markers, 42 shorts | signoff-3 |
-| max transition on signal nets | 1.2 ns | 45 pins over at ss, worst 2.47 ns | signoff-3 |
-| port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.566 ns (15 of 679), 194 ps (84 of 12,713 pins) | signoff-3 |
+| sign-off DRC, LVS | clean | 1 DRC marker (npc.2), LVS clean; signoff-3: 41 markers, 42 shorts | signoff-4, signoff-3 |
+| max transition on signal nets | 1.2 ns | 43 pins over at ss, worst 2.43 ns | signoff-4 |
+| port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.576 ns (15 of 679), 194 ps (92 of 12,713 pins) | signoff-4 |
 | hold buffers | under 8% of cell area | 2.50% | signoff-3 |
 | static IR drop | under 2% per rail | 0.47% VPWR, 0.45% VGND (estimate: SRAM power as the requirements assume) | signoff-3 |
 | B-stepping misses | under 3% of instances | 724 against 2,452 | signoff-3 |
@@ -60,8 +60,8 @@ It checks that the committed vectors are what the model writes, runs `signoff ru
 ## Open items
 
 - Setup at ss: the word queue's clock-gate enables (-3.94 ns routed, 276 endpoints). The enable is formed from all 32 lanes' activity in the capture cycle and must reach gates clocked about 2 ns ahead of the registers, which repair cannot recover; it calls for an enable known a cycle earlier in the RTL. After the tree the merger (`u_merge.m1_levels`, `m1_point`) and the arm-late status follow at -0.8 ns.
-- Routing, DRC and LVS faults of signoff-3 come from the router's round after the last antenna repair: on route-5 the first router run reached 0 violations in nine passes, the repair then put in 1,567 diodes over five rounds (the tool asks for one, GRT-0121), and the three passes after it left 197 violations, 33 antenna nets, the DRC markers and the LVS shorts. Commit 83dfb2e runs one repair round and up to twelve passes after it: from route-5's global route that gave 0 router violations and 40 antenna nets (route-5b, runs/route-5.rst), not yet judged by a sign-off run.
-- Port registers (0.566 ns at ss, limit 0.5) and clock-pin slew at tt on the word queue's slice gates (194 ps, limit 150) still miss; u_config's clk0 stands 0.591 ns after the mean (budget 0.5).
+- Routing, DRC and LVS faults of signoff-3 came from the router's round after the last antenna repair, which ran five repair rounds (the tool asks for one, GRT-0121) and three passes after them. Commit 83dfb2e runs one round and up to twelve passes: route-5b routed with 0 violations, and signoff-4 finds no routing or LVS fault and one DRC marker. 40 nets still break the antenna rule; the repair at global route runs without a ratio margin.
+- Port registers (0.576 ns at ss, limit 0.5) and clock-pin slew at tt on the word queue's slice gates (194 ps, limit 150) still miss; u_config's clk0 stood 0.591 ns after the mean in signoff-3 (budget 0.5).
 - Utilization reads 43.6% on the routed database, under the 44 to 48% window, since the outline was sized for the old netlist; it follows once the netlist settles.
 - RTL freeze is not declared: the gate-enable path above still calls for an RTL change.
 - The B-stepping ECO is not started. route-5 counted 724 B misses against a budget of 2,452.
