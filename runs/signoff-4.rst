@@ -56,6 +56,6 @@ are those of the same global route and repair.
 
 ``make signoff`` then ran the project's checks on route-5b's database: the
 floorplan check fails on utilization alone (43.6% routed, window 44 to 48%),
-and fourstate, scan, utilization (43.60%) and holdshare (2.50%) pass. The
-clocks, clock-slew and B-stepping checks were still running when this record
-was written; signoff-3 has their figures for route-5.
+the clocks check fails on u_config's clk0 alone (+0.590 ns from the clk_acq
+mean at ss, budget 0.5 ns), and fourstate, scan, utilization (43.60%),
+holdshare (2.50%), clock-slew and B-stepping misses (721 against 2,433) pass.

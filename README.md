@@ -23,7 +23,7 @@ The block is not signed off. The last whole sign-off run is signoff-4 (runs/sign
 | port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.576 ns (15 of 679), 194 ps (92 of 12,713 pins) | signoff-4 |
 | hold buffers | under 8% of cell area | 2.50% | signoff-3 |
 | static IR drop | under 2% per rail | 0.47% VPWR, 0.45% VGND (estimate: SRAM power as the requirements assume) | signoff-3 |
-| B-stepping misses | under 3% of instances | 724 against 2,452 | signoff-3 |
+| B-stepping misses | under 3% of instances | 721 against 2,433 | signoff-4 |
 | cells | about 36,000 (estimate) | 61,166 in the flat netlist (68,013 before the profile copies) | 303def3 |
 
 Figures through the SRAM macros rest on their typical-only Liberty with a 10% derate and are estimates.
@@ -61,10 +61,10 @@ It checks that the committed vectors are what the model writes, runs `signoff ru
 
 - Setup at ss: the word queue's clock-gate enables (-3.94 ns routed, 276 endpoints). The enable is formed from all 32 lanes' activity in the capture cycle and must reach gates clocked about 2 ns ahead of the registers, which repair cannot recover; it calls for an enable known a cycle earlier in the RTL. After the tree the merger (`u_merge.m1_levels`, `m1_point`) and the arm-late status follow at -0.8 ns.
 - Routing, DRC and LVS faults of signoff-3 came from the router's round after the last antenna repair, which ran five repair rounds (the tool asks for one, GRT-0121) and three passes after them. Commit 83dfb2e runs one round and up to twelve passes: route-5b routed with 0 violations, and signoff-4 finds no routing or LVS fault and one DRC marker. 40 nets still break the antenna rule; the repair at global route runs without a ratio margin.
-- Port registers (0.576 ns at ss, limit 0.5) and clock-pin slew at tt on the word queue's slice gates (194 ps, limit 150) still miss; u_config's clk0 stood 0.591 ns after the mean in signoff-3 (budget 0.5).
+- Port registers (0.576 ns at ss, limit 0.5) and clock-pin slew at tt on the word queue's slice gates (194 ps, limit 150) still miss; u_config's clk0 stands 0.590 ns after the mean (budget 0.5).
 - Utilization reads 43.6% on the routed database, under the 44 to 48% window, since the outline was sized for the old netlist; it follows once the netlist settles.
 - RTL freeze is not declared: the gate-enable path above still calls for an RTL change.
-- The B-stepping ECO is not started. route-5 counted 724 B misses against a budget of 2,452.
+- The B-stepping ECO is not started. route-5b counted 721 B misses against a budget of 2,433.
 - Two mutants survive the draws: flops without reset whose reset value reaches no output (`u_reg_if.in_flight`, `u_comparators.hit_op_write`). The third, `u_edge.g_lane[10].u_timer.position[3]` stuck at 1 in the sample pick, is caught since commit c467eac (the lanes run's pick phases).
 - test_mode bypasses the two reset synchronizers only, not the synchronous-reset synchronizer or the register interface's toggle-clear synchronizer (see the specification).
 - The locked limit plans 72,000 cells where the requirements estimate about 36,000. The project keeps the locked figure and lists the difference in `signoff/pending`.
