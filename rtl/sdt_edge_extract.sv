@@ -7,12 +7,7 @@ module sdt_edge_extract (
   output logic         head_valid,
   output logic [27:0]  head_cycle,
   output logic [511:0] head_samples,
-  output logic [31:0]  head_previous,
-  output logic [31:0]  head_enable,
-  output logic [31:0]  head_rising,
-  output logic [31:0]  head_falling,
-  output logic [31:0]  head_timer_valid,
-  output logic [127:0] head_timer_sample,
+  output logic [1023:0] head_requests,
   output logic [191:0] head_timer_point,
   input  logic         head_pop,
   input  logic         xreg_valid,
@@ -27,6 +22,7 @@ module sdt_edge_extract (
 );
 
   localparam int ENTRY_WIDTH = 1020;
+  localparam int HEAD_WIDTH = 1756;
 
   logic                   word_valid;
   logic [511:0]           word_samples;
@@ -60,8 +56,21 @@ module sdt_edge_extract (
 
   logic                   write_valid;
   logic [ENTRY_WIDTH-1:0] write_entry;
-  logic [ENTRY_WIDTH-1:0] head_entry;
+  logic [ENTRY_WIDTH-1:0] load_entry;
+  logic [HEAD_WIDTH-1:0]  load_head;
+  logic [HEAD_WIDTH-1:0]  head_entry;
   logic                   dropped;
+
+  logic [27:0]            load_cycle;
+  logic [511:0]           load_samples;
+  logic [31:0]            load_previous;
+  logic [31:0]            load_enable;
+  logic [31:0]            load_rising;
+  logic [31:0]            load_falling;
+  logic [31:0]            load_timer_valid;
+  logic [127:0]           load_timer_sample;
+  logic [191:0]           load_timer_point;
+  logic [1023:0]          load_requests;
 
   logic                   overflow;
   logic                   arm_late;
@@ -167,7 +176,8 @@ module sdt_edge_extract (
   assign write_entry = {point_number, point_sample, point_valid, lane_falling, lane_rising, lane_enable, lane_previous, word_samples, cycle};
 
   sdt_word_queue #(
-    .WIDTH(ENTRY_WIDTH)
+    .WIDTH(ENTRY_WIDTH),
+    .HEAD_WIDTH(HEAD_WIDTH)
   ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
@@ -175,12 +185,39 @@ module sdt_edge_extract (
     .write_valid(write_valid),
     .write_entry(write_entry),
     .pop(head_pop),
+    .load_entry(load_entry),
+    .load_head(load_head),
     .head_valid(head_valid),
     .head_entry(head_entry),
     .dropped(dropped)
   );
 
-  assign {head_timer_point, head_timer_sample, head_timer_valid, head_falling, head_rising, head_enable, head_previous, head_samples, head_cycle} = head_entry;
+  // event requests of the word entering the head
+  // Each request is decoded once, on the way into the head, so that the
+  // merger's search starts from registers. Requests are numbered
+  // {sample, lane, kind} with the edge before the timer point.
+  assign {load_timer_point, load_timer_sample, load_timer_valid, load_falling, load_rising, load_enable, load_previous, load_samples, load_cycle} = load_entry;
+
+  for (genvar s = 0; s < 16; s++) begin : g_request_sample
+    for (genvar l = 0; l < 32; l++) begin : g_request_lane
+      logic current;
+      logic prior;
+
+      assign current = load_samples[16*l + s];
+
+      if (s == 0) begin : g_first
+        assign prior = load_previous[l];
+      end else begin : g_later
+        assign prior = load_samples[16*l + s - 1];
+      end
+
+      assign load_requests[64*s + 2*l] = load_enable[l] & (current ? (~prior & load_rising[l]) : (prior & load_falling[l]));
+      assign load_requests[64*s + 2*l + 1] = load_timer_valid[l] & (load_timer_sample[4*l +: 4] == 4'(s));
+    end
+  end
+
+  assign load_head = {load_timer_point, load_requests, load_samples, load_cycle};
+  assign {head_timer_point, head_requests, head_samples, head_cycle} = head_entry;
 
   // status, sticky until written with ones
   always_ff @(posedge clk or negedge rst_n) begin

@@ -7,12 +7,7 @@ module sdt_event_merge #(
   input  logic         head_valid,
   input  logic [27:0]  head_cycle,
   input  logic [511:0] head_samples,
-  input  logic [31:0]  head_previous,
-  input  logic [31:0]  head_enable,
-  input  logic [31:0]  head_rising,
-  input  logic [31:0]  head_falling,
-  input  logic [31:0]  head_timer_valid,
-  input  logic [127:0] head_timer_sample,
+  input  logic [1023:0] head_requests,
   input  logic [191:0] head_timer_point,
   output logic         head_pop,
   output logic         xreg_valid,
@@ -41,8 +36,6 @@ module sdt_event_merge #(
 
   // event slots are numbered {sample, lane, kind}, which is the issue order
   logic [1023:0] requests;
-  logic [31:0]   rise_enabled;
-  logic [31:0]   fall_enabled;
 
   logic [15:0]   sample_after;
   logic [15:0]   sample_same;
@@ -73,6 +66,10 @@ module sdt_event_merge #(
   logic [5:0]    winner_slot;
   logic          last_event;
   logic [31:0]   winner_levels;
+  logic [31:0]   same_levels;
+  logic [31:0]   later_levels;
+  logic [63:1]   same_below;
+  logic [63:1]   later_below;
   logic [5:0]    winner_point;
   logic          select;
 
@@ -99,27 +96,8 @@ module sdt_event_merge #(
   logic [31:0]   params_rdata;
   logic [31:0]   map_rdata;
 
-  // selected edges and timer points of the head word
-  assign rise_enabled = head_enable & head_rising;
-  assign fall_enabled = head_enable & head_falling;
-
-  for (genvar s = 0; s < 16; s++) begin : g_sample
-    for (genvar l = 0; l < 32; l++) begin : g_lane
-      logic current;
-      logic prior;
-
-      assign current = head_samples[16*l + s];
-
-      if (s == 0) begin : g_first
-        assign prior = head_previous[l];
-      end else begin : g_later
-        assign prior = head_samples[16*l + s - 1];
-      end
-
-      assign requests[64*s + 2*l] = current ? (~prior & rise_enabled[l]) : (prior & fall_enabled[l]);
-      assign requests[64*s + 2*l + 1] = head_timer_valid[l] & (head_timer_sample[4*l +: 4] == 4'(s));
-    end
-  end
+  // event slots of the head word, decoded on its way into the head
+  assign requests = head_requests;
 
   // The search is split by sample. Every sample is searched whole from the head
   // word alone, and only the sample of the last winner is searched again under
@@ -273,8 +251,21 @@ module sdt_event_merge #(
   assign last_event = ~(same_many | (same_any & later_any) | later_many);
 
   // snapshot of the winner's sample
+  // Both candidates are formed ahead of the choice, so that same_any, which
+  // comes last, only selects.
   for (genvar l = 0; l < 32; l++) begin : g_snapshot
-    assign winner_levels[l] = |(winner_hot & head_samples[16*l +: 16]);
+    assign same_levels[l] = |(sample_same & head_samples[16*l +: 16]);
+    assign later_levels[l] = |(later_hot & head_samples[16*l +: 16]);
+  end
+
+  assign winner_levels = same_any ? same_levels : later_levels;
+
+  // slots below the next position
+  // A winner in the current sample is below slot j exactly when a pending
+  // request is, which needs no index.
+  for (genvar j = 1; j < 64; j++) begin : g_below
+    assign same_below[j] = |same_pending[j-1:0];
+    assign later_below[j] = later_slot < 6'(j);
   end
 
   // M1
@@ -301,7 +292,7 @@ module sdt_event_merge #(
       if (!rst_n) begin
         slot_after[j] <= 1'b0;
       end else if (select) begin
-        slot_after[j] <= winner_slot < 6'(j);
+        slot_after[j] <= same_any ? same_below[j] : later_below[j];
       end
     end
   end

@@ -41,12 +41,7 @@ module sdt_top #(
   logic                   head_valid;
   logic [27:0]            head_cycle;
   logic [511:0]           head_samples;
-  logic [31:0]            head_previous;
-  logic [31:0]            head_enable;
-  logic [31:0]            head_rising;
-  logic [31:0]            head_falling;
-  logic [31:0]            head_timer_valid;
-  logic [127:0]           head_timer_sample;
+  logic [1023:0]          head_requests;
   logic [191:0]           head_timer_point;
   logic                   head_pop;
 
@@ -141,12 +136,7 @@ module sdt_top #(
     .head_valid(head_valid),
     .head_cycle(head_cycle),
     .head_samples(head_samples),
-    .head_previous(head_previous),
-    .head_enable(head_enable),
-    .head_rising(head_rising),
-    .head_falling(head_falling),
-    .head_timer_valid(head_timer_valid),
-    .head_timer_sample(head_timer_sample),
+    .head_requests(head_requests),
     .head_timer_point(head_timer_point),
     .head_pop(head_pop),
     .xreg_valid(xreg_valid),
@@ -169,12 +159,7 @@ module sdt_top #(
     .head_valid(head_valid),
     .head_cycle(head_cycle),
     .head_samples(head_samples),
-    .head_previous(head_previous),
-    .head_enable(head_enable),
-    .head_rising(head_rising),
-    .head_falling(head_falling),
-    .head_timer_valid(head_timer_valid),
-    .head_timer_sample(head_timer_sample),
+    .head_requests(head_requests),
     .head_timer_point(head_timer_point),
     .head_pop(head_pop),
     .xreg_valid(xreg_valid),

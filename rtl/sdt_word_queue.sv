@@ -1,24 +1,27 @@
 module sdt_word_queue #(
   parameter int WIDTH = 1020,
+  parameter int HEAD_WIDTH = 1756,
   parameter int SLICE = 128
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic             write_valid,
-  input  logic [WIDTH-1:0] write_entry,
-  input  logic             pop,
-  output logic             head_valid,
-  output logic [WIDTH-1:0] head_entry,
-  output logic             dropped
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  write_valid,
+  input  logic [WIDTH-1:0]      write_entry,
+  input  logic                  pop,
+  output logic [WIDTH-1:0]      load_entry,
+  input  logic [HEAD_WIDTH-1:0] load_head,
+  output logic                  head_valid,
+  output logic [HEAD_WIDTH-1:0] head_entry,
+  output logic                  dropped
 );
 
   localparam int SLICES = (WIDTH + SLICE - 1) / SLICE;
+  localparam int HEAD_SLICES = (HEAD_WIDTH + SLICE - 1) / SLICE;
 
   logic [WIDTH-1:0] ring_head;
-  logic [2:0]       ring_load;
-  logic [2:0]       read_slot;
-  logic [2:0]       write_slot;
+  logic [3:0]       read_slot;
+  logic [3:0]       write_slot;
   logic [1:0]       count;
   logic             head_load;
   logic             head_free;
@@ -41,26 +44,29 @@ module sdt_word_queue #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 2'd0;
-      read_slot <= 3'b001;
-      write_slot <= 3'b001;
+      read_slot <= 4'b0001;
+      write_slot <= 4'b0001;
     end else begin
       count <= count + {1'b0, push} - {1'b0, take_ring};
       if (take_ring) begin
-        read_slot <= {read_slot[1:0], read_slot[2]};
+        read_slot <= {read_slot[2:0], read_slot[3]};
       end
       if (push) begin
-        write_slot <= {write_slot[1:0], write_slot[2]};
+        write_slot <= {write_slot[2:0], write_slot[3]};
       end
     end
   end
 
   // ring entries behind the head
-  // Each entry is clocked through one gate per slice of SLICE bits, all with
-  // the same enable, so that no gate drives a tree over the whole entry.
-  for (genvar slot = 0; slot < 3; slot++) begin : g_ring
+  // The ring has one slot more than it may hold, so the write slot is always
+  // free. Every word is written there and kept only when pushed, which keeps
+  // the merger's pop out of the gate enables. One gate per slice of SLICE bits,
+  // so that no gate drives a tree over the whole entry.
+  for (genvar slot = 0; slot < 4; slot++) begin : g_ring
     logic [WIDTH-1:0] entry;
+    logic             write;
 
-    assign ring_load[slot] = push & write_slot[slot];
+    assign write = write_valid & write_slot[slot];
 
     for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
       localparam int LOW = slice * SLICE;
@@ -69,7 +75,7 @@ module sdt_word_queue #(
 
       sdt_clock_gate u_gate (
         .clk(clk),
-        .enable(ring_load[slot]),
+        .enable(write),
         .test_enable(scan_en),
         .gclk(slice_clk)
       );
@@ -84,14 +90,16 @@ module sdt_word_queue #(
     end
   end
 
-  assign ring_head = ({WIDTH{read_slot[0]}} & g_ring[0].entry) | ({WIDTH{read_slot[1]}} & g_ring[1].entry) | ({WIDTH{read_slot[2]}} & g_ring[2].entry);
+  assign ring_head = ({WIDTH{read_slot[0]}} & g_ring[0].entry) | ({WIDTH{read_slot[1]}} & g_ring[1].entry) | ({WIDTH{read_slot[2]}} & g_ring[2].entry) | ({WIDTH{read_slot[3]}} & g_ring[3].entry);
 
-  // head, gated by slices like the ring entries
+  // head
+  // The head holds load_head, the caller's decoded form of load_entry.
+  assign load_entry = ring_empty ? write_entry : ring_head;
   assign head_load = take_ring | take_word;
 
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_head_slice
+  for (genvar slice = 0; slice < HEAD_SLICES; slice++) begin : g_head_slice
     localparam int LOW = slice * SLICE;
-    localparam int BITS = (WIDTH - LOW < SLICE) ? WIDTH - LOW : SLICE;
+    localparam int BITS = (HEAD_WIDTH - LOW < SLICE) ? HEAD_WIDTH - LOW : SLICE;
     logic slice_clk;
 
     sdt_clock_gate u_gate (
@@ -105,7 +113,7 @@ module sdt_word_queue #(
       if (!rst_n) begin
         head_entry[LOW +: BITS] <= '0;
       end else begin
-        head_entry[LOW +: BITS] <= ring_empty ? write_entry[LOW +: BITS] : ring_head[LOW +: BITS];
+        head_entry[LOW +: BITS] <= load_head[LOW +: BITS];
       end
     end
   end
