@@ -91,6 +91,7 @@ reason = "asynchronous assertion and two-stage release in the reset synchronizer
 # coordinates of the current floorplan, copied from build/sdt/reports/power_sources.txt, and the floorplan check fails
 # once they no longer match the database.
 sources.VPWR = [
+  ["met5", 0.500, 1683.680], ["met5", 3469.740, 1683.680],
   ["met5", 0.500, 1629.280], ["met5", 3469.740, 1629.280],
   ["met5", 0.500, 1574.880], ["met5", 3469.740, 1574.880],
   ["met5", 0.500, 1520.480], ["met5", 3469.740, 1520.480],
