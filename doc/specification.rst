@@ -358,10 +358,12 @@ had been queued, so the points of a dropped word are numbered and lost, and
 decoding goes on from the next queued word with every affected context in
 whatever state it had reached.
 
-The three entries behind the head are stored in a ring of four slots. A word
-with events is always written into the free slot and is kept there only when
-it is queued, so the enables of the entry clock gates never wait for the
-merger's pop. The head itself holds the word in decoded form: the cycle count,
+The three entries behind the head are stored in a ring of four slots. Every
+captured word is written into the free slot and is kept there only when it
+has events and is queued, so the enables of the entry clock gates wait
+neither for the lanes' activity nor for the merger's pop. A free head likewise
+takes a captured word without events and stays invalid. The head holds the
+word in decoded form: the cycle count,
 the raw samples, the timer point numbers and the 1,024 event requests in issue
 order (an edge and a timer point per lane and sample), decoded as the word
 enters the head. The merger's search then starts from registers.

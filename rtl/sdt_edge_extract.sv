@@ -182,6 +182,7 @@ module sdt_edge_extract (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .word_valid(word_valid),
     .write_valid(write_valid),
     .write_entry(write_entry),
     .pop(head_pop),

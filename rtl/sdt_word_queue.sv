@@ -6,6 +6,7 @@ module sdt_word_queue #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
+  input  logic                  word_valid,
   input  logic                  write_valid,
   input  logic [WIDTH-1:0]      write_entry,
   input  logic                  pop,
@@ -59,14 +60,15 @@ module sdt_word_queue #(
 
   // ring entries behind the head
   // The ring has one slot more than it may hold, so the write slot is always
-  // free. Every word is written there and kept only when pushed, which keeps
-  // the merger's pop out of the gate enables. One gate per slice of SLICE bits,
-  // so that no gate drives a tree over the whole entry.
+  // free. Every captured word is written there and kept only when pushed,
+  // which keeps the lanes' activity and the merger's pop out of the gate
+  // enables. One gate per slice of SLICE bits, so that no gate drives a tree
+  // over the whole entry.
   for (genvar slot = 0; slot < 4; slot++) begin : g_ring
     logic [WIDTH-1:0] entry;
     logic             write;
 
-    assign write = write_valid & write_slot[slot];
+    assign write = word_valid & write_slot[slot];
 
     for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
       localparam int LOW = slice * SLICE;
@@ -95,7 +97,9 @@ module sdt_word_queue #(
   // head
   // The head holds load_head, the caller's decoded form of load_entry.
   assign load_entry = ring_empty ? write_entry : ring_head;
-  assign head_load = take_ring | take_word;
+  // A free head also takes a captured word without events, which leaves
+  // head_valid low, so its gates need no lane activity either.
+  assign head_load = head_free & (~ring_empty | word_valid);
 
   for (genvar slice = 0; slice < HEAD_SLICES; slice++) begin : g_head_slice
     localparam int LOW = slice * SLICE;
