@@ -250,3 +250,63 @@ with a 10% derate and are estimates.
      - 1 sign-off DRC marker (npc.2), LVS clean, router checker clean
      - 910,084
      - Fourth whole sign-off run
+   * - place-10
+     - cfd17af with two head registers (not landed)
+     - global route, stopped
+     - -5.109 placed, -8.591 at the placement's global route
+     - -3,876 placed
+     - not timed
+     - 257
+     - not routed
+     - 784,031 at the floorplan
+     - Tenth placement
+   * - signoff-5
+     - 303def3 (checkout of 217e312)
+     - clean ``make signoff`` from an empty build folder
+     - -3.913 (ss), met at tt
+     - as signoff-4
+     - met at every corner
+     - 337
+     - 1 sign-off DRC marker (npc.2), LVS clean, router checker clean
+     - 910,084
+     - Fifth whole sign-off run
+   * - place-9
+     - cfd17af
+     - tree
+     - -0.746 after the tree (-4.13 at the placement's global route)
+     - -134
+     - +0.297 (ss), +0.050 (ff)
+     - 61
+     - not routed
+     - 709,139 at the floorplan
+     - Ninth placement and sixth route
+   * - route-6
+     - cfd17af
+     - detailed route
+     - -2.480
+     - -906.5
+     - +0.141 (ss), -0.009 (ff)
+     - 899
+     - 357 router violations
+     - 1,021,017
+     - Ninth placement and sixth route
+   * - signoff-6
+     - cfd17af
+     - whole sign-off run of route-6, both modes, three corners
+     - -2.480 (ss), met at tt
+     - sign-off's sum -154.4 over 196 endpoints
+     - -0.009 at ff on 2 endpoints
+     - 899
+     - 64 sign-off DRC markers, LVS and router checker fail at u_config
+     - 1,021,017
+     - Sixth whole sign-off run
+   * - place-11
+     - ef08d6a
+     - tree, four threads
+     - -0.041 after the tree (-5.77 at the placement's global route)
+     - -0.15
+     - +0.231 (ss), +0.054 (ff)
+     - 1,187
+     - not routed
+     - 708,110 at the floorplan
+     - Eleventh placement
