@@ -37,12 +37,17 @@ bit for bit comparable with the five-thread runs. Stage times: synthesis
    * - hold buffers
      - 2,024 (2.06%)
      - 1,816 (1.91%)
+   * - global route after the tree: overflow, setup at ss before repair
+     - 899, -3.786 ns (TNS -1,622 ns)
+     - 3,368, -2.643 ns (TNS -1,373 ns)
 
 Diagnosis: with the queue's gates off the lane timers, setup after the tree
 is within 41 ps of closure on placement parasitics. The placement itself is
 less routable than place-9's: the same netlist but for the gate enables
 overflows the placement's global route 1,187 times instead of 61, in the
 front end where the head's request bits cross into the merger's two orders
-of search, and the port registers stand 0.891 ns off the mean. The route
-stages were not run on it. Routability of the front end is the next work,
+of search, and the port registers stand 0.891 ns off the mean. Its global
+route after the tree overflows 3,368 times against route-6's 899; the repair
+at global route was still running when this record was written, and the
+detailed route was not run. Routability of the front end is the next work,
 ahead of any further RTL change.
