@@ -64,7 +64,7 @@ The RTL is frozen at commit ef08d6a. Its function is complete: the bench's twelv
 ## Open items
 
 - Setup at ss: route-6 misses by 2.48 ns on the ring's gate enables, which waited for all 32 lanes' activity against a gate clock about 2 ns ahead of the registers. ef08d6a forms them from the capture's valid bit, and place-11 reaches -0.041 ns after the tree; its routed figure is the next run. The head's gate enables still wait for the merger's pop (-1.65 ns with ideal clocks on route-5b). A pair of head registers in turn removed that wait but cost 1.8 m of wire and 8.6 ns of setup at the placement's global route (place-10), and was dropped.
-- Routability of the front end: the decoded head and the spare ring slot (cfd17af) raised the placement's wire from 7.28 m to 9.21 m, and the global route after the tree overflows 899 times. Route-6's detailed route stopped at 357 violations, and sign-off finds 168 router-checker violations, LVS faults and 64 DRC markers in one cluster at the configuration macro's upper west corner. place-11 overflowed the placement's global route 1,187 times. route-5b, on the old RTL, routed clean.
+- Routability of the front end: the decoded head and the spare ring slot (cfd17af) raised the placement's wire from 7.28 m to 9.21 m, and the global route after the tree overflows 899 times. Route-6's detailed route stopped at 357 violations, and sign-off finds 168 router-checker violations, LVS faults and 64 DRC markers in one cluster at the configuration macro's upper west corner. place-11 overflowed the placement's global route 1,187 times and its global route after the tree 3,368 times. route-5b, on the old RTL, routed clean.
 - Hold at ff misses by 8.6 ps on two endpoints (head to a ring entry's scan input) on route-6.
 - Port registers (0.584 ns at ss, limit 0.5) and clock-pin slew at tt (839 ps on 592 pins of the lane timers' gated registers, limit 150 ps) miss on route-6; u_context2's clk0 stands 0.782 ns ahead of the mean and u_config's clk0 0.506 ns after it (budget 0.5).
 - 38 nets break the antenna rule after routing; the repair at global route runs without a ratio margin. 39 pins exceed the 1.2 ns slew limit at ss.
