@@ -1140,9 +1140,10 @@ Regions follow the data from west to east.
    * - West
      - 1,450 um
      - Capture register beside the smp_* pins, lane timers, word queue and
-       merger. The configuration macro stands at the south edge above the
-       corridor, with logic on both of its long edges. The register interface
-       sits at the north edge under the north pins
+       merger. The configuration macro stands at the region's east end above
+       the south corridor, one macro gap west of context 2, with logic on both
+       of its long edges. The register interface sits at the north edge under
+       the north pins
    * - Middle
      - 1,830 um
      - The six engine macros in a north and a south row, with the bit engine
@@ -1158,6 +1159,15 @@ core width and the east region at 14% overflowed by 44,583 in the west region
 and the west end of the channel. With 42% and 5% it overflowed by 1,038, so the
 regions are set at those shares of the core width (run records, floorplan
 trials).
+
+The configuration macro first stood in the middle of the west region's width.
+There it lay inside the front end's logic: on route-6 the global route after
+the tree overflowed most on and around its upper west corner, the detailed
+route's, LVS and DRC faults of sign-off lay in the same place, and legalising
+moved gated clock buffers of the lane timers out of its footprint, up to
+580 um from their registers. At the east end it heads the south row, with the
+corridor running on under it and a channel like the others between it and
+context 2 (run records, route-6 and signoff-6).
 
 The north row holds context 0, context 1 and microcode 0, and the south row
 context 2, context 3 and microcode 1. A row is 479.78 + 479.78 + 683.1 =

@@ -149,10 +149,18 @@ foreach row [list $north_row $south_row] side {north south} {
   }
 }
 
-# The configuration macro stands in the west region, above the south corridor,
-# with room for logic on both long edges (dout0 below, dout1 above).
-set config_x [expr {$core_x0 + ($west_fraction * $core_width - $small_width) / 2.0}]
-place_sram $config $config_x [expr {$core_y0 + $macro_corridor}] R0
+# The configuration macro stands at the east end of the west region, above the
+# south corridor and one macro gap west of context 2, so that it heads the
+# south row and keeps logic on both long edges (dout0 below, dout1 above).
+# Centred in the west region (route-6), it stood inside the front end's
+# logic: the global route after the tree overflowed 899 times, most of it on
+# and around its upper west corner, the router's, LVS and DRC faults of
+# signoff-6 lay there, and legalising moved the lane timers' gated clock
+# buffers out of its footprint to its edge, up to 580 um from their
+# registers (592 clock pins over the slew limit at tt).
+set config_x [expr {$middle_x0 + $macro_gap / 2.0 - $macro_gap - $small_width}]
+set config_box [place_sram $config $config_x [expr {$core_y0 + $macro_corridor}] R0]
+set macro_boxes [linsert $macro_boxes [lsearch -exact $macro_boxes south] west $config_box]
 
 # every macro placed, inside the core, on the grid and clear of the others
 set grid [to_dbu $manufacturing_grid]
@@ -230,7 +238,10 @@ proc blockage {x0 y0 x1 y1 soft} {
   }
 }
 foreach side {north south} {
-  set boxes [lmap {row box} $macro_boxes {if {$row eq $side} {set box} else continue}]
+  # The configuration macro heads the south row: the corridor runs on under it
+  # and the gap to context 2 is a channel like the others.
+  set members [expr {$side eq "south" ? {west south} : {north}}]
+  set boxes [lmap {row box} $macro_boxes {if {$row in $members} {set box} else continue}]
   set first [lindex $boxes 0]
   set last [lindex $boxes end]
   set x0 [expr {[um [$first xMin]] - $macro_halo}]

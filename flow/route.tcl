@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 set hold_margin $::env(SDT_HOLD_MARGIN)
 set slew_margin $::env(SDT_SLEW_MARGIN)
 set diode_cell sky130_fd_sc_hd__diode_2
-set antenna_rounds 1
+set antenna_rounds 2
 
 # effort, settable from make
 proc effort {name default} {
@@ -53,6 +53,9 @@ tee -file $route_log -append [list detailed_route {*}$route_args]
 # (GRT-0121). On route-5 five repair rounds put in 1,567 diodes and the three
 # router passes after them left 197 violations of a clean route; one round
 # (933 diodes) and up to twelve passes routed it clean again in eight.
+# A second round follows while any net still breaks the rule: after the one
+# round, check_antennas and sign-off both found 40 nets on route-5b and 38 on
+# route-6.
 set antenna_route_args [lreplace $route_args 3 3 $antenna_route_iterations]
 for {set round 1} {$antenna_iterations > 0 && $round <= $antenna_rounds} {incr round} {
   if {[check_antennas] == 0} {
