@@ -342,6 +342,54 @@ foreach clock [all_clocks] {
   dict set clock_roots [get_name $clock] [[$block findBTerm $port] getNet]
 }
 
+# leaf buffers beside their registers
+# The tree builder leaves a leaf buffer at its branch point of the tree. In
+# the gated trees of the word queue's slices, whose registers spread over the
+# west region, leaf buffers stood up to 500 um from the registers they drive
+# (place-11), and those leaf wires set the register clock pins' slew
+# (signoff-6: 592 pins over 150 ps at tt). Each leaf buffer more than 30 um
+# from the middle of its loads moves there, so that the wire from its parent,
+# whose loads are buffer inputs, takes the length instead.
+set leaf_nets {}
+dict for {clock root} $clock_roots {
+  set below [tree_below $root]
+  lappend leaf_nets {*}[dict get $below leaves]
+  foreach gate [dict get $below gates] {
+    lappend leaf_nets {*}[dict get [tree_below [[$gate findITerm GCLK] getNet]] leaves]
+  }
+}
+set leaf_moves 0
+foreach net $leaf_nets {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![is_clock_buffer $driver]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [location_of $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    continue
+  }
+  set master [$driver getMaster]
+  lassign [location_of [$driver findITerm X]] x y
+  set center_x [expr {$sum_x / $loads}]
+  set center_y [expr {$sum_y / $loads}]
+  if {abs($x - $center_x) + abs($y - $center_y) > 30 * $dbu} {
+    $driver setLocation [expr {round($center_x - [$master getWidth] / 2.0)}] \
+      [expr {round($center_y - [$master getHeight] / 2.0)}]
+    incr leaf_moves
+  }
+}
+puts "cts: $leaf_moves of [llength $leaf_nets] leaf buffers moved beside their registers"
+
 # clock port wires
 # The tree builder leaves the wire from a clock port to its root buffers in the
 # middle of the die unbuffered (over 1 mm and 0.9 ns of slew at ss). A chain of
