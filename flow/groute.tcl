@@ -43,9 +43,26 @@ foreach {layer adjustment} $grt_adjustment {
 set_placement_padding -masters $tie_cell -left 1 -right 1
 # Fifteen rounds against overflow: on place-6 five left 3,251 (the place
 # stage's thirty had left 90 before the tree).
-tee -file $reports/route_global.txt -quiet \
-  [list global_route -congestion_iterations 15 -congestion_report_file $reports/route_congestion.rpt \
-    -allow_congestion -verbose]
+# The global router can stop in a round against overflow with an edge usage
+# of 65,535 (GRT-0229, a count below zero; seen in the place stage). The
+# route is then made again with the rounds that came before the failing one,
+# and the report says so.
+set grt_rounds 15
+while {[catch {tee -file $reports/route_global.txt -quiet \
+    [list global_route -congestion_iterations $grt_rounds -congestion_report_file $reports/route_congestion.rpt \
+      -allow_congestion -verbose]} message]} {
+  set failed {}
+  regexp {Start extra iteration (\d+)/\d+[^\[]*\[ERROR GRT-0229\]} [read [open $reports/route_global.txt]] match failed
+  if {![string match *GRT-0229* $message] || $failed eq "" || $failed > $grt_rounds} {
+    error $message
+  }
+  set grt_rounds [expr {$failed - 1}]
+  puts "groute: global route stopped on GRT-0229 in round $failed; routed again with $grt_rounds rounds"
+  file copy -force $reports/route_global.txt $reports/route_global_failed.txt
+}
+set report [open $reports/route_global.txt a]
+puts $report "rounds against overflow: $grt_rounds of 15"
+close $report
 
 # antennas at global route
 # The SRAM pins carry a gate area in the run-time LEF, so nets into the macros

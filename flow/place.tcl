@@ -25,9 +25,27 @@ check_placement -verbose
 foreach {layer adjustment} $grt_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-tee -file $reports/place_congestion.txt -quiet \
-  [list global_route -congestion_iterations $grt_iterations -congestion_report_file $reports/place_congestion.rpt \
-    -allow_congestion -verbose]
+# The global router can stop in a round against overflow with an edge usage
+# of 65,535 (GRT-0229, a count below zero; seen in round 3 of 30 on the
+# placement with the configuration macro at the west region's east end). The
+# route is then made again with the rounds that came before the failing one,
+# and the report says so.
+set grt_rounds $grt_iterations
+while {[catch {tee -file $reports/place_congestion.txt -quiet \
+    [list global_route -congestion_iterations $grt_rounds -congestion_report_file $reports/place_congestion.rpt \
+      -allow_congestion -verbose]} message]} {
+  set failed {}
+  regexp {Start extra iteration (\d+)/\d+[^\[]*\[ERROR GRT-0229\]} [read [open $reports/place_congestion.txt]] match failed
+  if {![string match *GRT-0229* $message] || $failed eq "" || $failed > $grt_rounds} {
+    error $message
+  }
+  set grt_rounds [expr {$failed - 1}]
+  puts "place: global route stopped on GRT-0229 in round $failed; routed again with $grt_rounds rounds"
+  file copy -force $reports/place_congestion.txt $reports/place_congestion_failed.txt
+}
+set report [open $reports/place_congestion.txt a]
+puts $report "rounds against overflow: $grt_rounds of $grt_iterations"
+close $report
 
 # Wire parasitics of this route, one SPEF a corner, for the timing report.
 estimate_parasitics -global_routing -spef_file $out/placed.spef
