@@ -43,7 +43,7 @@ SLOW_CORNER := $(firstword $(CORNER_NAMES))
 HANDOFF := $(OUT)/handoff
 SIGNOFF_SDC := constraints/sdt_func.sdc constraints/sdt_shift.sdc constraints/sdt_common.sdc
 
-.PHONY: gds
+.PHONY: gds route_eco
 
 cts: place
 	@$(STAGE) cts $(OUT) "flow/cts.tcl $(KIT) $(OUT)/placed.odb $(CONSTRAINTS)" \
@@ -55,10 +55,21 @@ groute: cts
 	  "$(OUT)/grouted.odb $(OUT)/reports/route_global.txt $(OUT)/reports/route_timing.txt" \
 	  env SDT_SDC=$(FLOW_SDC) $(REPAIR) $(GROUTE_EFFORT) $(OPENROAD) flow/groute.tcl
 
+ROUTE_SPEF := $(OUT)/routed_ss_100C_1v60.spef $(OUT)/routed_ff_n40C_1v95.spef
+
 route: groute
 	@$(STAGE) route $(OUT) "flow/route.tcl $(KIT) $(OUT)/grouted.odb $(OUT)/reports/route_global.txt $(CONSTRAINTS)" \
-	  "$(OUT)/routed.odb $(OUT)/reports/routed_timing.txt $(OUT)/reports/route_summary.txt" \
+	  "$(OUT)/routed.odb $(ROUTE_SPEF) $(OUT)/reports/routed_timing.txt $(OUT)/reports/route_summary.txt" \
 	  env SDT_SDC=$(FLOW_SDC) $(REPAIR) $(ROUTE_EFFORT) $(OPENROAD) flow/route.tcl
+
+# repair of the last slew, capacitance, hold and antenna misses on the routed
+# database, against the route stage's extraction. Not yet on the way to
+# finish: it has run on route-6 only (runs/route-eco-1.rst), and the whole
+# runs so far finish the route stage's database.
+route_eco: route
+	@$(STAGE) route_eco $(OUT) "flow/route_eco.tcl $(KIT) $(OUT)/routed.odb $(ROUTE_SPEF) $(CONSTRAINTS)" \
+	  "$(OUT)/route_eco.odb $(OUT)/reports/route_eco_timing.txt $(OUT)/reports/route_eco_summary.txt" \
+	  env SDT_SDC=$(FLOW_SDC) $(REPAIR) $(ROUTE_EFFORT) $(OPENROAD) flow/route_eco.tcl
 
 finish: route
 	@$(STAGE) finish $(OUT) "flow/finish.tcl $(KIT) $(OUT)/routed.odb" \
