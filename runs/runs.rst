@@ -310,3 +310,43 @@ with a 10% derate and are estimates.
      - not routed
      - 708,110 at the floorplan
      - Eleventh placement
+   * - route-eco-1
+     - cfd17af
+     - ECO stage on route-6, six threads
+     - -8.069
+     - -976.2
+     - +0.224 (ss), +0.027 (ff)
+     - 899 (route-6)
+     - 474 router violations
+     - not recorded
+     - First trial of the ECO stage on a routed database
+   * - place-12
+     - ef08d6a
+     - global route with repair, eight threads
+     - -0.468 at global route (-0.189 after the tree)
+     - -82.7
+     - +0.157 (ss), -0.035 (ff)
+     - 565
+     - not routed
+     - 708,110 at the floorplan
+     - Twelfth placement
+   * - route-7
+     - ef08d6a
+     - detailed route
+     - -0.857
+     - -583.9
+     - -0.018 (ss), -0.088 (ff)
+     - 565
+     - 0 router violations
+     - 1,005,187
+     - Seventh routed database
+   * - signoff-7
+     - ef08d6a
+     - whole sign-off run of route-7, both modes, three corners
+     - -0.857 (ss), met at tt
+     - sign-off's sum -45.9 over 157 endpoints
+     - -0.097 at tt, -0.088 at ff, -0.018 at ss
+     - 565
+     - 2 sign-off DRC markers (npc.2), LVS clean, router checker clean
+     - 1,005,187
+     - Seventh whole sign-off run

@@ -2,29 +2,31 @@
 
 `sdt_top` is the serial-bus decode trigger of the Antlion acquisition ASIC: one flat hard block in the sky130 high-density cells (sky130hd) with seven SRAM macros, clocked at 78.125 MHz. It takes 32 logic lanes at 16 samples per clock, turns lane transitions and asynchronous bit sample points into time-ordered events, decodes I2C, SPI, UART, LIN and CAN FD in a microcoded bit engine over 128 contexts at one event per cycle, compares every completed field against a bank of 16 masked comparators, and sends decoded-field and trigger records east. The design is described in the specification and the interface document under `doc/`.
 
-![Routed sdt_top, run route-6](runs/route-6.png)
+![Routed sdt_top, run route-7](runs/route-7.png)
 
-The block is not signed off. The last whole sign-off run is signoff-6 (runs/signoff-6.rst) on route-6, the RTL of commit cfd17af built by `make signoff THREADS=5 SIGNOFF_ARGS=--record` from an empty build folder; `runs/signoff.csv` holds its figures. It ran every check in both modes at three corners: 22 checks pass, setup at ss misses by 2.48 ns on the word queue's ring gate enables, hold misses at ff by 8.6 ps on two endpoints, and the router checker, LVS and DRC find a cluster of faults at the configuration macro's upper west corner. Every miss stands in `signoff/pending` with its figure and cause. signoff-5 (runs/signoff-5.rst) rebuilt commit 217e312 the same way and reproduced signoff-4 figure for figure (no routing or LVS fault, one DRC marker, setup -3.91 ns at ss). Commit ef08d6a, the frozen RTL, takes the lane timers' activity out of the ring's gate enables, which route-6 calls for; it has been through the tree only (place-11, -0.041 ns at ss after repair), not yet through routing. The figures come from the bench of the RTL (CI) and from the runs named beside them.
+The block is not signed off. The last whole sign-off run is signoff-7 (runs/signoff-7.rst) on route-7, the frozen RTL (commit ef08d6a) built by `make signoff THREADS=8 SIGNOFF_ARGS=--record` on the content of commit 5d0ad1b, from an empty build folder (the first attempt stopped in the place stage on a global-router fault and the make was started again in the same folder, with the stages before placement unchanged); `runs/signoff.csv` holds its figures. It ran every check in both modes at three corners: 21 checks pass, the detailed route is clean and LVS passes (their checks fail only on signoff-6's pending rows, which the run's checkout still held and which are now gone), setup at ss misses by 0.857 ns on the merger's search, hold misses by up to 97 ps on scan inputs of the lane timers' control registers, and DRC finds 2 npc.2 markers. Every miss stands in `signoff/pending` with its figure and cause. The change from signoff-6 comes from the floorplan and the clock tree, not from the RTL: the configuration macro moved from the middle of the west region to its east end (runs/place-12.rst), and the tree moves leaf buffers beside their registers. The figures come from the bench of the RTL (CI) and from the runs named beside them.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | -2.48 ns routed (196 endpoints, the ring's gate enables); -0.041 ns after the tree for ef08d6a | signoff-6, place-11 |
-| clk_acq setup at tt_025C_1v80 | WNS >= 0 | +2.61 ns | signoff-6 |
-| hold at ss and ff, 40 ps uncertainty | >= 0 | met at ss and tt; -8.6 ps at ff on 2 endpoints | signoff-6 |
-| clk_reg 25 MHz, asynchronous | met | met after routing | signoff-6 |
+| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | -0.857 ns routed (157 endpoints, the merger's search) | signoff-7 |
+| clk_acq setup at tt_025C_1v80 | WNS >= 0 | +2.96 ns | signoff-7 |
+| hold at ss and ff, 40 ps uncertainty | >= 0 | -18 ps at ss, -97 ps at tt, -88 ps at ff, on scan inputs of lane timers' control registers | signoff-7 |
+| clk_reg 25 MHz, asynchronous | met | met after routing | signoff-7 |
 | throughput | 1,000 events per kcycle | 1,000 | bench workload |
 | latency, sample word to trigger | at most 12 cycles | 10 | bench workload |
-| utilization | 46% | 44.8% routed (window 44 to 48%) | signoff-6 |
-| outline | about 2:1, long side west to east | 3,470 x 1,708 um (2.03:1) | signoff-6 |
-| global route overflow | 0 | 61 at placement, 899 after the tree | place-9, route-6 |
-| router violations | 0 | 357 after twelve passes (route-5b: 0) | route-6 |
-| sign-off DRC, LVS | clean | 64 DRC markers, LVS faults at u_config's edge; signoff-5: 1 marker, LVS clean | signoff-6, signoff-5 |
-| max transition on signal nets | 1.2 ns | 39 pins over at ss, worst 3.30 ns | signoff-6 |
-| port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.584 ns (16 of 680), 839 ps (592 of 14,471 pins) | signoff-6 |
-| hold buffers | under 8% of cell area | 2.35% | signoff-6 |
-| static IR drop | under 2% per rail | 0.48% (estimate: SRAM power as the requirements assume) | signoff-6 |
-| B-stepping misses | under 3% of instances | 902 against 2,629 | signoff-6 |
-| cells | about 36,000 (estimate) | 65,527 in the flat netlist | signoff-6 |
+| utilization | 46% | 44.5% routed (window 44 to 48%) | signoff-7 |
+| outline | about 2:1, long side west to east | 3,470 x 1,708 um (2.03:1) | signoff-7 |
+| global route overflow | 0 | 179 at placement (two rounds), 565 after the tree | place-12 |
+| router violations | 0 | 0 | route-7 |
+| sign-off DRC, LVS | clean | 2 DRC markers (npc.2); LVS clean | signoff-7 |
+| max transition on signal nets | 1.2 ns | 2 pins over at ss (u_config din0, 1.218 ns) | signoff-7 |
+| max capacitance | Liberty limits | 34 pins over at ss, u_config's dout0 (up to 83.6 fF against 27.6) | signoff-7 |
+| antenna | none | 8 nets over the ratio | signoff-7 |
+| port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.601 ns (161 of 680), 323 ps (286 of 14,471 pins) | signoff-7 |
+| hold buffers | under 8% of cell area | 1.45% | signoff-7 |
+| static IR drop | under 2% per rail | 0.53% (estimate: SRAM power as the requirements assume) | signoff-7 |
+| B-stepping misses | under 3% of instances | 958 against 2,621 | signoff-7 |
+| cells | about 36,000 (estimate) | 65,536 in the flat netlist | signoff-7 |
 
 Figures through the SRAM macros rest on their typical-only Liberty with a 10% derate and are estimates.
 
@@ -59,17 +61,19 @@ It checks that the committed vectors are what the model writes, runs `signoff ru
 
 ## RTL freeze
 
-The RTL is frozen at commit ef08d6a. Its function is complete: the bench's twelve runs pass, and so do coverage (lines 100%, branches 99.7% in signoff-6) and the mutant draws. From this commit on, every RTL change states in its commit message the report, review finding or failing test that calls for it. Setup at ss is not closed on any routed database of this RTL yet, so the next RTL change, if one is needed, will come from the next whole run.
+The RTL is frozen at commit ef08d6a. Its function is complete: the bench's twelve runs pass, and so do coverage (lines 100%, branches 99.7% in signoff-7) and the mutant draws. From this commit on, every RTL change states in its commit message the report, review finding or failing test that calls for it. route-7 is the first routed database of this RTL; setup at ss misses there by 0.857 ns in the merger's search, which is where the next RTL change, if one is needed, will come from.
 
 ## Open items
 
-- Setup at ss: route-6 misses by 2.48 ns on the ring's gate enables, which waited for all 32 lanes' activity against a gate clock about 2 ns ahead of the registers. ef08d6a forms them from the capture's valid bit, and place-11 reaches -0.041 ns after the tree; its routed figure is the next run. The head's gate enables still wait for the merger's pop (-1.65 ns with ideal clocks on route-5b). A pair of head registers in turn removed that wait but cost 1.8 m of wire and 8.6 ns of setup at the placement's global route (place-10), and was dropped.
-- Routability of the front end: the decoded head and the spare ring slot (cfd17af) raised the placement's wire from 7.28 m to 9.21 m, and the global route after the tree overflows 899 times. Route-6's detailed route stopped at 357 violations, and sign-off finds 168 router-checker violations, LVS faults and 64 DRC markers in one cluster at the configuration macro's upper west corner. place-11 overflowed the placement's global route 1,187 times and its global route after the tree 3,368 times. route-5b, on the old RTL, routed clean.
-- Hold at ff misses by 8.6 ps on two endpoints (head to a ring entry's scan input) on route-6.
-- Port registers (0.584 ns at ss, limit 0.5) and clock-pin slew at tt (839 ps on 592 pins of the lane timers' gated registers, limit 150 ps) miss on route-6; u_context2's clk0 stands 0.782 ns ahead of the mean and u_config's clk0 0.506 ns after it (budget 0.5).
-- 38 nets break the antenna rule after routing; the repair at global route runs without a ratio margin. 39 pins exceed the 1.2 ns slew limit at ss.
-- The floorplan script computes the core height before it widens the core to the macro row's minimum, so the outline is taller than the plan asks for (37.8% at the floorplan for 40% planned on place-8). Routed utilization is 44.8% on route-6, inside the window, with the fault still in the script.
-- The B-stepping ECO is not started. route-6 counts 902 B misses against a budget of 2,629.
+- Setup at ss: route-7 misses by 0.857 ns on 157 endpoints, from the word queue's head into the merger's search (u_merge.m1_levels and m1_point). The head's gate enables still wait for the merger's pop; they were the worst endpoints at place-11's global route but not at route-7's sign-off. A pair of head registers in turn removed that wait but cost 1.8 m of wire and 8.6 ns of setup at the placement's global route (place-10), and was dropped.
+- Hold: scan inputs of the lane timers' control registers miss by up to 97 ps at tt and 88 ps at ff on route-7. The repair at global route left them at +31 ps; legalising and routing took that away, and nothing repairs timing after the route stage on the way to the GDS. The ECO stage (`make route_eco`) that would do so ran once, on route-6 (runs/route-eco-1.rst): it fixed hold and most antenna nets but routed one net with a 10.8 ns edge and ended with more router violations, so it is not yet in the flow's path.
+- u_config's dout0 pins exceed the SRAM's capacitance limit (34 pins, up to 83.6 fF against 27.6 fF) since the macro moved: its south edge faces the corridor, whose hard blockage now runs on under it, so no buffer stands near those pins. The corridor there needs rows again.
+- Two npc.2 markers stand between an o21ai_0 and an abutting and2_0; the placement pads only conb_1.
+- Port registers stand up to 0.601 ns off the mean at ss (161 of 680, limit 0.5) and clock pins reach 323 ps at tt (286 pins, limit 150 ps) on route-7, although the tree stage estimated 0.441 ns for the port registers.
+- 8 nets break the antenna rule after the route stage's two repair rounds.
+- Global routing at placement stopped once on GRT-0229 (an edge usage of 65,535) in its third round; the stage now routes again with the rounds before the failing one, so place-12's placement report rests on two rounds.
+- The floorplan script computes the core height before it widens the core to the macro row's minimum, so the outline is taller than the plan asks for (37.8% at the floorplan for 40% planned on place-8). Routed utilization is 44.5% on route-7, inside the window, with the fault still in the script.
+- The B-stepping ECO is not started. signoff-7's check counts 958 B misses against a budget of 2,621.
 - Two mutants survive the draws: flops without reset whose reset value reaches no output (`u_reg_if.in_flight`, `u_comparators.hit_op_write`).
 - test_mode bypasses the two reset synchronizers only, not the synchronous-reset synchronizer or the register interface's toggle-clear synchronizer (see the specification).
 - The locked limit plans 72,000 cells where the requirements estimate about 36,000. The project keeps the locked figure and lists the difference in `signoff/pending`.
