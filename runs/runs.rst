@@ -350,3 +350,23 @@ with a 10% derate and are estimates.
      - 2 sign-off DRC markers (npc.2), LVS clean, router checker clean
      - 1,005,187
      - Seventh whole sign-off run
+   * - route-eco-2
+     - ef08d6a
+     - ECO stage on route-7, five threads
+     - -1.116
+     - -568.2
+     - +0.070 (ss), -0.015 (ff)
+     - 565 (route-7)
+     - 0 router violations
+     - not recorded
+     - Second trial of the ECO stage: on route-7
+   * - place-13
+     - ef08d6a
+     - tree, four threads, rows under the configuration macro (not committed)
+     - -0.990 after the tree
+     - -115.6
+     - +0.239 (ss)
+     - 16,668 (no rounds, GRT-0229)
+     - not routed
+     - not recorded
+     - Thirteenth placement

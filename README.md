@@ -66,8 +66,8 @@ The RTL is frozen at commit ef08d6a. Its function is complete: the bench's twelv
 ## Open items
 
 - Setup at ss: route-7 misses by 0.857 ns on 157 endpoints, from the word queue's head into the merger's search (u_merge.m1_levels and m1_point). The head's gate enables still wait for the merger's pop; they were the worst endpoints at place-11's global route but not at route-7's sign-off. A pair of head registers in turn removed that wait but cost 1.8 m of wire and 8.6 ns of setup at the placement's global route (place-10), and was dropped.
-- Hold: scan inputs of the lane timers' control registers miss by up to 97 ps at tt and 88 ps at ff on route-7. The repair at global route left them at +31 ps; legalising and routing took that away, and nothing repairs timing after the route stage on the way to the GDS. The ECO stage (`make route_eco`) that would do so ran once, on route-6 (runs/route-eco-1.rst): it fixed hold and most antenna nets but routed one net with a 10.8 ns edge and ended with more router violations, so it is not yet in the flow's path.
-- u_config's dout0 pins exceed the SRAM's capacitance limit (34 pins, up to 83.6 fF against 27.6 fF) since the macro moved: its south edge faces the corridor, whose hard blockage now runs on under it, so no buffer stands near those pins. The corridor there needs rows again.
+- Hold: scan inputs of the lane timers' control registers miss by up to 97 ps at tt and 88 ps at ff on route-7. The repair at global route left them at +31 ps; legalising and routing took that away, and nothing repairs timing after the route stage on the way to the GDS. The ECO stage (`make route_eco`) that would do so has run on route-6 (runs/route-eco-1.rst) and on route-7 (runs/route-eco-2.rst): on route-7 it routed clean again, took hold at ss to +70 ps and the antenna nets from 8 to 2, but left hold at ff 15 ps short, lost 0.26 ns of setup and added slew and capacitance misses on the rerouted nets, so it is not yet in the flow's path.
+- u_config's dout0 pins exceed the SRAM's capacitance limit (34 pins, up to 83.6 fF against 27.6 fF) since the macro moved: its south edge faces the corridor, whose hard blockage now runs on under it, so no buffer stands near those pins. The corridor there needs rows again: with rows under the macro (place-13, not committed) the placement's timing report shows none of these misses, but that placement's tree repair ended 0.8 ns worse in the merger's search, so the change waits for a routed run.
 - Two npc.2 markers stand between an o21ai_0 and an abutting and2_0; the placement pads only conb_1.
 - Port registers stand up to 0.601 ns off the mean at ss (161 of 680, limit 0.5) and clock pins reach 323 ps at tt (286 pins, limit 150 ps) on route-7, although the tree stage estimated 0.441 ns for the port registers.
 - 8 nets break the antenna rule after the route stage's two repair rounds.
