@@ -151,7 +151,9 @@ foreach row [list $north_row $south_row] side {north south} {
 
 # The configuration macro stands at the east end of the west region, above the
 # south corridor and one macro gap west of context 2, so that it heads the
-# south row and keeps logic on both long edges (dout0 below, dout1 above).
+# south row. The south corridor runs on under it, so only its north edge
+# (dout1) has logic beside it; its dout0 pins face the corridor, where no
+# buffer can stand (signoff-7: 34 capacitance misses on them).
 # Centred in the west region (route-6), it stood inside the front end's
 # logic: the global route after the tree overflowed 899 times, most of it on
 # and around its upper west corner, the router's, LVS and DRC faults of
