@@ -43,7 +43,12 @@ SLOW_CORNER := $(firstword $(CORNER_NAMES))
 HANDOFF := $(OUT)/handoff
 SIGNOFF_SDC := constraints/sdt_func.sdc constraints/sdt_shift.sdc constraints/sdt_common.sdc
 
-.PHONY: gds route_eco
+.PHONY: gds route_eco npc-pairs
+
+# cell pairs that break npc.2 when they abut, and the padding that parts
+# them: a generated file, committed (flow/npc_padding.tcl)
+npc-pairs:
+	$(STREAM_PYTHON) flow/npc_pairs.py $(CELL_GDS) flow/npc_padding.tcl
 
 cts: place
 	@$(STAGE) cts $(OUT) "flow/cts.tcl $(KIT) $(OUT)/placed.odb $(CONSTRAINTS)" \
@@ -62,17 +67,20 @@ route: groute
 	  "$(OUT)/routed.odb $(ROUTE_SPEF) $(OUT)/reports/routed_timing.txt $(OUT)/reports/route_summary.txt" \
 	  env SDT_SDC=$(FLOW_SDC) $(REPAIR) $(ROUTE_EFFORT) $(OPENROAD) flow/route.tcl
 
-# repair of the last slew, capacitance, hold and antenna misses on the routed
-# database, against the route stage's extraction. Not yet on the way to
-# finish: it has run on route-6 only (runs/route-eco-1.rst), and the whole
-# runs so far finish the route stage's database.
-route_eco: route
-	@$(STAGE) route_eco $(OUT) "flow/route_eco.tcl $(KIT) $(OUT)/routed.odb $(ROUTE_SPEF) $(CONSTRAINTS)" \
-	  "$(OUT)/route_eco.odb $(OUT)/reports/route_eco_timing.txt $(OUT)/reports/route_eco_summary.txt" \
-	  env SDT_SDC=$(FLOW_SDC) $(REPAIR) $(ROUTE_EFFORT) $(OPENROAD) flow/route_eco.tcl
+# repair on the routed database: hold at all three corners, slew,
+# capacitance, clock-pin slew, setup, npc.2 and antennas, against the route
+# stage's extraction (runs/route-eco-3.rst). It reroutes only the nets whose
+# pins changed.
+ECO_SETUP_MOVES ?= 1000
+ECO_EFFORT := SDT_ROUTE_PASSES=$(ROUTE_PASSES) SDT_ECO_SETUP_MOVES=$(ECO_SETUP_MOVES)
 
-finish: route
-	@$(STAGE) finish $(OUT) "flow/finish.tcl $(KIT) $(OUT)/routed.odb" \
+route_eco: route
+	@$(STAGE) route_eco $(OUT) "flow/route_eco.tcl flow/npc_padding.tcl $(KIT) $(OUT)/routed.odb $(ROUTE_SPEF) $(CONSTRAINTS)" \
+	  "$(OUT)/route_eco.odb $(OUT)/reports/route_eco_timing.txt $(OUT)/reports/route_eco_summary.txt" \
+	  env SDT_SDC=$(FLOW_SDC) $(REPAIR) $(ECO_EFFORT) $(OPENROAD) flow/route_eco.tcl
+
+finish: route_eco
+	@$(STAGE) finish $(OUT) "flow/finish.tcl $(KIT) $(OUT)/route_eco.odb" \
 	  "$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/reports/final.png" \
 	  $(OPENROAD) flow/finish.tcl
 
