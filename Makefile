@@ -25,7 +25,7 @@ SRAM_SOURCES := $(foreach macro,$(SRAMS),$(SRAM_KIT)/lef/$(macro).lef $(SRAM_KIT
 
 STAGE := flow/stage
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
-KIT := flow/settings.tcl flow/kit.tcl
+KIT := flow/settings.tcl flow/kit.tcl flow/npc_padding.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 export SDT_TOP := $(TOP)
 export SDT_OUT := $(OUT)

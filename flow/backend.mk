@@ -75,7 +75,7 @@ ECO_SETUP_MOVES ?= 1000
 ECO_EFFORT := SDT_ROUTE_PASSES=$(ROUTE_PASSES) SDT_ECO_SETUP_MOVES=$(ECO_SETUP_MOVES)
 
 route_eco: route
-	@$(STAGE) route_eco $(OUT) "flow/route_eco.tcl flow/npc_padding.tcl $(KIT) $(OUT)/routed.odb $(ROUTE_SPEF) $(CONSTRAINTS)" \
+	@$(STAGE) route_eco $(OUT) "flow/route_eco.tcl $(KIT) $(OUT)/routed.odb $(ROUTE_SPEF) $(CONSTRAINTS)" \
 	  "$(OUT)/route_eco.odb $(OUT)/reports/route_eco_timing.txt $(OUT)/reports/route_eco_summary.txt" \
 	  env SDT_SDC=$(FLOW_SDC) $(REPAIR) $(ECO_EFFORT) $(OPENROAD) flow/route_eco.tcl
 

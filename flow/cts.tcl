@@ -329,7 +329,7 @@ puts "cts: [expr {[llength $macro_pins] / 2}] macro clock pins taken off the clo
 
 # tree
 unset_dont_use $clock_buffers
-set_placement_padding -masters $tie_cell -left 1 -right 1
+pad_cells
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -sink_clustering_enable -apply_ndr none -repair_clock_nets
 
@@ -539,7 +539,7 @@ repair_timing -setup -max_iterations $repair_iterations -verbose
 # -467 ns) for 0.3% of area, with hold unchanged.
 repair_timing -setup -max_iterations 1000 -sequence "unbuffer,sizeup,swap,buffer,clone" -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
-set_placement_padding -masters $tie_cell -left 1 -right 1
+pad_cells
 detailed_placement -max_displacement {1000 300}
 check_placement -verbose
 

@@ -120,7 +120,7 @@ if {[llength $unconstrained] > 0} {
 }
 
 # legal placement for the early checks
-set_placement_padding -masters $tie_cell -left 1 -right 1
+pad_cells
 detailed_placement -max_displacement {1000 300}
 check_placement -verbose
 global_connect

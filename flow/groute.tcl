@@ -40,7 +40,7 @@ proc timing_summary {label} {
 foreach {layer adjustment} $grt_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_placement_padding -masters $tie_cell -left 1 -right 1
+pad_cells
 # Fifteen rounds against overflow: on place-6 five left 3,251 (the place
 # stage's thirty had left 90 before the tree).
 # The global router can stop in a round against overflow with an edge usage

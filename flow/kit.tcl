@@ -30,6 +30,20 @@ proc load_layers {} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# Placement padding, set before each legalisation: the tie cell on both
+# sides, and the cells of flow/npc_padding.tcl on the side where they meet a
+# cell with which they break npc.2 (signoff-7: two markers, o21ai_0 beside
+# and2_0, with only the tie cell padded).
+proc pad_cells {} {
+  global tie_cell
+  source flow/npc_padding.tcl
+  dict for {master sides} $npc_padding {
+    lassign $sides left right
+    set_placement_padding -masters $master -left $left -right $right
+  }
+  set_placement_padding -masters $tie_cell -left 1 -right 1
+}
+
 proc load_dont_use {} {
   global dont_use_patterns
   set_dont_use $dont_use_patterns

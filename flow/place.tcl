@@ -17,7 +17,7 @@ repair_timing -setup -repair_tns 10 -verbose
 # legalization
 # Buffers that repair drops over a macro need more than the default reach to
 # find a row.
-set_placement_padding -masters $tie_cell -left 1 -right 1
+pad_cells
 detailed_placement -max_displacement {1000 300}
 check_placement -verbose
 
