@@ -492,9 +492,29 @@ foreach net [$block getNets] {
     incr repinned
   }
 }
+# Wires with a point extension (POINT_EXT) that the route stage wrote and a
+# later session read back: the router refused 198 of route-7's 1,933 such
+# nets as non-orthogonal (DRT-1010), a few at each of six attempts, and they
+# had nothing else in common; all of them are routed again.
+set extended 0
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $nets [$net getName]]} {
+    continue
+  }
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT_EXT} {
+      dict set nets [$net getName] $net
+      incr extended
+      break
+    }
+  }
+}
 set rerouted [take_off $nets]
 puts "route_eco: [dict size $changed] new, resized or moved cells, [dict size $abutting] cells beside them,\
-  $repinned more nets whose pins changed; wires of $rerouted of [dict size $nets] nets taken off"
+  $repinned more nets whose pins changed, $extended with extended wires; wires of $rerouted of [dict size $nets] nets taken off"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_eco_congestion.rpt
 global_connect
 
@@ -604,7 +624,8 @@ puts $report "before: $port_before"
 puts $report "$port_buffers clock buffers in front of early port registers"
 puts $report "after: $port_after"
 puts $report "$skew_buffers clock buffers delay $skew_registers registers that missed setup"
-puts $report "cells changed [dict size $changed], beside them [dict size $abutting], nets repinned $repinned;\
+puts $report "cells changed [dict size $changed], beside them [dict size $abutting], nets repinned $repinned,\
+  nets with extended wires $extended;\
   wires taken off on $rerouted nets, and on $retried more after router stops"
 puts $report "router violations [lindex $totals end]"
 puts $report "antenna violations [check_antennas]"
