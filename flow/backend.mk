@@ -69,10 +69,13 @@ route: groute
 
 # repair on the routed database: hold at all three corners, slew,
 # capacitance, clock-pin slew, setup, npc.2 and antennas, against the route
-# stage's extraction (runs/route-eco-3.rst). It reroutes only the nets whose
-# pins changed.
+# stage's extraction (runs/route-eco-3.rst). It routes every net again
+# along its guide; ECO_REROUTE_ALL=0 reroutes only the nets whose pins
+# changed, with those of abutting cells and every extended wire.
 ECO_SETUP_MOVES ?= 1000
-ECO_EFFORT := SDT_ROUTE_PASSES=$(ROUTE_PASSES) SDT_ECO_SETUP_MOVES=$(ECO_SETUP_MOVES)
+ECO_REROUTE_ALL ?= 1
+ECO_EFFORT := SDT_ROUTE_PASSES=$(ROUTE_PASSES) SDT_ECO_SETUP_MOVES=$(ECO_SETUP_MOVES) \
+  SDT_ECO_REROUTE_ALL=$(ECO_REROUTE_ALL)
 
 route_eco: route
 	@$(STAGE) route_eco $(OUT) "flow/route_eco.tcl flow/npc_padding.tcl $(KIT) $(OUT)/routed.odb $(ROUTE_SPEF) $(CONSTRAINTS)" \

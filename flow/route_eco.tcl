@@ -44,6 +44,7 @@ proc effort {name default} {
 }
 set route_iterations [effort SDT_ROUTE_PASSES 12]
 set setup_moves [effort SDT_ECO_SETUP_MOVES 1000]
+set reroute_all [effort SDT_ECO_REROUTE_ALL 1]
 set route_attempts 8
 
 proc timing_summary {label} {
@@ -509,6 +510,18 @@ foreach net [$block getNets] {
       dict set nets [$net getName] $net
       incr extended
       break
+    }
+  }
+}
+# With reroute_all (the default), every net's wires come off and the router
+# lays all nets again along their guides. Taking off only the nets above
+# left route-7's router with 1,253,467 violations after its first pass
+# (shorts on met1 to met4 between new and kept wires), against 62,473 on the
+# route stage's full route.
+if {$reroute_all} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
     }
   }
 }
