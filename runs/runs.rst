@@ -370,3 +370,23 @@ with a 10% derate and are estimates.
      - not routed
      - not recorded
      - Thirteenth placement
+   * - route-eco-3
+     - ef08d6a
+     - ECO stage of 9a2f2de (before its last two changes) on route-7, eight threads; stopped in the detailed route
+     - -0.315 estimated after its setup repair, not extracted
+     - not extracted
+     - +0.060 estimated after its hold repair
+     - 565 (route-7)
+     - router stopped six times on DRT-1010
+     - not recorded
+     - Third trial of the ECO stage: on route-7, wires of changed cells only
+   * - route-eco-4
+     - ef08d6a
+     - ECO stage of 2389a00 on route-7 in signoff-8's first start, eight threads; stopped in the detailed route
+     - not extracted
+     - not extracted
+     - not extracted
+     - 565 (route-7)
+     - 1,253,467 router violations after the first pass
+     - not recorded
+     - Fourth trial of the ECO stage: partial reroute with extended wires
