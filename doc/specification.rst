@@ -1141,10 +1141,9 @@ Regions follow the data from west to east.
      - 1,450 um
      - Capture register beside the smp_* pins, lane timers, word queue and
        merger. The configuration macro stands at the region's east end above
-       the south corridor, one macro gap west of context 2, with the
-       corridor running on under it, so that only its north edge has logic
-       beside it (its dout0 pins face the corridor; an open item). The
-       register interface sits at the north edge under the north pins
+       the south corridor's west end, one macro gap west of context 2, with
+       rows and logic on both of its long edges. The register interface sits
+       at the north edge under the north pins
    * - Middle
      - 1,830 um
      - The six engine macros in a north and a south row, with the bit engine
@@ -1166,12 +1165,14 @@ There it lay inside the front end's logic: on route-6 the global route after
 the tree overflowed most on and around its upper west corner, the detailed
 route's, LVS and DRC faults of sign-off lay in the same place, and legalising
 moved gated clock buffers of the lane timers out of its footprint, up to
-580 um from their registers. At the east end it heads the south row, with the
-corridor running on under it and a channel like the others between it and
-context 2 (run records, route-6 and signoff-6). That corridor leaves no room
-for a buffer beside its dout0 pins, which then exceed the SRAM's capacitance
-limit (run records, signoff-7); rows under the macro take those misses away
-at placement (run records, place-13) and wait for a routed run.
+580 um from their registers. At the east end it heads the south row, with a
+channel like the others between it and context 2 (run records, route-6 and
+signoff-6). The corridor first ran on
+under it, which left no room for a buffer beside its dout0 pins, and those
+exceeded the SRAM's capacitance limit (run records, signoff-7); the corridor
+now starts at context 2, with rows under the configuration macro, which took
+those misses away and the global route after the tree to no overflow (run
+records, place-13).
 
 The north row holds context 0, context 1 and microcode 0, and the south row
 context 2, context 3 and microcode 1. A row is 479.78 + 479.78 + 683.1 =

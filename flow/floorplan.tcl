@@ -151,9 +151,10 @@ foreach row [list $north_row $south_row] side {north south} {
 
 # The configuration macro stands at the east end of the west region, above the
 # south corridor and one macro gap west of context 2, so that it heads the
-# south row. The south corridor runs on under it, so only its north edge
-# (dout1) has logic beside it; its dout0 pins face the corridor, where no
-# buffer can stand (signoff-7: 34 capacitance misses on them).
+# south row and keeps logic on both long edges (dout0 below, dout1 above):
+# the south corridor starts east of it. With the corridor running on under
+# it (signoff-7), no buffer could stand beside its dout0 pins, 34 of which
+# exceeded the SRAM's capacitance limit.
 # Centred in the west region (route-6), it stood inside the front end's
 # logic: the global route after the tree overflowed 899 times, most of it on
 # and around its upper west corner, the router's, LVS and DRC faults of
@@ -240,10 +241,12 @@ proc blockage {x0 y0 x1 y1 soft} {
   }
 }
 foreach side {north south} {
-  # The configuration macro heads the south row: the corridor runs on under it
-  # and the gap to context 2 is a channel like the others.
-  set members [expr {$side eq "south" ? {west south} : {north}}]
-  set boxes [lmap {row box} $macro_boxes {if {$row in $members} {set box} else continue}]
+  # The configuration macro heads the south row, and the gap to context 2 is
+  # a channel like the others. The corridor starts at context 2: both of the
+  # configuration macro's ports are read, and its dout0 pins on the south
+  # edge need logic and buffers below it (place-12: 22 of them over the
+  # SRAM's capacitance limit with the corridor running on under it).
+  set boxes [lmap {row box} $macro_boxes {if {$row eq $side} {set box} else continue}]
   set first [lindex $boxes 0]
   set last [lindex $boxes end]
   set x0 [expr {[um [$first xMin]] - $macro_halo}]
@@ -254,6 +257,9 @@ foreach side {north south} {
   } else {
     set edge [tcl::mathfunc::max {*}[lmap box $boxes {um [$box yMin]}]]
     blockage $x0 $core_y0 $x1 $edge 0
+  }
+  if {$side eq "south"} {
+    set boxes [concat [lmap {row box} $macro_boxes {if {$row eq "west"} {set box} else continue}] $boxes]
   }
   foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
     blockage [um [$left xMax]] [um [$left yMin]] [um [$right xMin]] [um [$left yMax]] 1
