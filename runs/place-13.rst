@@ -44,3 +44,37 @@ the first round, so the placement's congestion figure is of an unrepaired
 route and says little. Two placements that differ only in this corridor
 differ this much in the merger's setup, so the change is not judged on one
 run; the global route after the tree and a routed run are still to come.
+
+Global route after the tree
+---------------------------
+
+The same build folder then ran ``make groute THREADS=4`` (24 minutes, beside
+signoff-8), with flow/groute.tcl as of 04b2485, unchanged since.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - place-12 (route-7's global route)
+     - place-13
+   * - rounds against overflow, total overflow
+     - 30 rounds, 565
+     - 15 of 15, 0
+   * - setup at ss before repair, WNS and TNS
+     - not recorded here
+     - -1.929 ns, -765 ns
+   * - setup at ss after repair, WNS and TNS
+     - -0.468 ns, -82.7 ns
+     - -0.937 ns (a head slice's gate enable), -16.5 ns
+   * - hold after repair, ss and ff
+     - +0.157 ns, -0.035 ns
+     - +0.367 ns, +0.047 ns
+   * - capacitance misses after repair at ss
+     - u_config's dout0 among them (34 at sign-off)
+     - 8, none on u_config's dout0 (SRAM dout pins 0.03 pF against 0.03)
+
+The floorplan change was committed on these figures (b7ec171): the dout0
+misses are gone, the global route has no overflow and the summed setup miss
+is a fifth, while the worst path, into a head slice's clock gate enable, is
+0.47 ns worse and is not one that the ECO stage's useful skew reaches. It
+has not been routed in detail.

@@ -362,11 +362,11 @@ with a 10% derate and are estimates.
      - Second trial of the ECO stage: on route-7
    * - place-13
      - ef08d6a
-     - tree, four threads, rows under the configuration macro (not committed)
-     - -0.990 after the tree
-     - -115.6
-     - +0.239 (ss)
-     - 16,668 (no rounds, GRT-0229)
+     - global route after the tree, four threads, rows under the configuration macro (committed as b7ec171)
+     - -0.937 at global route (-0.990 after the tree)
+     - -16.5
+     - +0.367 (ss), +0.047 (ff)
+     - 0 (16,668 at placement, GRT-0229)
      - not routed
      - not recorded
      - Thirteenth placement
