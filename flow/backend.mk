@@ -68,22 +68,25 @@ route: groute
 	  env SDT_SDC=$(FLOW_SDC) $(REPAIR) $(ROUTE_EFFORT) $(OPENROAD) flow/route.tcl
 
 # repair on the routed database: hold at all three corners, slew,
-# capacitance, clock-pin slew, setup, npc.2 and antennas, against the route
-# stage's extraction (runs/route-eco-3.rst). It routes every net again
-# along its guide; ECO_REROUTE_ALL=0 reroutes only the nets whose pins
-# changed, with those of abutting cells and every extended wire.
+# capacitance, setup, npc.2 and antennas, against the route stage's
+# extraction, with clock edits (port and useful skew, leaf net cuts) under
+# ECO_CLOCK_EDITS=1. It routes every net again along its guide;
+# ECO_REROUTE_ALL=0 reroutes only the nets whose pins changed, with those of
+# abutting cells and every extended wire (runs/route-eco-4.rst). Off the way
+# to finish: on signoff-8 it made setup and hold worse (runs/signoff-8.rst).
 ECO_SETUP_MOVES ?= 1000
 ECO_REROUTE_ALL ?= 1
+ECO_CLOCK_EDITS ?= 0
 ECO_EFFORT := SDT_ROUTE_PASSES=$(ROUTE_PASSES) SDT_ECO_SETUP_MOVES=$(ECO_SETUP_MOVES) \
-  SDT_ECO_REROUTE_ALL=$(ECO_REROUTE_ALL)
+  SDT_ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) SDT_ECO_CLOCK_EDITS=$(ECO_CLOCK_EDITS)
 
 route_eco: route
 	@$(STAGE) route_eco $(OUT) "flow/route_eco.tcl $(KIT) $(OUT)/routed.odb $(ROUTE_SPEF) $(CONSTRAINTS)" \
 	  "$(OUT)/route_eco.odb $(OUT)/reports/route_eco_timing.txt $(OUT)/reports/route_eco_summary.txt" \
 	  env SDT_SDC=$(FLOW_SDC) $(REPAIR) $(ECO_EFFORT) $(OPENROAD) flow/route_eco.tcl
 
-finish: route_eco
-	@$(STAGE) finish $(OUT) "flow/finish.tcl $(KIT) $(OUT)/route_eco.odb" \
+finish: route
+	@$(STAGE) finish $(OUT) "flow/finish.tcl $(KIT) $(OUT)/routed.odb" \
 	  "$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/reports/final.png" \
 	  $(OPENROAD) flow/finish.tcl
 

@@ -1,6 +1,6 @@
 source flow/kit.tcl
 
-read_db $out/route_eco.odb
+read_db $out/routed.odb
 set block [ord::get_db_block]
 
 # fill

@@ -45,6 +45,12 @@ proc effort {name default} {
 set route_iterations [effort SDT_ROUTE_PASSES 12]
 set setup_moves [effort SDT_ECO_SETUP_MOVES 1000]
 set reroute_all [effort SDT_ECO_REROUTE_ALL 1]
+# The clock edits (port and useful skew buffers, leaf net cuts) are left out
+# by default: the repair below sees their new nets through wire-load models
+# only, and on signoff-8 the cut leaf nets clocked the lane timers' control
+# registers about 1 ns late, which took hold at ss to -0.969 ns and setup to
+# -2.475 ns.
+set clock_edits [effort SDT_ECO_CLOCK_EDITS 0]
 set route_attempts 8
 
 proc timing_summary {label} {
@@ -209,6 +215,9 @@ proc delay_clock {pins name} {
   set_dont_use sky130_fd_sc_hd__clkbuf_2
 }
 set port_buffers 0
+if {!$clock_edits} {
+  set early {}
+}
 dict for {net pins} $early {
   delay_clock $pins port_clock_delay_$port_buffers
   incr port_buffers
@@ -252,6 +261,9 @@ foreach inst [lsort -unique $missed] {
     continue
   }
   dict set late [[$clock_pin getNet] getName] $name/CLK 1
+}
+if {!$clock_edits} {
+  set late {}
 }
 set skew_buffers 0
 set skew_registers 0
@@ -329,7 +341,7 @@ proc pin_center {iterm} {
 set split_nets 0
 set split_buffers 0
 set split_free {}
-foreach {net driver registers} [clock_leaf_nets] {
+foreach {net driver registers} [expr {$clock_edits ? [clock_leaf_nets] : {}}] {
   set points {}
   foreach iterm $registers {
     lappend points [list {*}[pin_center $iterm] $iterm]
