@@ -390,3 +390,13 @@ with a 10% derate and are estimates.
      - 1,253,467 router violations after the first pass
      - not recorded
      - Fourth trial of the ECO stage: partial reroute with extended wires
+   * - signoff-8
+     - ef08d6a
+     - whole sign-off run of route-7 after the ECO stage of 73f82f2 (clock edits on, every net routed again), both modes, three corners
+     - -2.475 (ss), met at tt
+     - sign-off's sum -161.3 over 243 endpoints
+     - -0.969 at ss, -0.576 at tt, -0.365 at ff
+     - 565 (route-7)
+     - sign-off DRC clean, LVS clean, router checker clean
+     - 1,019,323
+     - Eighth whole sign-off run: route-7 after the ECO stage

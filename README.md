@@ -44,7 +44,7 @@ It checks that the committed vectors are what the model writes, runs `signoff ru
 
 ## Building
 
-`make gplace`, `make place`, `make cts`, `make groute`, `make route`, `make route_eco`, `make gds` and `make handoff` build into `build/sdt/` (build/ may be a link to a cache folder). `groute` is the global route with antenna repair and the repair at global route (`GLOBAL_REPAIR=0` leaves the repair out), `route` the detailed route from its database, and `route_eco` the repair of the routed database against the route stage's extraction at all three corners: early port registers and registers whose data input misses setup get a clock buffer in front of them, long register leaf nets of the clock tree are cut in pieces, each with a copy of the leaf buffer, abutting cells that break npc.2 are parted (pairs and padding from `make npc-pairs`, which writes `flow/npc_padding.tcl` from the cell library's GDS), then slew, capacitance, setup and hold are repaired, the changed cells are legalised beside locked ones, and only the nets whose pins changed, with those of the cells beside them, are routed again, with two antenna rounds. `finish` fills the database of `route_eco`. Each stage is redone when the content of its inputs, or its command, changes; the thread count is part of the command, so keep `THREADS` fixed. `make signoff` builds the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, constraints), runs the whole sign-off and every project check, and fails if any of them fails. `ROUTE_PASSES` (twelve by default) bounds the detailed router and `ANTENNA_ROUTE_PASSES` (twelve) its round after the last antenna repair, and `SIGNOFF_ARGS=--record` has the sign-off run write its figures to `runs/signoff.csv`. `make trial-route` routes the globally placed database globally, without repair, to judge floorplan and placement settings in minutes (runs/floorplan-trials.rst). `python3 model/gen_vectors.py --out tb/vectors` regenerates the bench vectors.
+`make gplace`, `make place`, `make cts`, `make groute`, `make route`, `make route_eco`, `make gds` and `make handoff` build into `build/sdt/` (build/ may be a link to a cache folder). `groute` is the global route with antenna repair and the repair at global route (`GLOBAL_REPAIR=0` leaves the repair out), `route` the detailed route from its database, and `route_eco` the repair of the routed database against the route stage's extraction at all three corners: abutting cells that break npc.2 are parted (pairs and padding from `make npc-pairs`, which writes `flow/npc_padding.tcl` from the cell library's GDS), slew, capacitance, setup and hold are repaired, the changed cells are legalised beside locked ones, and every net is routed again along its guide, with two antenna rounds. `ECO_CLOCK_EDITS=1` adds clock edits before the repair (a clock buffer in front of early port registers and of registers whose data input misses setup, and long register leaf nets cut in pieces); `ECO_REROUTE_ALL=0` routes again only the nets whose pins changed, those of abutting cells and those with extended wires. `route_eco` is not on the way to `finish`, which fills the route stage's database: with the clock edits it made setup and hold worse on signoff-8 (runs/signoff-8.rst), and the partial reroute left over a million router violations (runs/route-eco-4.rst). Each stage is redone when the content of its inputs, or its command, changes; the thread count is part of the command, so keep `THREADS` fixed. `make signoff` builds the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, constraints), runs the whole sign-off and every project check, and fails if any of them fails. `ROUTE_PASSES` (twelve by default) bounds the detailed router and `ANTENNA_ROUTE_PASSES` (twelve) its round after the last antenna repair, and `SIGNOFF_ARGS=--record` has the sign-off run write its figures to `runs/signoff.csv`. `make trial-route` routes the globally placed database globally, without repair, to judge floorplan and placement settings in minutes (runs/floorplan-trials.rst). `python3 model/gen_vectors.py --out tb/vectors` regenerates the bench vectors.
 
 | folder | contents |
 |---|---|
@@ -65,12 +65,15 @@ The RTL is frozen at commit ef08d6a. Its function is complete: the bench's twelv
 
 ## Open items
 
-- Setup at ss: route-7 misses by 0.857 ns on 157 endpoints, from the word queue's head into the merger's search (u_merge.m1_levels and m1_point). The head's gate enables still wait for the merger's pop; they were the worst endpoints at place-11's global route but not at route-7's sign-off. A pair of head registers in turn removed that wait but cost 1.8 m of wire and 8.6 ns of setup at the placement's global route (place-10), and was dropped.
-- Hold: scan inputs of the lane timers' control registers miss by up to 97 ps at tt and 88 ps at ff on route-7. The repair at global route left them at +31 ps; legalising and routing took that away, and nothing repairs timing after the route stage on the way to the GDS. The ECO stage (`make route_eco`) that would do so has run on route-6 (runs/route-eco-1.rst) and on route-7 (runs/route-eco-2.rst): on route-7 it routed clean again, took hold at ss to +70 ps and the antenna nets from 8 to 2, but left hold at ff 15 ps short, lost 0.26 ns of setup and added slew and capacitance misses on the rerouted nets, so it is not yet in the flow's path.
-- u_config's dout0 pins exceed the SRAM's capacitance limit (34 pins, up to 83.6 fF against 27.6 fF) since the macro moved: its south edge faces the corridor, whose hard blockage now runs on under it, so no buffer stands near those pins. The corridor there needs rows again: with rows under the macro (place-13, not committed) the placement's timing report shows none of these misses, but that placement's tree repair ended 0.8 ns worse in the merger's search, so the change waits for a routed run.
-- Two npc.2 markers stand between an o21ai_0 and an abutting and2_0; the placement pads only conb_1.
-- Port registers stand up to 0.601 ns off the mean at ss (161 of 680, limit 0.5) and clock pins reach 323 ps at tt (286 pins, limit 150 ps) on route-7, although the tree stage estimated 0.441 ns for the port registers.
-- 8 nets break the antenna rule after the route stage's two repair rounds.
+The flow finishes the route stage's database; its last whole sign-off run is signoff-7 (runs/signoff-7.rst, commit 5d0ad1b). signoff-8 (runs/signoff-8.rst) judged route-7 after the ECO stage of 73f82f2, then on the way to `finish`: DRC clean and 2 antenna nets, but setup, hold, slew, capacitance and clock figures worse, so the stage is off that way again. Since signoff-7, placement pads the cells that break npc.2 (dbacae5) and the floorplan has rows under the configuration macro (b7ec171); neither has been through a detailed route.
+
+- Setup at ss: route-7 misses by 0.857 ns on 157 endpoints, from the word queue's head into the merger's search (u_merge.m1_levels and m1_point). The head's gate enables still wait for the merger's pop; they were the worst endpoints at place-11's global route and are again at place-13's (-0.937 ns at a head slice's gate enable, TNS -16.5 ns against route-7's global route's -82.7 ns). A pair of head registers in turn removed that wait but cost 1.8 m of wire and 8.6 ns of setup at the placement's global route (place-10), and was dropped.
+- Hold: scan inputs of the lane timers' control registers miss by up to 97 ps at tt and 88 ps at ff on route-7. The repair at global route left them at +31 ps; legalising and routing took that away, and nothing repairs timing after the route stage on the way to the GDS. The ECO stage times all three corners now (its typical scene reproduces sign-off's -97 ps), but it repairs the nets that it changes on wire-load models only (EST-0027); placement estimates under its extraction made setup repair stop on GRT-0703, and with its clock edits on, signoff-8's hold fell to -0.969 ns at ss. Partial reroutes of the changed nets did not route (runs/route-eco-3.rst, runs/route-eco-4.rst), and the full reroute lengthens nets that the repair judged on the old wires (signoff-8: 240 slew and 50 capacitance misses at ss). A second repair on the stage's own extraction, or an extraction between the clock edits and the repair, is the next step.
+- u_config's dout0 pins exceeded the SRAM's capacitance limit on route-7 (34 pins, up to 83.6 fF against 27.6 fF) with the south corridor's hard blockage under the macro. The floorplan now keeps rows there (b7ec171): place-13's global route after the tree has no overflow (route-7's: 565) and no dout0 miss after its repair, with the head slice's gate enable 0.47 ns worse, as above. It has not been routed in detail.
+- npc.2: signoff-7 found two o21ai_0 cells abutting an and2_0. `flow/npc_pairs.py` finds 18 such pairs in the cell library's GDS, and every legalisation now pads and2_0 on its left and a21boi_0 and the tie cell on their right (dbacae5); the ECO stage parted route-7's two pairs, and signoff-8's DRC was clean.
+- Port registers stand up to 0.601 ns off the mean at ss (161 of 680, limit 0.5) and clock pins reach 323 ps at tt (286 pins, limit 150 ps) on route-7, on gated leaf nets of the word queue's slices and the lane timers' control registers that span 430 to 800 um. The ECO stage's clock edits (`ECO_CLOCK_EDITS=1`) brought the port registers over the limit from 161 to 31, but its cut leaf nets reached 1,162 ps and clocked the control registers about 1 ns late, and the project's clock check failed on u_config's clk0, 0.503 ns after the mean against 0.5 ns (signoff-8); the cuts belong in the clock tree stage, where timing repair follows them.
+- 8 nets break the antenna rule after the route stage's two repair rounds (2 after the ECO stage's rounds on signoff-8).
+- The ECO stage's detailed route stopped on DRT-1010 (a non-orthogonal wire) on nets whose wires the route stage wrote with a point extension and a later OpenROAD session read back (198 of route-7's 1,933 such nets); the stage now reroutes those too, or every net.
 - Global routing at placement stopped once on GRT-0229 (an edge usage of 65,535) in its third round; the stage now routes again with the rounds before the failing one, so place-12's placement report rests on two rounds.
 - The floorplan script computes the core height before it widens the core to the macro row's minimum, so the outline is taller than the plan asks for (37.8% at the floorplan for 40% planned on place-8). Routed utilization is 44.5% on route-7, inside the window, with the fault still in the script.
 - The B-stepping ECO is not started. signoff-7's check counts 958 B misses against a budget of 2,621.
