@@ -70,13 +70,20 @@ signoff-run:
 
 # whole sign-off
 # Every item runs even after one has failed, so that one run gives all the
-# results. The detail is the first failing verdict of an item, or its last
-# verdict when it passed.
+# results, except after a failed hand-off: the checks would then judge
+# whatever final database an earlier run left in the folder, and each is
+# written down as a failure that did not run. The detail is the first failing
+# verdict of an item, or its last verdict when it passed.
 signoff:
 	@mkdir -p $(CHECKS)
-	@set -o pipefail; failed=0; : > $(CHECKS)/summary.txt; \
+	@set -o pipefail; failed=0; built=1; : > $(CHECKS)/summary.txt; \
 	for item in handoff signoff-run $(CHECK_RULES); do \
 	  log=$(CHECKS)/$${item#check-}.log; \
+	  if ((! built)); then \
+	    failed=$$((failed + 1)); \
+	    printf '%-4s  %-18s %s\n' FAIL $$item "not run: the hand-off failed" >> $(CHECKS)/summary.txt; \
+	    continue; \
+	  fi; \
 	  if [[ $$item == handoff ]]; then \
 	    $(MAKE) --no-print-directory handoff 2>&1 | tee $$log; \
 	  else \
@@ -89,6 +96,7 @@ signoff:
 	  else \
 	    result=FAIL; \
 	    failed=$$((failed + 1)); \
+	    [[ $$item == handoff ]] && built=0; \
 	    detail=$$(grep -m 1 -E '^(FAIL|SIGNOFF)' $$log 2> /dev/null || tail -n 1 $$log 2> /dev/null); \
 	  fi; \
 	  printf '%-4s  %-18s %s\n' $$result $$item "$${detail:-no verdict in $$log}" >> $(CHECKS)/summary.txt; \
