@@ -400,3 +400,13 @@ with a 10% derate and are estimates.
      - sign-off DRC clean, LVS clean, router checker clean
      - 1,019,323
      - Eighth whole sign-off run: route-7 after the ECO stage
+   * - route-eco-5
+     - ef08d6a
+     - ECO stage of 53d4e9e (no clock edits, every net routed again) on route-7, six threads
+     - -2.202
+     - -337.0
+     - +0.079 (ss), +0.008 (tt), -0.013 (ff)
+     - 565 (route-7)
+     - 0 router violations
+     - not recorded
+     - Fifth trial of the ECO stage: no clock edits, every net routed again

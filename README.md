@@ -68,7 +68,7 @@ The RTL is frozen at commit ef08d6a. Its function is complete: the bench's twelv
 The flow finishes the route stage's database; its last whole sign-off run is signoff-7 (runs/signoff-7.rst, commit 5d0ad1b). signoff-8 (runs/signoff-8.rst) judged route-7 after the ECO stage of 73f82f2, then on the way to `finish`: DRC clean and 2 antenna nets, but setup, hold, slew, capacitance and clock figures worse, so the stage is off that way again. Since signoff-7, placement pads the cells that break npc.2 (dbacae5) and the floorplan has rows under the configuration macro (b7ec171); neither has been through a detailed route.
 
 - Setup at ss: route-7 misses by 0.857 ns on 157 endpoints, from the word queue's head into the merger's search (u_merge.m1_levels and m1_point). The head's gate enables still wait for the merger's pop; they were the worst endpoints at place-11's global route and are again at place-13's (-0.937 ns at a head slice's gate enable, TNS -16.5 ns against route-7's global route's -82.7 ns). A pair of head registers in turn removed that wait but cost 1.8 m of wire and 8.6 ns of setup at the placement's global route (place-10), and was dropped.
-- Hold: scan inputs of the lane timers' control registers miss by up to 97 ps at tt and 88 ps at ff on route-7. The repair at global route left them at +31 ps; legalising and routing took that away, and nothing repairs timing after the route stage on the way to the GDS. The ECO stage times all three corners now (its typical scene reproduces sign-off's -97 ps), but it repairs the nets that it changes on wire-load models only (EST-0027); placement estimates under its extraction made setup repair stop on GRT-0703, and with its clock edits on, signoff-8's hold fell to -0.969 ns at ss. Partial reroutes of the changed nets did not route (runs/route-eco-3.rst, runs/route-eco-4.rst), and the full reroute lengthens nets that the repair judged on the old wires (signoff-8: 240 slew and 50 capacitance misses at ss). A second repair on the stage's own extraction, or an extraction between the clock edits and the repair, is the next step.
+- Hold: scan inputs of the lane timers' control registers miss by up to 97 ps at tt and 88 ps at ff on route-7. The repair at global route left them at +31 ps; legalising and routing took that away, and nothing repairs timing after the route stage on the way to the GDS. The ECO stage times all three corners now (its typical scene reproduces sign-off's -97 ps), but it repairs the nets that it changes on wire-load models only (EST-0027); placement estimates under its extraction made setup repair stop on GRT-0703, and with its clock edits on, signoff-8's hold fell to -0.969 ns at ss. Partial reroutes of the changed nets did not route (runs/route-eco-3.rst, runs/route-eco-4.rst), and the full reroute lengthens nets that the repair judged on the old wires (signoff-8: 240 slew and 50 capacitance misses at ss). Without the clock edits (runs/route-eco-5.rst) the stage takes hold to +79, +8 and -13 ps at ss, tt and ff, but its full reroute leaves setup at -2.202 ns and 186 slew misses. A second repair on the stage's own extraction, or an extraction between the clock edits and the repair, is the next step.
 - u_config's dout0 pins exceeded the SRAM's capacitance limit on route-7 (34 pins, up to 83.6 fF against 27.6 fF) with the south corridor's hard blockage under the macro. The floorplan now keeps rows there (b7ec171): place-13's global route after the tree has no overflow (route-7's: 565) and no dout0 miss after its repair, with the head slice's gate enable 0.47 ns worse, as above. It has not been routed in detail.
 - npc.2: signoff-7 found two o21ai_0 cells abutting an and2_0. `flow/npc_pairs.py` finds 18 such pairs in the cell library's GDS, and every legalisation now pads and2_0 on its left and a21boi_0 and the tie cell on their right (dbacae5); the ECO stage parted route-7's two pairs, and signoff-8's DRC was clean.
 - Port registers stand up to 0.601 ns off the mean at ss (161 of 680, limit 0.5) and clock pins reach 323 ps at tt (286 pins, limit 150 ps) on route-7, on gated leaf nets of the word queue's slices and the lane timers' control registers that span 430 to 800 um. The ECO stage's clock edits (`ECO_CLOCK_EDITS=1`) brought the port registers over the limit from 161 to 31, but its cut leaf nets reached 1,162 ps and clocked the control registers about 1 ns late, and the project's clock check failed on u_config's clk0, 0.503 ns after the mean against 0.5 ns (signoff-8); the cuts belong in the clock tree stage, where timing repair follows them.
