@@ -1,4 +1,19 @@
 source flow/kit.tcl
+source flow/npc_padding.tcl
+
+# The typical corner joins the flow's two for the repair on the routed wires:
+# sign-off checks hold there too, and on route-7 it gave the worst hold
+# (-97 ps against -88 ps at ff). Its scene comes before the layers'
+# resistance and capacitance, which go only to the scenes that exist when
+# they are set.
+set typical_corner tt_025C_1v80
+define_scene $typical_corner -mode [sta::cmd_mode_name] \
+  -liberty [list $cell_lib_dir/sky130_fd_sc_hd__$typical_corner.lib]
+read_liberty -corner $typical_corner $cell_lib_dir/sky130_fd_sc_hd__$typical_corner.lib
+foreach lib $sram_libs {
+  read_liberty -corner $typical_corner $lib
+}
+set corners [list $slow_corner $typical_corner $fast_corner]
 
 read_db $out/grouted.odb
 load_layers
@@ -20,10 +35,11 @@ proc effort {name default} {
 set antenna_iterations [effort SDT_ANTENNA_ITERATIONS 5]
 set route_iterations [effort SDT_ROUTE_PASSES 12]
 set antenna_route_iterations [effort SDT_ANTENNA_ROUTE_PASSES 12]
+set post_setup_moves [effort SDT_POST_SETUP_MOVES 300]
 
 proc timing_summary {label} {
-  global slow_corner fast_corner
-  foreach corner [list $slow_corner $fast_corner] {
+  global corners
+  foreach corner $corners {
     set scene [sta::find_scene $corner]
     puts "== $corner, $label"
     puts "setup wns [sta::format_time [sta::worst_slack_scene $scene max] 3] ns"
@@ -65,29 +81,152 @@ for {set round 1} {$antenna_iterations > 0 && $round <= $antenna_rounds} {incr r
   global_connect
   tee -file $route_log -append [list detailed_route {*}$antenna_route_args]
 }
-check_antennas -report_file $reports/route_antennas.txt
+write_db $out/routed_first.odb
 
-report_design_area
-write_db $out/routed.odb
-
-# timing on the routed wires
+# extraction
 # The extraction rules hold no via resistance, so the cut layers get the kit's
 # figures first, as sign-off does.
 dict for {via resistance} $via_resistance {
   [[ord::get_db_tech] findLayer $via] setResistance [expr {$resistance * 1000.0}]
 }
+set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set rcx_rules [dict create \
-  $slow_corner $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
-  $fast_corner $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
-dict for {corner rules} $rcx_rules {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-  write_spef $out/routed_$corner.spef
+  $slow_corner $rcx_dir/rules.openrcx.sky130A.max.calibre \
+  $typical_corner $rcx_dir/rules.openrcx.sky130A.nom.calibre \
+  $fast_corner $rcx_dir/rules.openrcx.sky130A.min.calibre]
+proc extract_corners {name} {
+  global rcx_rules out
+  dict for {corner rules} $rcx_rules {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    write_spef $out/${name}_$corner.spef
+  }
+  dict for {corner rules} $rcx_rules {
+    read_spef -corner $corner $out/${name}_$corner.spef
+  }
 }
-dict for {corner rules} $rcx_rules {
-  read_spef -corner $corner $out/routed_$corner.spef
+extract_corners routed_first
+set timing $reports/routed_timing.txt
+file delete $timing
+tee -file $timing -append -quiet [list timing_summary "routed, before repair"]
+
+# repair on the routed wires
+# Setup and the hold of scan inputs were judged on estimates until here. The
+# repair runs in the router's own session, which keeps its pin access and
+# routes again only where the repair changed cells. A new session that
+# reads the routed database back finds pins without access beside kept
+# wires (DRT-1231), even with no cell changed. Setup moves only resize and
+# swap pins, so that no net is split and every net keeps its extracted
+# parasitics; the hold buffers' short nets are estimated on wire-load models
+# until the next extraction. Slew is not repaired here: on route-7 the
+# buffers that repair_design put on long nets, judged on wire-load models
+# (EST-0027), were buf_1 cells on 600 um routes, and 13 nets came out over
+# 1.2 ns where the route stage had left 2 pins.
+#
+# Setup is repaired in functional mode, as sign-off times it. With scan_en
+# free, route-7 had 2,866 failing endpoints in the flow's constraints (TNS
+# -584 ns) against sign-off's 157, and the repair spent its moves on scan
+# paths that shift mode times at 40 ns.
+#
+# Only new and resized cells are legalised: the others are locked meanwhile,
+# so that their wires stay good. The legaliser keeps padding only on cells
+# that it may move, so each movable cell of an npc.2 pair is padded on the
+# side where it meets its partner, which also parts it from a locked one.
+set pad_left {}
+set pad_right {}
+foreach pair $npc_pairs {
+  lassign $pair left right
+  dict set pad_right $left 1
+  dict set pad_left $right 1
 }
-tee -file $reports/routed_timing.txt -quiet [list timing_summary "routed"]
+proc repair_routed {round setup_moves} {
+  global block hold_margin pad_left pad_right route_log route_args antenna_route_args diode_cell timing
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  if {$setup_moves > 0} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_timing -setup -sequence "sizeup,swap" -max_iterations $setup_moves -verbose
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  tee -file $timing -append -quiet [list timing_summary "round $round repaired, not yet routed"]
+
+  set locked {}
+  set padded {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq $master} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+      continue
+    }
+    incr changed
+    set left [dict exists $pad_left $master]
+    set right [dict exists $pad_right $master]
+    if {$left || $right} {
+      dpl::set_padding_inst $inst $left $right
+      lappend padded $inst
+    }
+  }
+  detailed_placement -max_displacement {200 50}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  puts "route: repair round $round changed $changed cells, [llength $padded] of them padded, and the legaliser moved $moved"
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion
+  global_connect
+  tee -file $route_log -append [list detailed_route {*}$route_args]
+  if {[check_antennas] > 0} {
+    repair_antennas $diode_cell -iterations 1 -allow_congestion
+    global_connect
+    tee -file $route_log -append [list detailed_route {*}$antenna_route_args]
+  }
+  return $changed
+}
+
+# A second round repairs hold alone where the first round's route left a
+# miss (route-7: one endpoint at -17 ps at ff after the first round).
+proc hold_missed {} {
+  global corners
+  foreach corner $corners {
+    if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0.0} {
+      return 1
+    }
+  }
+  return 0
+}
+set repair_rounds 1
+repair_routed 1 $post_setup_moves
+extract_corners routed
+if {[hold_missed]} {
+  tee -file $timing -append -quiet [list timing_summary "round 1 routed"]
+  repair_routed 2 0
+  incr repair_rounds
+  extract_corners routed
+}
+check_antennas -report_file $reports/route_antennas.txt
+tee -file $timing -append -quiet [list timing_summary "routed, after repair"]
+
+report_design_area
+write_db $out/routed.odb
 
 # router figures
 set overflow ?
@@ -101,7 +240,8 @@ set report [open $reports/route_summary.txt w]
 puts $report "global route overflow $overflow"
 puts $report "router violations $violations"
 puts $report "antenna violations [check_antennas]"
-foreach corner [list $slow_corner $fast_corner] {
+puts $report "repair rounds on the routed wires $repair_rounds"
+foreach corner $corners {
   set scene [sta::find_scene $corner]
   puts $report [format "%s setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns" $corner \
     [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
