@@ -410,3 +410,13 @@ with a 10% derate and are estimates.
      - 0 router violations
      - not recorded
      - Fifth trial of the ECO stage: no clock edits, every net routed again
+   * - route-repair-1
+     - ef08d6a
+     - route stage of 136e4a2 with a repair round on the routed wires (repair_design, setup, hold, incremental route in the router's session) on route-7's global route, six threads
+     - -0.977
+     - -527.0 (flow constraints, scan_en free)
+     - +0.068 (ss), +0.001 (tt), -0.017 (ff)
+     - 565 (route-7)
+     - 0 router violations, 4 antenna nets
+     - 2,600,512 (design area)
+     - First trial of the repair on the routed wires
