@@ -65,7 +65,7 @@ groute: cts
 ROUTE_SPEF := $(foreach corner,$(CORNER_NAMES),$(OUT)/routed_$(corner).spef)
 
 route: groute
-	@$(STAGE) route $(OUT) "flow/route.tcl $(KIT) $(OUT)/grouted.odb $(OUT)/reports/route_global.txt $(CONSTRAINTS)" \
+	@$(STAGE) route $(OUT) "flow/route.tcl flow/extract.tcl $(KIT) $(OUT)/grouted.odb $(OUT)/reports/route_global.txt $(CONSTRAINTS)" \
 	  "$(OUT)/routed.odb $(ROUTE_SPEF) $(OUT)/reports/routed_timing.txt $(OUT)/reports/route_summary.txt" \
 	  env SDT_SDC=$(FLOW_SDC) $(REPAIR) $(ROUTE_EFFORT) $(OPENROAD) flow/route.tcl
 

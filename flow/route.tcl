@@ -81,27 +81,18 @@ for {set round 1} {$antenna_iterations > 0 && $round <= $antenna_rounds} {incr r
   global_connect
   tee -file $route_log -append [list detailed_route {*}$antenna_route_args]
 }
-write_db $out/routed_first.odb
-
 # extraction
-# The extraction rules hold no via resistance, so the cut layers get the kit's
-# figures first, as sign-off does.
-dict for {via resistance} $via_resistance {
-  [[ord::get_db_tech] findLayer $via] setResistance [expr {$resistance * 1000.0}]
-}
-set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-set rcx_rules [dict create \
-  $slow_corner $rcx_dir/rules.openrcx.sky130A.max.calibre \
-  $typical_corner $rcx_dir/rules.openrcx.sky130A.nom.calibre \
-  $fast_corner $rcx_dir/rules.openrcx.sky130A.min.calibre]
+# Each extraction runs in a session of its own on a written database, since
+# extract_parasitics drops the router's min-area patches from the database
+# that it reads: route-9, extracted in this session before its repair round,
+# came out with 3,637 met3 minimum-area violations at sign-off.
+set rcx_corners [list $slow_corner $typical_corner $fast_corner]
 proc extract_corners {name} {
-  global rcx_rules out
-  dict for {corner rules} $rcx_rules {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules
-    write_spef $out/${name}_$corner.spef
-  }
-  dict for {corner rules} $rcx_rules {
+  global rcx_corners out threads
+  write_db $out/$name.odb
+  exec env SDT_EXTRACT_DB=$out/$name.odb SDT_EXTRACT_SPEF=$out/$name THREADS=$threads \
+    openroad -no_init -no_splash -threads $threads -exit flow/extract.tcl >& $out/logs/extract_$name.log
+  foreach corner $rcx_corners {
     read_spef -corner $corner $out/${name}_$corner.spef
   }
 }
@@ -224,9 +215,7 @@ if {[hold_missed]} {
 }
 check_antennas -report_file $reports/route_antennas.txt
 tee -file $timing -append -quiet [list timing_summary "routed, after repair"]
-
 report_design_area
-write_db $out/routed.odb
 
 # router figures
 set overflow ?
