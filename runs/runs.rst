@@ -420,3 +420,23 @@ with a 10% derate and are estimates.
      - 0 router violations, 4 antenna nets
      - 2,600,512 (design area)
      - First trial of the repair on the routed wires
+   * - signoff-9
+     - ef08d6a
+     - whole sign-off run of place-14 and route-8, ``make signoff`` of 136e4a2 from an empty folder, both modes, three corners
+     - -1.486 (ss)
+     - sign-off's sum -49.65 over 105 endpoints
+     - +0.181 at ss, +0.032 at tt, -0.004 at ff
+     - 0 (place-14's global route after the tree)
+     - sign-off DRC clean, LVS clean, router checker clean, 12 antenna nets
+     - 1,004,024
+     - Ninth whole sign-off run: place-14 and route-8 from an empty folder
+   * - signoff-10
+     - ef08d6a
+     - whole sign-off run of route-9 (route stage of e092e9b, repair on the routed wires) on place-14
+     - -1.598 (ss)
+     - sign-off's sum -44.68 over 102 endpoints
+     - +0.214 at ss, +0.085 at tt, +0.046 at ff
+     - 0 (place-14)
+     - 3,637 m3.6 and 49 m1/m4 width and spacing markers (patches lost); LVS clean; 8 antenna nets
+     - 1,005,557
+     - Tenth whole sign-off run: route-9, the repair on the routed wires
