@@ -61,4 +61,5 @@ same cause, since two of those buffers drive nets of 34 and 56 sinks over
 1 mm, but that was not traced path by path. The committed round
 (e092e9b) leaves repair_design out, and repairs hold once more when the
 extraction after the round still shows a miss. The committed form has not
-been run on route-7; its first run is on place-14's global route.
+been run on route-7; it ran on place-14's global route as route-9 and
+route-10 (runs/signoff-10.rst, runs/signoff-11.rst).

@@ -440,3 +440,13 @@ with a 10% derate and are estimates.
      - 3,637 m3.6 and 49 m1/m4 width and spacing markers (patches lost); LVS clean; 8 antenna nets
      - 1,005,557
      - Tenth whole sign-off run: route-9, the repair on the routed wires
+   * - signoff-11
+     - ef08d6a
+     - whole sign-off run of route-10 (route stage of 1549d3d: repair on the routed wires, extraction in a child session) on place-14
+     - -1.598 (ss)
+     - sign-off's sum -44.68 over 102 endpoints
+     - +0.214 at ss, +0.085 at tt, +0.046 at ff
+     - 0 (place-14)
+     - sign-off DRC clean, LVS clean, router checker clean, 8 antenna nets
+     - 1,005,557
+     - Eleventh whole sign-off run: route-10, with the router's patches kept

@@ -73,5 +73,6 @@ by about 1.0 ns. The clock check of the project passes (clk_acq's flops
 spread 1.198 ns at ss), while sign-off's port skew and clock-pin slew still
 fail on the same gated leaf nets as on route-7.
 
-Figures in runs/signoff.csv are not this run's: it was followed by
-signoff-10 and signoff-11 on the same placement.
+runs/signoff.csv holds signoff-11's figures, not this run's: signoff-10
+and signoff-11 took the same placement through the route stage's repair on
+the routed wires, and signoff-11 is the run of the flow's path.

@@ -4,16 +4,16 @@ sdt,bench_events_per_kcycle,1000
 sdt,bench_latency_cycles,10
 sdt,bench_window_end_ns,91206
 sdt,bench_window_start_ns,64377
-sdt,cell_area_um2,1.00519e+06
+sdt,cell_area_um2,1.00556e+06
 sdt,core_area_um2,5.81808e+06
 sdt,die_area_um2,5.92773e+06
-sdt,excepted_endpoints,28624
+sdt,excepted_endpoints,28630
 sdt,exceptions,10
-sdt,hold_slack_ns,-0.097196
+sdt,hold_slack_ns,0.046372
 sdt,max_delays_ns,12.8
 sdt,period_ns,12.8
-sdt,power_mw,113.523
-sdt,setup_slack_ns,-0.857243
+sdt,power_mw,114.062
+sdt,setup_slack_ns,-1.59781
 sdt,synth_cells,65536
-sdt,timed_endpoints,87611
-sdt,wire_length_um,7.54306e+06
+sdt,timed_endpoints,87614
+sdt,wire_length_um,7.61608e+06
