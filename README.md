@@ -61,13 +61,13 @@ It checks that the committed vectors are what the model writes, runs `signoff ru
 
 ## RTL freeze
 
-The RTL is frozen at commit ef08d6a. Its function is complete: the bench's twelve runs pass, and so do coverage (lines 100%, branches 99.7% in signoff-7) and the mutant draws. From this commit on, every RTL change states in its commit message the report, review finding or failing test that calls for it. On route-10 setup at ss misses by 1.598 ns where the merger's pop reaches the word queue head's clock gate enables, and by about 1 ns in the merger's search; that loop is where the next RTL change will come from.
+The RTL is frozen at commit ef08d6a. Its function is complete: the bench's twelve runs pass, and so do coverage (lines 100%, branches 99.7% in signoff-7) and the mutant draws. From this commit on, every RTL change states in its commit message the report, review finding or failing test that calls for it. On route-10 setup at ss misses by 1.598 ns where the merger's pop reaches the word queue head's clock gate enables, and by up to 0.69 ns in the merger's search; that loop is where the next RTL change will come from.
 
 ## Open items
 
 The flow finishes the route stage's database, which now ends with a repair on the routed wires (e092e9b, 1549d3d). Its last whole sign-off run is signoff-11 (runs/signoff-11.rst); signoff-9 (runs/signoff-9.rst) is the same placement routed without the repair, from an empty build folder, and signoff-10 (runs/signoff-10.rst) the first run of the repair, which lost the router's patches.
 
-- Setup at ss: route-10 misses by 1.598 ns on 102 endpoints (44.7 ns in all). The worst are the head slices' gate enables: the clock reaches each gate 1.8 ns before its registers (the gate and three levels of clkbuf_16 below it), and about 2.6 ns before the merger's free registers that launch the pop, which the head's load enable waits for; the path itself takes 11.2 ns, 1.6 ns of it in wire buffers between the merger and the gates. The merger's search from the head's registers misses by about 1 ns. route-7, with the configuration macro's corridor under the macro, missed by 0.857 ns; the rows now under the macro took the capacitance misses of its dout0 pins away and made this loop longer. A cure lies in the RTL: the pop out of the gate enables (a pair of head registers did that on place-10 but cost 1.8 m of wire and was dropped), or smaller head slices with shallower gated trees. The route stage's setup repair (resizing and pin swaps, 300 moves) gained 0.21 ns before its incremental route and lost it there again.
+- Setup at ss: route-10 misses by 1.598 ns on 102 endpoints (44.7 ns in all). The worst are the head slices' gate enables: the clock reaches each gate 1.8 ns before its registers (the gate and three levels of clkbuf_16 below it), and about 2.6 ns before the merger's free registers that launch the pop, which the head's load enable waits for; the path itself takes 11.2 ns, 1.6 ns of it in wire buffers between the merger and the gates. The merger's search from the head's registers misses by up to 0.69 ns (u_merge.m1_point[3], read on route-9, whose sign-off timing route-10 repeats). route-7, with the configuration macro's corridor under the macro, missed by 0.857 ns; the rows now under the macro took the capacitance misses of its dout0 pins away and made this loop longer. A cure lies in the RTL: the pop out of the gate enables (a pair of head registers did that on place-10 but cost 1.8 m of wire and was dropped), or smaller head slices with shallower gated trees. The route stage's setup repair (resizing and pin swaps, 300 moves) gained 0.21 ns before its incremental route and lost it there again.
 - Antenna: 8 nets break the side-area ratio on met4 at SRAM data inputs (7 at u_config's din0), with the route stage's diodes on them; more diodes on each such pin, or a jumper near the macro, is the next step.
 - Port registers stand up to 0.590 ns off the mean at ss (155 of 680, limit 0.5) and clock pins reach 258 ps at tt (469 pins, limit 150 ps), on gated leaf nets of the word queue's slices and the lane timers' control registers that span hundreds of um. The ECO stage's clock edits (`ECO_CLOCK_EDITS=1`) brought the port registers over the limit from 161 to 31 on route-7, but its cut leaf nets reached 1,162 ps and clocked the control registers about 1 ns late (signoff-8); the cuts belong in the clock tree stage, where timing repair follows them.
 - The ECO stage (`route_eco`) reads the routed database in a new session, where the router cannot route only the changed nets (DRT-1231 beside kept wires, even with no cell changed: runs/route-repair-1.rst), so it routes every net again; it stays off the way to `finish`.
