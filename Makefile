@@ -86,9 +86,6 @@ cts groute route finish handoff:
 	@echo "$@: not implemented yet" >&2; exit 1
 endif
 
-eco:
-	@echo "$@: not implemented yet" >&2; exit 1
-
 -include flow/checks.mk
 
 clean:

@@ -1222,3 +1222,39 @@ the met5 straps on the west and east die edges, not over every strap, so the
 static drop is judged as the block will see it in the chip. The limit is 2% of
 the supply per rail, with 6 mW for each SRAM. Signals are routed on met1 to
 met4, and met5 carries power only.
+
+B stepping
+----------
+
+The B stepping ships under the industrial part's aging rule, which checks hold
+with 60 ps of clock uncertainty instead of 40 ps and every signal net against a
+transition of 0.8 ns instead of 1.2 ns. It is the routed A database with a hold
+and transition ECO. Function, the clock tree, the macros and the pins are the A
+stepping's, and setup must keep the A stepping's slack.
+
+The ECO may add and resize cells. At most 3% of the A database's instances
+(fill, decap and taps not counted) are added, resized or moved, and no cell
+moves more than 10 um. It works against the A stepping's extracted parasitics
+at ss, tt and ff, in this order:
+
+1. The driver of each net over the transition target takes the smallest larger
+   size of its own cell family that brings the net under the target without
+   taking its own input nets over it. Such a resize keeps the net and its
+   parasitics.
+2. A net that no size of its driver repairs is cut by buffers. Its loads are
+   split into groups no wider than 300 um, each with its own buffer at its
+   centre, and a single group's buffer stands halfway between the driver and
+   the loads.
+3. Hold is repaired at all three corners with the B stepping's uncertainty, in
+   functional and shift paths alike.
+4. New and resized cells are legalised with every other cell locked, the nets
+   on changed cells are routed again, and the layout is extracted again. A
+   second round repairs what the first round's routed wires still miss.
+
+The transition target is 8% under the limit, since the routes of resized
+drivers' nets change a little, and the hold repair adds 20 ps of margin. The B
+stepping's constraints are the A stepping's with the aging rule's hold
+uncertainty and transition limit. Its sign-off configuration has the A
+stepping's limits, compares the B netlist with the A netlist for equivalence,
+scan included, and holds the ports, logic, clock tree, pins and outline to the
+A database.

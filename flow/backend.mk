@@ -45,7 +45,7 @@ SLOW_CORNER := $(firstword $(CORNER_NAMES))
 HANDOFF := $(OUT)/handoff
 SIGNOFF_SDC := constraints/sdt_func.sdc constraints/sdt_shift.sdc constraints/sdt_common.sdc
 
-.PHONY: gds route_eco npc-pairs
+.PHONY: gds route_eco npc-pairs eco-gds
 
 # cell pairs that break npc.2 when they abut, and the padding that parts
 # them: a generated file, committed (flow/npc_padding.tcl)
@@ -111,3 +111,27 @@ handoff-%: finish
 	  "$(HANDOFF)/$(TOP)_$*.lib $(HANDOFF)/$(TOP)_$*.spef $(if $(filter $(SLOW_CORNER),$*),$(HANDOFF)/$(TOP).lef)" \
 	  env SDT_CORNER=$* SDT_RC=$(lastword $(subst :, ,$(filter $*:%,$(CORNERS)))) SDT_SDC=$(FUNC_SDC) \
 	  $(OPENROAD) flow/handoff.tcl
+
+# B stepping
+# The ECO of eco/b_stepping.tcl on the A stepping's final database, against
+# its own constraints (60 ps of hold uncertainty, 0.8 ns of transition). Slow
+# nets are repaired to ECO_SLEW_MARGIN percent under the limit, since the
+# routed wires of resized drivers' nets change a little, and hold to
+# ECO_HOLD_MARGIN over the B stepping's uncertainty.
+B_OUT ?= $(OUT)_b
+ECO_SLEW_MARGIN ?= 8
+ECO_HOLD_MARGIN ?= 0.02
+B_SDC := eco/sdt_b_func.sdc eco/sdt_b_shift.sdc eco/sdt_b_flow.sdc
+B_SPEF := $(foreach corner,$(CORNER_NAMES),$(B_OUT)/final_$(corner).spef)
+
+eco: finish
+	@$(STAGE) eco_b $(B_OUT) "eco/b_stepping.tcl flow/extract.tcl $(KIT) $(OUT)/final.odb $(ROUTE_SPEF) $(CONSTRAINTS) $(B_SDC)" \
+	  "$(B_OUT)/final.odb $(B_OUT)/final.def $(B_OUT)/final.v $(B_SPEF) $(B_OUT)/reports/eco_report.txt" \
+	  env SDT_OUT=$(B_OUT) SDT_ECO_START=$(OUT) SDT_SDC=eco/sdt_b_flow.sdc \
+	  SDT_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) SDT_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(OPENROAD) eco/b_stepping.tcl
+
+eco-gds: eco
+	@$(STAGE) eco_gds $(B_OUT) "flow/stream_gds.py $(B_OUT)/final.def $(SRAM_LEFS)" "$(B_OUT)/final.gds" \
+	  $(STREAM_PYTHON) flow/stream_gds.py --kit-lyt $(KIT_LYT) --lyt $(B_OUT)/$(TOP).lyt \
+	  --def $(B_OUT)/final.def --top $(TOP) --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+	  --gds $(CELL_GDS) $(SRAM_GDS) --out $(B_OUT)/final.gds

@@ -11,7 +11,9 @@ CHECK_RULES := check-floorplan check-fourstate check-scan check-utilization chec
   check-clocks check-clock-slew check-eco-misses
 
 # signoff/ is a folder, so the rule must be phony or make finds it up to date.
-.PHONY: signoff signoff-run $(CHECK_RULES)
+B_CHECK_RULES := eco-gds signoff-run-b check-holdshare-b
+
+.PHONY: signoff signoff-run $(CHECK_RULES) $(B_CHECK_RULES)
 
 check_log = $(CHECKS)/$(patsubst check-%,%,$@).log
 check_report = $(CHECKS)/$(patsubst check-%,%,$@).txt
@@ -68,24 +70,34 @@ signoff-run:
 	@mkdir -p $(CHECKS)
 	@set -o pipefail; signoff run signoff/sdt.toml -j $(THREADS) --out $(OUT)/signoff $(SIGNOFF_ARGS) 2>&1 | tee $(CHECKS)/signoff-run.log
 
+# B stepping: its own sign-off configuration, and the hold-buffer share of its
+# database
+signoff-run-b:
+	@mkdir -p $(CHECKS)
+	@set -o pipefail; signoff run signoff/sdt_b.toml -j $(THREADS) --out $(B_OUT)/signoff $(SIGNOFF_ARGS) 2>&1 | tee $(CHECKS)/signoff-run-b.log
+
+check-holdshare-b:
+	$(call inputs,$(B_OUT)/final.odb)
+	@set -o pipefail; SDT_ODB=$(B_OUT)/final.odb $(OPENROAD) scripts/check_holdshare.tcl 2>&1 | tee $(check_log)
+
 # whole sign-off
 # Every item runs even after one has failed, so that one run gives all the
-# results, except after a failed hand-off: the checks would then judge
-# whatever final database an earlier run left in the folder, and each is
-# written down as a failure that did not run. The detail is the first failing
+# results, except after a failed hand-off or B-stepping ECO: the checks would
+# then judge whatever final database an earlier run left in the folder, and
+# each is written down as a failure that did not run. The detail is the first failing
 # verdict of an item, or its last verdict when it passed.
 signoff:
 	@mkdir -p $(CHECKS)
 	@set -o pipefail; failed=0; built=1; : > $(CHECKS)/summary.txt; \
-	for item in handoff signoff-run $(CHECK_RULES); do \
+	for item in handoff signoff-run $(CHECK_RULES) $(B_CHECK_RULES); do \
 	  log=$(CHECKS)/$${item#check-}.log; \
 	  if ((! built)); then \
 	    failed=$$((failed + 1)); \
-	    printf '%-4s  %-18s %s\n' FAIL $$item "not run: the hand-off failed" >> $(CHECKS)/summary.txt; \
+	    printf '%-4s  %-18s %s\n' FAIL $$item "not run: a build before it failed" >> $(CHECKS)/summary.txt; \
 	    continue; \
 	  fi; \
-	  if [[ $$item == handoff ]]; then \
-	    $(MAKE) --no-print-directory handoff 2>&1 | tee $$log; \
+	  if [[ $$item == handoff || $$item == eco-gds ]]; then \
+	    $(MAKE) --no-print-directory $$item 2>&1 | tee $$log; \
 	  else \
 	    rm -f $$log; \
 	    $(MAKE) --no-print-directory $$item; \
@@ -96,7 +108,7 @@ signoff:
 	  else \
 	    result=FAIL; \
 	    failed=$$((failed + 1)); \
-	    [[ $$item == handoff ]] && built=0; \
+	    [[ $$item == handoff || $$item == eco-gds ]] && built=0; \
 	    detail=$$(grep -m 1 -E '^(FAIL|SIGNOFF)' $$log 2> /dev/null || tail -n 1 $$log 2> /dev/null); \
 	  fi; \
 	  printf '%-4s  %-18s %s\n' $$result $$item "$${detail:-no verdict in $$log}" >> $(CHECKS)/summary.txt; \

@@ -1,0 +1,666 @@
+source flow/kit.tcl
+source flow/npc_padding.tcl
+
+# B-stepping ECO on the routed A database
+# The B stepping checks hold with 60 ps of uncertainty and every signal net
+# against a transition of 0.8 ns. Function, the clock tree, the macros and the
+# pins stay as they are. Drivers of slow nets are resized first, since a
+# resized cell keeps its nets and their extracted parasitics; only the nets
+# that the largest size of their driver cannot bring under the target get a
+# buffer. Hold is repaired after that, at all three corners. Unchanged cells
+# stay locked while the new and resized ones are legalised within 10 um, and
+# every net is routed again along its guide.
+
+set typical_corner tt_025C_1v80
+define_scene $typical_corner -mode [sta::cmd_mode_name] \
+  -liberty [list $cell_lib_dir/sky130_fd_sc_hd__$typical_corner.lib]
+read_liberty -corner $typical_corner $cell_lib_dir/sky130_fd_sc_hd__$typical_corner.lib
+foreach lib $sram_libs {
+  read_liberty -corner $typical_corner $lib
+}
+set corners [list $slow_corner $typical_corner $fast_corner]
+
+set start $::env(SDT_ECO_START)
+read_db $start/final.odb
+load_layers
+load_dont_use
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+read_sdc $::env(SDT_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $start/routed_$corner.spef
+}
+
+set slew_limit 0.8
+set slew_target [expr {$slew_limit * (1.0 - $::env(SDT_ECO_SLEW_MARGIN) / 100.0)}]
+set hold_margin $::env(SDT_ECO_HOLD_MARGIN)
+# The legaliser's bound is per axis, in whole um: 7 um each way keeps every
+# move within 10 um.
+set move_limit 10.0
+set axis_limit 7
+set diode_cell sky130_fd_sc_hd__diode_2
+set route_iterations 12
+set route_attempts 10
+set eco_rounds 2
+
+proc timing_summary {label} {
+  global corners
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    puts "== $corner, $label"
+    puts "setup wns [sta::format_time [sta::worst_slack_scene $scene max] 3] ns"
+    puts "setup tns [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 3] ns"
+    puts "hold wns [sta::format_time [sta::worst_slack_scene $scene min] 3] ns"
+    puts "hold tns [sta::format_time [sta::total_negative_slack_scene_cmd $scene min] 3] ns"
+    report_checks -scenes $corner -path_delay max -group_path_count 5 -format end
+    report_checks -scenes $corner -path_delay min -group_path_count 5 -format end
+  }
+}
+
+# Setup is judged in functional mode, as sign-off times it; the flow
+# constraints leave scan_en free, and their scan paths are timed at 40 ns in
+# shift mode.
+proc setup_figures {} {
+  global slow_corner
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set scene [sta::find_scene $slow_corner]
+  set figures [list [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  return $figures
+}
+
+proc hold_figure {} {
+  global corners
+  set worst 1e9
+  foreach corner $corners {
+    set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]])}]
+  }
+  return $worst
+}
+
+# nets over a transition, each with its worst pin slew
+proc slow_nets {limit} {
+  global reports
+  set_max_transition $limit [current_design]
+  set file $reports/eco_slew_scan.txt
+  report_check_types -max_slew -violators -max_count 1000000 > $file
+  set nets {}
+  set text [open $file]
+  foreach line [split [read $text] \n] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line match name slew]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "slew report names $name, which is no pin"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set key [$net getName]
+    if {![dict exists $nets $key] || [dict get $nets $key] < $slew} {
+      dict set nets $key $slew
+    }
+  }
+  close $text
+  return $nets
+}
+
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc barred {name} {
+  global dont_use_patterns
+  foreach pattern $dont_use_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Larger drives of a cell's own family, smallest first: same name but the
+# drive suffix, same pins, and not barred.
+proc larger_sizes {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [$master getName] match family drive]} {
+    return {}
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp "^${family}_(\[0-9\]+)\$" [$other getName] match other_drive] || $other_drive <= $drive} {
+        continue
+      }
+      if {[lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} {
+        continue
+      }
+      if {[barred [$other getName]]} {
+        continue
+      }
+      lappend sizes [list $other_drive [$other getName]]
+    }
+  }
+  lmap size [lsort -integer -index 0 $sizes] {lindex $size 1}
+}
+
+proc clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isOutputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set timing $reports/eco_timing.txt
+file delete $timing
+tee -file $timing -append -quiet [list timing_summary "A database, B constraints"]
+lassign [setup_figures] setup_wns_before setup_tns_before
+set hold_before [hold_figure]
+set slow_before [slow_nets $slew_limit]
+
+remove_fillers
+
+# transitions: resizing
+# Each slow net's driver takes the smallest larger size that brings the net
+# under the target. A size whose own inputs then break the target is not
+# taken. Two passes catch the nets that a first resize loaded.
+proc resize_slow {} {
+  global block slew_target
+  set unsized {}
+  set resized 0
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    dict for {name slew} [slow_nets $slew_target] {
+      set net [$block findNet $name]
+      set driver [driver_of $net]
+      if {$driver eq "" || [[$driver getMaster] isBlock] || [clock_cell $driver]} {
+        dict set unsized $name $net
+        continue
+      }
+      set original [[$driver getMaster] getName]
+      set inputs {}
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend inputs [$iterm getNet]
+        }
+      }
+      set input_before [tcl::mathfunc::max 0.0 {*}[lmap input $inputs {net_slew $input}]]
+      set chosen ""
+      foreach size [larger_sizes $driver] {
+        replace_cell [$driver getName] $size
+        set input_after [tcl::mathfunc::max 0.0 {*}[lmap input $inputs {net_slew $input}]]
+        if {[net_slew $net] <= $slew_target && $input_after <= max($slew_target, $input_before)} {
+          set chosen $size
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        replace_cell [$driver getName] $original
+        dict set unsized $name $net
+        continue
+      }
+      dict unset unsized $name
+      incr resized
+    }
+  }
+  set unsized [dict filter $unsized script {name net} {expr {[net_slew $net] > $slew_target}}]
+  puts "eco: $resized drivers resized, [dict size $unsized] nets left for buffers"
+  return $unsized
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+# transitions: buffers
+# A net that no size of its driver brings under the target is cut. Its loads
+# are split along the longer side of their box into groups no wider than
+# cluster_span, each driven by a buffer at its centre. A single group's
+# buffer stands halfway between the driver and the loads, which halves the
+# wire's resistance on either side. Clock nets are frozen and are left.
+set cluster_span 300.0
+set buffers 0
+proc split_slow {nets} {
+  global dbu cluster_span buffers
+  dict for {name net} $nets {
+    if {[llength [$net getBTerms]] > 0 || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver ne "" && [clock_cell $driver]} {
+      continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [pin_center $iterm] driver_x driver_y
+        continue
+      }
+      lassign [pin_center $iterm] x y
+      lappend points [list [expr {$x / $dbu}] [expr {$y / $dbu}] \
+        [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    }
+    if {[llength $points] == 0 || $driver eq ""} {
+      continue
+    }
+    set driver_x [expr {$driver_x / $dbu}]
+    set driver_y [expr {$driver_y / $dbu}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set groups [expr {min([llength $points], int(ceil(max($width, $height) / $cluster_span)))}]
+    set groups [expr {max(1, $groups)}]
+    set points [lsort -real -index $axis $points]
+    set count [llength $points]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $points [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 0}]] / [llength $members]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / [llength $members]}]
+      if {$groups == 1} {
+        set x [expr {($driver_x + $x) / 2.0}]
+        set y [expr {($driver_y + $y) / 2.0}]
+      }
+      set cell [expr {[llength $members] > 16 ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
+      insert_buffer -buffer_cell $cell -load_pins [lmap point $members {lindex $point 2}] \
+        -buffer_name eco_slew_$buffers -net_name eco_slew_net_$buffers -location [list $x $y]
+      incr buffers
+    }
+  }
+}
+
+# legalisation and routing
+# Unchanged cells are locked. The legaliser keeps padding only on cells that
+# it may move, so each new or resized cell of an npc.2 pair is padded on the
+# side where it meets its partner. No cell of the A database may end up more
+# than move_limit from its place there.
+set pad_left {}
+set pad_right {}
+foreach pair $npc_pairs {
+  lassign $pair left right
+  dict set pad_right $left 1
+  dict set pad_left $right 1
+}
+proc snapshot {} {
+  global block
+  set state {}
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+proc take_off {nets} {
+  set count 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+proc legalise_some {movable displacement} {
+  global block pad_left pad_right
+  set locked {}
+  set padded {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $movable [$inst getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set left [dict exists $pad_left $master]
+    set right [dict exists $pad_right $master]
+    if {$left || $right} {
+      dpl::set_padding_inst $inst $left $right
+      lappend padded $inst
+    }
+  }
+  detailed_placement -max_displacement $displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+  }
+}
+
+# Resized cells are legalised first, while the round has no new cell. One
+# that finds no room within the move limit (dense rows near the word queue)
+# takes its old size and place back, and the others try again from their
+# places at the round's start (orientation first, since setting it moves the
+# cell's box). The nets of the cells put back are cut by
+# buffers instead. New cells go in last, as far as they must, since a
+# buffer's place is only a target (it may fall on a macro).
+proc cells_since {round_start} {
+  global block
+  set added {}
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $round_start $name]} {
+      dict set added $name 1
+    } elseif {[lindex [dict get $round_start $name] 0] ne [[$inst getMaster] getName]} {
+      dict set resized $name 1
+    }
+  }
+  list $added $resized
+}
+
+proc distance_from {inst record} {
+  global dbu
+  lassign [lindex $record 1] old_x old_y
+  lassign [$inst getLocation] x y
+  expr {hypot($x - $old_x, $y - $old_y) / $dbu}
+}
+
+set place_attempts 6
+proc place_resized {round_start} {
+  global block move_limit before place_attempts
+  lassign [cells_since $round_start] added pending
+  set reverted {}
+  set nets {}
+  for {set attempt 1} {$attempt <= $place_attempts} {incr attempt} {
+    dict for {name flag} $pending {
+      set inst [$block findInst $name]
+      lassign [dict get $round_start $name] master location orient
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+    }
+    legalise_some $pending {50 20}
+    set failed {}
+    dict for {name flag} $pending {
+      if {[distance_from [$block findInst $name] [dict get $before $name]] > $move_limit} {
+        lappend failed $name
+      }
+    }
+    if {[llength $failed] == 0} {
+      puts "eco: [dict size $pending] resized cells legalised, [dict size $reverted] put back for want of room"
+      return $nets
+    }
+    foreach name $failed {
+      set inst [$block findInst $name]
+      lassign [dict get $round_start $name] master location orient
+      replace_cell $name $master
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      dict unset pending $name
+      dict set reverted $name 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+      }
+    }
+  }
+  error "resized cells still find no room within $move_limit um after $place_attempts attempts"
+}
+
+proc place_added {round_start} {
+  global block move_limit before
+  lassign [cells_since $round_start] added
+  legalise_some $added {200 50}
+  check_placement -verbose
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [distance_from $inst [dict get $before $name]] > $move_limit} {
+      error "$name stands [distance_from $inst [dict get $before $name]] um from its place in the A database"
+    }
+  }
+}
+
+# Every net is routed again along its guide. The incremental global route
+# gives guides to the new and changed nets and keeps every other net's guide
+# as the A database has it. Kept wires do not serve: read back in a new
+# session, the A database's wires beside the ECO's changes left the router
+# with 48,893 shorts and spacing violations that twelve passes did not
+# reduce (runs/eco-b-1.rst). A router in a new session can also stop on pins
+# without access beside kept wires (DRT-1231) or on a kept wire that it reads
+# as non-orthogonal (DRT-1010); those nets' wires come off, and the route
+# starts again.
+set route_args [list -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]
+set route_log $reports/eco_route.txt
+file delete $route_log
+set rerouted 0
+set freed 0
+proc route_again {} {
+  global route_args route_log route_attempts block freed
+  for {set attempt 1} {$attempt <= $route_attempts} {incr attempt} {
+    set start [expr {[file exists $route_log] ? [file size $route_log] : 0}]
+    if {![catch {tee -file $route_log -append [list detailed_route {*}$route_args]} message]} {
+      return
+    }
+    set log [open $route_log]
+    seek $log $start
+    set text [read $log]
+    close $log
+    set nets {}
+    foreach line [split $text \n] {
+      if {[regexp {DRT-1010\].* on net (\S+)\s*$} $line match net_name]} {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL"} {
+          dict set nets $net_name $net
+        }
+        continue
+      }
+      if {[regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $line match inst_name pin_name]} {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+      }
+    }
+    if {[dict size $nets] == 0} {
+      error "detailed_route failed without a net to free: $message"
+    }
+    puts "eco: route attempt $attempt stopped on [dict size $nets] nets, whose wires come off"
+    incr freed [take_off $nets]
+  }
+  error "detailed_route still fails after $route_attempts attempts"
+}
+
+proc reroute {} {
+  global block rerouted diode_cell
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set rerouted [take_off $nets]
+  global_route -end_incremental -allow_congestion
+  global_connect
+  route_again
+  if {[check_antennas] > 0} {
+    repair_antennas $diode_cell -iterations 1 -allow_congestion
+    global_connect
+    route_again
+  }
+}
+
+# extraction in a session of its own, as the route stage does it
+proc extract {name} {
+  global out threads corners
+  write_db $out/$name.odb
+  exec env SDT_EXTRACT_DB=$out/$name.odb SDT_EXTRACT_SPEF=$out/$name THREADS=$threads \
+    openroad -no_init -no_splash -threads $threads -exit flow/extract.tcl >& $out/logs/extract_$name.log
+  foreach corner $corners {
+    read_spef -corner $corner $out/${name}_$corner.spef
+  }
+}
+
+# rounds
+# Each round repairs against the last extraction, so a second round sees the
+# routed wires of the first round's buffers and resized drivers.
+set before [snapshot]
+set rounds 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set slow [slow_nets $slew_limit]
+  if {$round > 1 && [dict size $slow] == 0 && [hold_figure] >= 0.0} {
+    break
+  }
+  set round_start [snapshot]
+  global_route -start_incremental
+  set unsized [resize_slow]
+  set reverted [place_resized $round_start]
+  split_slow [dict merge $unsized [dict filter $reverted script {name net} {expr {[net_slew $net] > $slew_target}}]]
+  # Hold is repaired at all three corners against the B stepping's
+  # uncertainty, in both modes, since the flow constraints leave scan_en
+  # free.
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  tee -file $timing -append -quiet [list timing_summary "round $round repaired, not yet routed"]
+  place_added $round_start
+  reroute
+  extract eco_round_$round
+  tee -file $timing -append -quiet [list timing_summary "round $round routed"]
+  incr rounds
+}
+check_antennas -report_file $reports/eco_antennas.txt
+
+# fill, as the finish stage puts it in
+filler_placement {
+  sky130_fd_sc_hd__fill_8
+  sky130_fd_sc_hd__fill_4
+  sky130_fd_sc_hd__fill_2
+  sky130_fd_sc_hd__fill_1
+}
+global_connect
+check_placement -verbose
+write_db $out/final.odb
+write_def $out/final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $out/final.v
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/final.png
+
+foreach corner $corners {
+  file copy -force $out/eco_round_${rounds}_$corner.spef $out/final_$corner.spef
+}
+tee -file $timing -append -quiet [list timing_summary "B database"]
+lassign [setup_figures] setup_wns setup_tns
+set hold_after [hold_figure]
+set slow_after [slow_nets $slew_limit]
+
+# report
+# Instances are counted without fill, decap and taps. Hold buffers are the
+# repair's cells (named hold*) and delay cells under any name, over the
+# standard-cell area without fill, decap, taps and macros.
+set counted 0
+set cell_area 0.0
+set hold_area 0.0
+set added {}
+set resized {}
+set moved {}
+set farthest 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match *decap* $name]} {
+    continue
+  }
+  incr counted
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]] || [regexp {__(dlygate|dlymetal|clkdlybuf4s)} $name]} {
+    set hold_area [expr {$hold_area + $area}]
+  }
+  set inst_name [$inst getName]
+  if {![dict exists $before $inst_name]} {
+    dict set added $inst_name $name
+    continue
+  }
+  lassign [dict get $before $inst_name] old_master location orient
+  if {$old_master ne $name} {
+    dict set resized $inst_name [list $old_master $name]
+  }
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    lassign [$inst getLocation] x y
+    lassign $location old_x old_y
+    set distance [expr {hypot($x - $old_x, $y - $old_y) / $dbu}]
+    set farthest [expr {max($farthest, $distance)}]
+    dict set moved $inst_name $distance
+  }
+}
+set macros_moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [lindex [dict get $before [$inst getName]] 1] ne [$inst getLocation]} {
+    incr macros_moved
+  }
+}
+set touched [dict size $added]
+foreach name [lsort -unique [concat [dict keys $resized] [dict keys $moved]]] {
+  incr touched
+}
+set start_count [expr {$counted - [dict size $added]}]
+set buffers_added [llength [lsearch -all [dict keys $added] eco_slew_*]]
+set report [open $reports/eco_report.txt w]
+puts $report "B-stepping ECO on [file normalize $start/final.odb]"
+puts $report [format "instances in the A database %d (fill, decap and taps left out)" $start_count]
+puts $report [format "instances added %d, resized %d, moved %d (farthest %.2f um), touched %d (%.2f%%, limit 3%%)" \
+  [dict size $added] [dict size $resized] [dict size $moved] $farthest $touched [expr {100.0 * $touched / $start_count}]]
+puts $report "macros moved $macros_moved, repair rounds $rounds"
+set by_master {}
+dict for {name master} $added {
+  dict incr by_master $master
+}
+dict for {master number} $by_master {
+  puts $report "  added $master $number"
+}
+puts $report [format "slew: %d nets over %.1f ns before, %d after; %d cells resized, %d slew buffers" \
+  [dict size $slow_before] $slew_limit [dict size $slow_after] [dict size $resized] $buffers_added]
+puts $report [format "hold share %.2f%% of %.0f um2 of cell area (limit 8%%)" [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+puts $report [format "hold worst %.3f ns before, %.3f ns after, flow constraints at ss, tt and ff" $hold_before $hold_after]
+puts $report [format "setup at ss in functional mode: wns %.3f ns, tns %.3f ns before; wns %.3f ns, tns %.3f ns after" \
+  $setup_wns_before $setup_tns_before $setup_wns $setup_tns]
+set totals [regexp -all -inline -line {Number of violations = (\d+)} [read [open $route_log]]]
+if {[llength $totals] == 0} {
+  error "no violation total in the router's log $route_log"
+}
+puts $report "nets routed again $rerouted, freed for the router $freed, router violations [lindex $totals end],\
+  antenna violations [check_antennas]"
+dict for {name masters} $resized {
+  puts $report "  resized $name [join $masters { to }]"
+}
+dict for {name distance} $moved {
+  puts $report [format "  moved %s %.2f um" $name $distance]
+}
+close $report
