@@ -1241,17 +1241,21 @@ at ss, tt and ff, in this order:
    size of its own cell family that brings the net under the target without
    taking its own input nets over it. Such a resize keeps the net and its
    parasitics.
-2. A net that no size of its driver repairs is cut by buffers. Its loads are
-   split into groups no wider than 300 um, each with its own buffer at its
-   centre, and a single group's buffer stands halfway between the driver and
-   the loads.
-3. Hold is repaired at all three corners with the B stepping's uncertainty, in
-   functional and shift paths alike.
-4. New and resized cells are legalised with every other cell locked, the nets
-   on changed cells are routed again, and the layout is extracted again. A
-   second round repairs what the first round's routed wires still miss.
+2. Resized cells are legalised with every other cell locked. One that finds
+   no room within 10 um takes its old size and place back.
+3. A net that neither resizing nor room repairs is cut by buffers. Where the
+   driver's own pin is already slow, a buf_16 beside the driver takes every
+   load. Otherwise the wire is too long: the loads are split into groups no
+   wider than 250 um, and each group's buffer stands halfway between the
+   driver and the group's centre. Clock nets are left as they are.
+4. Hold is repaired at all three corners with the B stepping's uncertainty, in
+   functional and shift paths alike, and the new cells are legalised.
+5. Every net is routed again along its guide, antenna violations are
+   repaired by jumpers first and diodes after them, and the layout is
+   extracted again. A second round repairs what the first round's routed
+   wires still miss.
 
-The transition target is 8% under the limit, since the routes of resized
+The transition target is 5% under the limit, since the routes of resized
 drivers' nets change a little, and the hold repair adds 20 ps of margin. The B
 stepping's constraints are the A stepping's with the aging rule's hold
 uncertainty and transition limit. Its sign-off configuration has the A

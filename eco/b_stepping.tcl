@@ -107,6 +107,29 @@ proc slow_nets {limit} {
   return $nets
 }
 
+# nets over a capacitance limit (an SRAM output pin's, on signoff-b-1)
+proc heavy_nets {} {
+  global reports block
+  set file $reports/eco_capacitance_scan.txt
+  report_check_types -max_capacitance -violators -max_count 1000000 > $file
+  set nets {}
+  set text [open $file]
+  foreach line [split [read $text] \n] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line match name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "capacitance report names $name, which is no pin"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set nets [$net getName] $net
+  }
+  close $text
+  puts "eco: [dict size $nets] nets over a capacitance limit"
+  return $nets
+}
+
 proc net_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -235,13 +258,22 @@ proc pin_center {iterm} {
 # transitions: buffers
 # A net that no size of its driver brings under the target is cut. Its loads
 # are split along the longer side of their box into groups no wider than
-# cluster_span, each driven by a buffer at its centre. A single group's
-# buffer stands halfway between the driver and the loads, which halves the
-# wire's resistance on either side. Clock nets are frozen and are left.
-set cluster_span 300.0
+# cluster_span and of at most group_loads pins, and each group's buffer stands
+# halfway between the driver and the group's centre, which halves the wire's
+# resistance on either side. Where one group is enough but the driver's own
+# pin is already slow and the driver is no buffer, the driver is too weak for
+# the net: a buf_16 beside it takes every load, which also shortens the
+# driver's own delay. A net over a capacitance limit gets its buffer beside
+# the driver too. Clock nets are frozen and are left.
+set cluster_span 250.0
+set group_loads 24
+set driver_share 0.75
 set buffers 0
-proc split_slow {nets} {
-  global dbu cluster_span buffers
+proc is_buffer {inst} {
+  regexp {__buf_[0-9]+$} [[$inst getMaster] getName]
+}
+proc split_slow {nets {beside {}}} {
+  global dbu cluster_span group_loads buffers slew_target driver_share
   dict for {name net} $nets {
     if {[llength [$net getBTerms]] > 0 || [$net getSigType] eq "CLOCK"} {
       continue
@@ -263,6 +295,12 @@ proc split_slow {nets} {
     if {[llength $points] == 0 || $driver eq ""} {
       continue
     }
+    set driver_slew 0.0
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getNet] eq $net} {
+        set driver_slew [get_property [sta::find_pin "[$driver getName]/[[$iterm getMTerm] getName]"] slew_max]
+      }
+    }
     set driver_x [expr {$driver_x / $dbu}]
     set driver_y [expr {$driver_y / $dbu}]
     set xs [lmap point $points {lindex $point 0}]
@@ -270,19 +308,24 @@ proc split_slow {nets} {
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set axis [expr {$width >= $height ? 0 : 1}]
-    set groups [expr {min([llength $points], int(ceil(max($width, $height) / $cluster_span)))}]
-    set groups [expr {max(1, $groups)}]
+    set groups [expr {int(ceil(max($width, $height) / $cluster_span))}]
+    set groups [expr {max(1, $groups, int(ceil([llength $points] / double($group_loads))))}]
+    set groups [expr {min([llength $points], $groups)}]
+    set share 0.5
+    if {[dict exists $beside $name] || \
+        ($groups == 1 && $driver_slew > $driver_share * $slew_target && ![is_buffer $driver])} {
+      set groups 1
+      set share 0.0
+    }
     set points [lsort -real -index $axis $points]
     set count [llength $points]
     for {set group 0} {$group < $groups} {incr group} {
       set members [lrange $points [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
       set x [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 0}]] / [llength $members]}]
       set y [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / [llength $members]}]
-      if {$groups == 1} {
-        set x [expr {($driver_x + $x) / 2.0}]
-        set y [expr {($driver_y + $y) / 2.0}]
-      }
-      set cell [expr {[llength $members] > 16 ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
+      set x [expr {$driver_x + $share * ($x - $driver_x)}]
+      set y [expr {$driver_y + $share * ($y - $driver_y)}]
+      set cell [expr {[llength $members] > 16 || $share == 0.0 ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
       insert_buffer -buffer_cell $cell -load_pins [lmap point $members {lindex $point 2}] \
         -buffer_name eco_slew_$buffers -net_name eco_slew_net_$buffers -location [list $x $y]
       incr buffers
@@ -396,7 +439,8 @@ proc place_resized {round_start} {
     legalise_some $pending {50 20}
     set failed {}
     dict for {name flag} $pending {
-      if {[distance_from [$block findInst $name] [dict get $before $name]] > $move_limit} {
+      if {[dict exists $before $name] && \
+          [distance_from [$block findInst $name] [dict get $before $name]] > $move_limit} {
         lappend failed $name
       }
     }
@@ -504,6 +548,13 @@ proc reroute {} {
   global_route -end_incremental -allow_congestion
   global_connect
   route_again
+  # Jumpers first, since each diode is an instance that the ECO touches:
+  # after the first full route of eco-b-2, diodes alone took 738 cells for
+  # 214 nets.
+  if {[check_antennas] > 0} {
+    repair_antennas $diode_cell -jumper_only -allow_congestion
+    route_again
+  }
   if {[check_antennas] > 0} {
     repair_antennas $diode_cell -iterations 1 -allow_congestion
     global_connect
@@ -537,6 +588,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set unsized [resize_slow]
   set reverted [place_resized $round_start]
   split_slow [dict merge $unsized [dict filter $reverted script {name net} {expr {[net_slew $net] > $slew_target}}]]
+  set heavy [heavy_nets]
+  split_slow $heavy $heavy
   # Hold is repaired at all three corners against the B stepping's
   # uncertainty, in both modes, since the flow constraints leave scan_en
   # free.

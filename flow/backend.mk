@@ -119,7 +119,7 @@ handoff-%: finish
 # routed wires of resized drivers' nets change a little, and hold to
 # ECO_HOLD_MARGIN over the B stepping's uncertainty.
 B_OUT ?= $(OUT)_b
-ECO_SLEW_MARGIN ?= 8
+ECO_SLEW_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 0.02
 B_SDC := eco/sdt_b_func.sdc eco/sdt_b_shift.sdc eco/sdt_b_flow.sdc
 B_SPEF := $(foreach corner,$(CORNER_NAMES),$(B_OUT)/final_$(corner).spef)
