@@ -126,3 +126,5 @@ buffer beside the driver for a weak driver that is no buffer and for nets
 over a capacitance limit. The clock-pin slew grew on clock leaf nets that the
 full route laid again (clknet_4_12__leaf of head slice 0: 5 loads over 526 um,
 the same net as in route-10).
+
+The layout picture of eco-b-2 is runs/signoff-b-1.png.

@@ -450,3 +450,23 @@ with a 10% derate and are estimates.
      - sign-off DRC clean, LVS clean, router checker clean, 8 antenna nets
      - 1,005,557
      - Eleventh whole sign-off run: route-10, with the router's patches kept
+   * - eco-b-1
+     - ef08d6a
+     - B-stepping ECO trials on route-10: only changed nets routed again, then every net
+     - -3.733 (ss, flow constraints, after the first round)
+     - not timed
+     - not timed
+     - none
+     - 48,893 router violations left with kept wires; clean with every net routed again
+     - not measured
+     - B-stepping ECO trials: kept wires and centred buffers
+   * - signoff-b-1
+     - ef08d6a
+     - B-stepping ECO eco-b-2 (make eco-gds, two rounds) and its whole sign-off run
+     - -1.705 (ss)
+     - sign-off's sum -46.69 over 100 endpoints
+     - +0.208 at ss, +0.054 at tt, +0.019 at ff (60 ps uncertainty)
+     - none
+     - sign-off DRC clean, LVS clean, router checker clean, 9 antenna nets
+     - 1,027,164
+     - B-stepping ECO trials: kept wires and centred buffers (eco-b-2 and signoff-b-1)
