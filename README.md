@@ -6,7 +6,7 @@
 
 The block is not signed off. The last whole sign-off run is signoff-11 (runs/signoff-11.rst) on route-10, the frozen RTL (commit ef08d6a) through the flow of commit 1549d3d; `runs/signoff.csv` holds its figures. Its stages up to the global route were built by `make signoff THREADS=8 SIGNOFF_ARGS=--record` from an empty build folder (signoff-9, commit 136e4a2, runs/signoff-9.rst), and the make of 1549d3d, whose inputs to those stages are the same, began at the route stage in a copy of that folder. It ran every check in both modes at three corners: 24 checks pass, among them routing and LVS, and hold passes at every corner after the route stage's repair on the routed wires. DRC and the electrical check found no fault; they fail only because the run's checkout still listed their pending rows from signoff-7, which are now removed. Setup at ss misses by 1.598 ns at the word queue head's clock gate enables, 8 nets break the antenna rule at SRAM data inputs, and port skew and clock-pin slew are over their limits; each stands in `signoff/pending` with its figure and cause. The figures come from the bench of the RTL (CI) and from the runs named beside them.
 
-The B stepping is route-10 with the hold and transition ECO of `eco/b_stepping.tcl`. Its last sign-off run is signoff-b-1 (runs/eco-b-1.rst) on eco-b-2, `make eco-gds` of commit 2353124 with the buffer rule of commit 854f375 in a copy of signoff-11's build folder: 25 checks pass, among them equivalence with the A netlist (scan included), the frozen ports, logic, clock tree, pins and outline, routing, DRC, LVS and hold at every corner with 60 ps of uncertainty. It is not signed off either: setup at ss misses by 1.705 ns (0.107 ns more than A), 159 pins are over 0.8 ns, 9 nets break the antenna rule, the clock checks fail as in A, and the ECO touched 3.24% of the instances by the sign-off's count.
+The B stepping is route-10 with the hold and transition ECO of `eco/b_stepping.tcl`. Its last sign-off run is signoff-b-1 (runs/eco-b-1.rst) on eco-b-2, `make eco-gds` of commit 2353124 with an uncommitted step of the stage script between it and 854f375 (a buf_16 beside any slow driver, 300 um groups, an 8% margin, diodes only; runs/eco-b-1.rst) in a copy of signoff-11's build folder: 25 checks pass, among them equivalence with the A netlist (scan included), the frozen ports, logic, clock tree, pins and outline, routing, DRC, LVS and hold at every corner with 60 ps of uncertainty. It is not signed off either: setup at ss misses by 1.705 ns (0.107 ns more than A), 159 pins are over 0.8 ns, 9 nets break the antenna rule, the clock checks fail as in A, and the ECO touched 3.24% of the instances by the sign-off's count.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
