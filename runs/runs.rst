@@ -470,3 +470,13 @@ with a 10% derate and are estimates.
      - sign-off DRC clean, LVS clean, router checker clean, 9 antenna nets
      - 1,027,164
      - B-stepping ECO trials: kept wires and centred buffers (eco-b-2 and signoff-b-1)
+   * - signoff-b-2
+     - ef08d6a
+     - B-stepping ECO eco-b-3 (make eco-gds of 854f375, two rounds) and its whole sign-off run
+     - -1.807 (ss)
+     - sign-off's sum -48.39 over 101 endpoints
+     - +0.182 at ss, +0.063 at tt, +0.022 at ff (60 ps uncertainty)
+     - none
+     - sign-off DRC clean, LVS clean, router checker clean, 16 antenna nets
+     - 1,023,609
+     - B-stepping ECO of commit 854f375 and its sign-off run

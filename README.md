@@ -6,7 +6,7 @@
 
 The block is not signed off. The last whole sign-off run is signoff-11 (runs/signoff-11.rst) on route-10, the frozen RTL (commit ef08d6a) through the flow of commit 1549d3d; `runs/signoff.csv` holds its figures. Its stages up to the global route were built by `make signoff THREADS=8 SIGNOFF_ARGS=--record` from an empty build folder (signoff-9, commit 136e4a2, runs/signoff-9.rst), and the make of 1549d3d, whose inputs to those stages are the same, began at the route stage in a copy of that folder. It ran every check in both modes at three corners: 24 checks pass, among them routing and LVS, and hold passes at every corner after the route stage's repair on the routed wires. DRC and the electrical check found no fault; they fail only because the run's checkout still listed their pending rows from signoff-7, which are now removed. Setup at ss misses by 1.598 ns at the word queue head's clock gate enables, 8 nets break the antenna rule at SRAM data inputs, and port skew and clock-pin slew are over their limits; each stands in `signoff/pending` with its figure and cause. The figures come from the bench of the RTL (CI) and from the runs named beside them.
 
-The B stepping is route-10 with the hold and transition ECO of `eco/b_stepping.tcl`. Its last sign-off run is signoff-b-1 (runs/eco-b-1.rst) on eco-b-2, `make eco-gds` of commit 2353124 with an uncommitted step of the stage script between it and 854f375 (a buf_16 beside any slow driver, 300 um groups, an 8% margin, diodes only; runs/eco-b-1.rst) in a copy of signoff-11's build folder: 25 checks pass, among them equivalence with the A netlist (scan included), the frozen ports, logic, clock tree, pins and outline, routing, DRC, LVS and hold at every corner with 60 ps of uncertainty. It is not signed off either: setup at ss misses by 1.705 ns (0.107 ns more than A), 159 pins are over 0.8 ns, 9 nets break the antenna rule, the clock checks fail as in A, and the ECO touched 3.24% of the instances by the sign-off's count.
+The B stepping is route-10 with the hold and transition ECO of `eco/b_stepping.tcl`. Its last sign-off run is signoff-b-2 (runs/eco-b-3.rst) on eco-b-3, `make eco-gds THREADS=8` with the stage script and settings of commit 854f375 in a copy of signoff-11's build folder, whose A stages were all current: 26 checks pass, among them equivalence with the A netlist (scan included), the frozen ports, logic, clock tree, pins and outline, routing, DRC and LVS, hold at every corner with 60 ps of uncertainty, no capacitance miss, and the share of instances touched (2.67% by the sign-off's count). It is not signed off either: setup at ss misses by 1.807 ns (0.209 ns more than A), 49 pins at ss are still over 0.8 ns (825 nets on A), 16 nets break the antenna rule, and the clock checks fail as in A. signoff-b-1 (runs/eco-b-1.rst) is the run before it.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
@@ -28,13 +28,14 @@ The B stepping is route-10 with the hold and transition ECO of `eco/b_stepping.t
 | hold buffers | under 8% of cell area | 1.22% | signoff-11 |
 | static IR drop | under 2% per rail | 0.54% (estimate: SRAM power as the requirements assume) | signoff-11 |
 | B-stepping misses on A | under 3% of instances | 824 against 2,622 (824 nets over 0.8 ns, no hold endpoint) | signoff-11 |
-| B: hold at ss, tt and ff, 60 ps uncertainty | >= 0 | +208 ps at ss, +54 ps at tt, +19 ps at ff | signoff-b-1 |
-| B: max transition on signal nets | 0.8 ns | 159 pins over at ss (worst 1.169 ns), 34 at tt | signoff-b-1 |
-| B: setup at ss | A's slack kept (WNS and TNS zero) | -1.705 ns, TNS -46.69 ns (A: -1.598, -44.68) | signoff-b-1 |
-| B: instances touched | at most 3% | 3.24% by the sign-off's count (521 added without diodes, 1,633 resized, 704 moved); 3.31% with the 738 diodes, each cell once | signoff-b-1, eco-b-2 |
-| B: cell moves | at most 10 um | 9.59 um | eco-b-2 |
-| B: equivalence with the A netlist, frozen items | proven, unchanged | proven; ports, logic, clock tree, pins, outline unchanged | signoff-b-1 |
-| B: hold buffers | under 8% of cell area | 1.20% | eco-b-2 |
+| B: hold at ss, tt and ff, 60 ps uncertainty | >= 0 | +182 ps at ss, +63 ps at tt, +22 ps at ff | signoff-b-2 |
+| B: max transition on signal nets | 0.8 ns | 49 pins over at ss (worst 1.118 ns), none at tt | signoff-b-2 |
+| B: setup at ss | A's slack kept (WNS and TNS zero) | -1.807 ns, TNS -48.39 ns (A: -1.598, -44.68) | signoff-b-2 |
+| B: instances touched | at most 3% | 2.67% by the sign-off's count (549 added without diodes, 1,259 resized, 546 moved); 2.94% with the 766 diodes, each cell once | signoff-b-2, eco-b-3 |
+| B: cell moves | at most 10 um | 9.53 um | eco-b-3 |
+| B: equivalence with the A netlist, frozen items | proven, unchanged | proven; ports, logic, clock tree, pins, outline unchanged | signoff-b-2 |
+| B: antenna, DRC, LVS | none, clean | 16 nets; DRC clean, LVS clean | signoff-b-2 |
+| B: hold buffers | under 8% of cell area | 1.20% | eco-b-3 |
 | cells | about 36,000 (estimate) | 65,536 in the flat netlist | signoff-11 |
 
 Figures through the SRAM macros rest on their typical-only Liberty with a 10% derate and are estimates.
@@ -83,7 +84,7 @@ The flow finishes the route stage's database, which now ends with a repair on th
 - The route stage's repair round repairs no slew: repair_design's buffers, judged on wire-load models, came out slow on long routes in route-repair-1. route-10 has no net over 1.2 ns, and 825 nets over the B stepping's 0.8 ns.
 - Global routing at placement stopped once on GRT-0229 (an edge usage of 65,535) in its third round; the stage now routes again with the rounds before the failing one, so place-12's placement report rests on two rounds.
 - The floorplan script computes the core height before it widens the core to the macro row's minimum, so the outline is taller than the plan asks for (37.8% at the floorplan for 40% planned on place-8). Routed utilization is 44.6% on route-10, inside the window, with the fault still in the script.
-- B stepping (signoff-b-1 on eco-b-2): hold passes with 60 ps at every corner, but 159 pins stay over 0.8 ns, 9 nets break the antenna rule, setup lost 0.107 ns, the clock-pin slew rose to 438 ps on clock leaf nets that the full route laid again, and the ECO touched 3.24% of the instances. A new session cannot route only the nets that the ECO changed (runs/eco-b-1.rst), so every net is routed again along its guide, which breaks the antenna rule on about 200 nets and costs a diode round each time. The antenna repair's jumper mode inserted none after detailed routing on eco-b-3.
+- B stepping (signoff-b-2 on eco-b-3): hold passes with 60 ps at every corner, but 49 pins stay over 0.8 ns, 16 nets break the antenna rule and setup lost 0.209 ns to the ECO's buffers on the head registers' long nets. A new session cannot route only the nets that the ECO changed (runs/eco-b-1.rst), so every net is routed again along its guide, which breaks the antenna rule on 125 to 173 nets each round and costs hundreds of diodes; the antenna repair's jumper mode inserted none after detailed routing. A third round, and buffers placed along the routed path of a long net rather than by its loads, are the next steps.
 - Two mutants survive the draws: flops without reset whose reset value reaches no output (`u_reg_if.in_flight`, `u_comparators.hit_op_write`).
 - test_mode bypasses the two reset synchronizers only, not the synchronous-reset synchronizer or the register interface's toggle-clear synchronizer (see the specification).
 - The locked limit plans 72,000 cells where the requirements estimate about 36,000. The project keeps the locked figure and lists the difference in `signoff/pending`.
