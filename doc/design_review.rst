@@ -156,3 +156,40 @@ record of the flow.
      - medium
      - Minimum sample point of 16 samples and minimum period of 32 samples.
      - uart, canfd
+
+Changes after the RTL freeze
+----------------------------
+
+A change to the frozen RTL that alters the pipeline is worked through the same
+kind of cases before the RTL follows, and is listed here with the report that
+called for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - Change
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - CH-1
+     - Setup at ss_100C_1v60 on the routed block (signoff-11) missed by
+       1.598 ns in one loop. The pop came from the merger's search over the
+       head word, through the last-event test, and enabled the head's clock
+       gates, whose clock arrives about 2.6 ns before that of their registers.
+       The search from the head registers to M1 missed by 0.73 ns as well, and
+       the head's load path from the lane timers, through the bypass of an
+       empty queue, had 12 ps left.
+     - high
+     - The head loads only from the ring, one cycle after the queue write, and
+       the word's first sample, its later samples with requests and whether
+       its first event is also its last are decoded on the way in. The merger
+       keeps the current sample's pending requests and the last-event flag in
+       registers and works out the flag for the next event one cycle ahead,
+       so the pop follows from registers. The latency from capture to the east
+       ports grows from 10 to 11 cycles (limit 12) and the arm backlog bound
+       by one cycle. Throughput and the drop rule are unchanged, since a word
+       waits behind the head exactly as long as before once the queue is busy.
+     - workload (throughput, latency), overflow, lanes (arms, register slots),
+       every vector run

@@ -99,43 +99,46 @@ finds the queue empty.
    * - X2
      - k+1
      - Transitions against the last sample of the previous word, lane enable
-       and edge selection, lane timers, queue write (an empty queue takes the
-       word straight into the head entry)
-   * - M1
+       and edge selection, lane timers, queue write
+   * - H
      - k+2
+     - Head load: event requests decoded, first sample with requests and the
+       merger's search state registered
+   * - M1
+     - k+3
      - Priority select on the head word, snapshot mux
    * - M2
-     - k+3
+     - k+4
      - Lane map lookup, stall decision, register-operation insertion. Lane
        map, lane control, profile and STATUS operations act at this edge
    * - I
-     - k+4
+     - k+5
      - Issue. The context macros capture the context number on their read
        port (port 1) and the configuration macro on both ports
    * - E1
-     - k+5
+     - k+6
      - Context (128 bits) and configuration (2 x 32 bits) registered straight
        from the macro outputs
    * - E2
-     - k+6
+     - k+7
      - Event class from the E1 registers, state from the context or the
        bypass. The microcode macros capture the address ``{state, class}``
    * - E3
-     - k+7
+     - k+8
      - Microword (64 bits) registered, with the context after the bypass
        select and the sampled data bit
    * - E4
-     - k+8
+     - k+9
      - Execute. The next state also drives the E2 address mux of the event two
        cycles behind. Result, field record and phase-switch arm registered
    * - W
-     - k+9
+     - k+10
      - Context write-back, captured by port 0 of the context macros
    * - F1
-     - k+9
+     - k+10
      - Comparators, hit vector registered with the field record
    * - F2
-     - k+10
+     - k+11
      - Trigger combine, trg_* and fld_* output registers
 
 The macros give read data after the falling edge of their clock, and every
@@ -305,27 +308,29 @@ B samples later at the nominal period, and let the arming event issue Q cycles
 later than it would with an empty queue (queued events, stalls and register
 slots all count). The target is generated at edge
 ``k + 1 + floor((n + B) / 16)`` and the arming event issues at edge
-``k + 4 + Q``, so the arm is in time when
+``k + 5 + Q``, so the arm is in time when
 
 .. code-block:: text
 
-   Q <= floor((n + B) / 16) - 9
+   Q <= floor((n + B) / 16) - 10
 
 The res bit arms the switch at BRS in this way, so it tolerates a backlog of at
-least ``floor(B / 16) - 9`` cycles (the worst case n = 0). At 1 Mbit/s nominal
-(B = 1,250 samples) this is 69 cycles. A larger backlog is reported through
+least ``floor(B / 16) - 10`` cycles (the worst case n = 0). At 1 Mbit/s nominal
+(B = 1,250 samples) this is 68 cycles. A larger backlog is reported through
 ``arm_late``, as a lost word is through ``overflow``. The bound assumes that the
 target falls at its nominal position, and a resynchronizing edge that arrives e
 samples early moves it e samples earlier. An arm for a target m points ahead,
-with points P samples apart, tolerates ``floor((n + m*P) / 16) - 9`` cycles,
+with points P samples apart, tolerates ``floor((n + m*P) / 16) - 10`` cycles,
 so a return at the CRC delimiter can be armed several data bits ahead where the
 data period is short.
 
 Word queue and overflow
 -----------------------
 
-The word queue has four entries, the head included, and an empty queue takes a
-word straight into the head. A word is queued only when it holds at least one
+The word queue has four entries, the head included. Every queued word is
+written behind the head and enters the head at the next edge at the earliest,
+so a word that finds the queue empty is in the head one cycle after X2. A word
+is queued only when it holds at least one
 event, a selected edge or a timer point. An entry holds:
 
 .. list-table::
@@ -361,12 +366,20 @@ whatever state it had reached.
 The three entries behind the head are stored in a ring of four slots. Every
 captured word is written into the free slot and is kept there only when it
 has events and is queued, so the enables of the entry clock gates wait
-neither for the lanes' activity nor for the merger's pop. A free head likewise
-takes a captured word without events and stays invalid. The head holds the
-word in decoded form: the cycle count,
-the raw samples, the timer point numbers and the 1,024 event requests in issue
-order (an edge and a timer point per lane and sample), decoded as the word
-enters the head. The merger's search then starts from registers.
+neither for the lanes' activity nor for the merger's pop. The head loads only
+from the ring. It holds the word in decoded form: the cycle count, the raw
+samples, the timer point numbers and the 1,024 event requests in issue order
+(an edge and a timer point per lane and sample), decoded as the word enters
+the head.
+
+The merger's search state is loaded with the head. It holds the pending
+requests of the current sample, the later samples that have requests, the
+samples with two or more, and whether the next event is the word's last. Each
+select clears the winner from the current sample, or moves to the next sample
+with requests when the winner was the current sample's last, and works out
+from these registers whether the event after it is the last. The pop, which
+enables the clock gates of the head, therefore follows from registers, and
+no search over the head word lies between one pop and the next.
 
 Bit engine
 ----------
@@ -876,14 +889,14 @@ window divided by the cycles of the window less the allowed stall cycles, and
 the target is 1,000.
 
 With no events queued, a word captured at edge k gives its record at the east
-output registers at edge k+10, ten cycles later, against a limit of 12. From
+output registers at edge k+11, eleven cycles later, against a limit of 12. From
 issue the delay is six cycles for every event, whatever the backlog, because
 nothing after stage I stalls, so the timebase can subtract it. The testbench
 samples the east ports at the falling edge of clk_acq and prints
 ``FIGURE latency_cycles``, the smallest number of clk_acq edges from the edge
 that captures a word to the edge that registers a trigger of an event in that
-word, over the workload run. An event that finds the queue empty gives 10, so
-the figure is 10 whenever one triggering event of the run found the queue
+word, over the workload run. An event that finds the queue empty gives 11, so
+the figure is 11 whenever one triggering event of the run found the queue
 empty.
 
 Resets

@@ -160,6 +160,7 @@ class Entry:
     line: int
     words: list
     events: list
+    ready: int = 0
     position: int = 0
 
 
@@ -626,7 +627,8 @@ class Model:
                         if event.kind:
                             point_edges.setdefault((event.lane, event.point), []).append(edge)
                     if events:
-                        new_entry = Entry(line, words, events)
+                        # queued at this edge, in the head at the next, first event at M1 one later
+                        new_entry = Entry(line, words, events, ready=edge + 2)
                         results.last_event_line = line
 
             # issue (I) of the item registered at M2 on the previous edge
@@ -686,7 +688,7 @@ class Model:
             # M1 register and head pop
             if m1 is None or m1_moved:
                 m1 = None
-                if queue:
+                if queue and queue[0].ready <= edge:
                     head = queue[0]
                     event = head.events[head.position]
                     event.levels = self.levels(head.words, event.sample)

@@ -10,6 +10,12 @@ module sdt_edge_extract (
   output logic [1023:0] head_requests,
   output logic [191:0] head_timer_point,
   input  logic         head_pop,
+  output logic         head_load,
+  output logic [63:0]  load_first_requests,
+  output logic [15:0]  load_first_sample,
+  output logic [15:0]  load_open_samples,
+  output logic [15:0]  load_many_samples,
+  output logic         load_last_event,
   input  logic         xreg_valid,
   input  logic         xreg_write,
   input  logic [15:0]  xreg_addr,
@@ -71,6 +77,8 @@ module sdt_edge_extract (
   logic [127:0]           load_timer_sample;
   logic [191:0]           load_timer_point;
   logic [1023:0]          load_requests;
+  logic [15:0]            load_any;
+  logic [15:0]            load_any_below;
 
   logic                   overflow;
   logic                   arm_late;
@@ -188,6 +196,7 @@ module sdt_edge_extract (
     .pop(head_pop),
     .load_entry(load_entry),
     .load_head(load_head),
+    .head_load(head_load),
     .head_valid(head_valid),
     .head_entry(head_entry),
     .dropped(dropped)
@@ -218,6 +227,50 @@ module sdt_edge_extract (
   end
 
   assign load_head = {load_timer_point, load_requests, load_samples, load_cycle};
+
+  // search state of the word entering the head
+  // The merger starts a word from its first sample with requests, so that its
+  // pop follows from registers from the word's first event on.
+  for (genvar s = 0; s < 16; s++) begin : g_load_sample
+    for (genvar level = 1; level < 7; level++) begin : g_tree
+      localparam int NODES = 64 >> level;
+
+      logic [NODES-1:0] any;
+      logic [NODES-1:0] many;
+
+      for (genvar node = 0; node < NODES; node++) begin : g_node
+        if (level == 1) begin : g_leaf
+          assign any[node] = load_requests[64*s + 2*node] | load_requests[64*s + 2*node + 1];
+          assign many[node] = load_requests[64*s + 2*node] & load_requests[64*s + 2*node + 1];
+        end else begin : g_inner
+          assign any[node] = g_tree[level-1].any[2*node] | g_tree[level-1].any[2*node + 1];
+          assign many[node] = g_tree[level-1].many[2*node] | g_tree[level-1].many[2*node + 1] |
+                              (g_tree[level-1].any[2*node] & g_tree[level-1].any[2*node + 1]);
+        end
+      end
+    end
+
+    assign load_any[s] = g_tree[6].any[0];
+    assign load_many_samples[s] = g_tree[6].many[0];
+  end
+
+  assign load_any_below[0] = 1'b0;
+
+  for (genvar s = 1; s < 16; s++) begin : g_load_any_below
+    assign load_any_below[s] = |load_any[s-1:0];
+  end
+
+  assign load_first_sample = load_any & ~load_any_below;
+  assign load_open_samples = load_any & load_any_below;
+
+  always_comb begin
+    load_first_requests = 64'd0;
+    for (int s = 0; s < 16; s++) begin
+      load_first_requests = load_first_requests | ({64{load_first_sample[s]}} & load_requests[64*s +: 64]);
+    end
+  end
+
+  assign load_last_event = ~(|(load_first_sample & load_many_samples)) & ~(|load_open_samples);
   assign {head_timer_point, head_requests, head_samples, head_cycle} = head_entry;
 
   // status, sticky until written with ones

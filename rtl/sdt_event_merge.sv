@@ -10,6 +10,12 @@ module sdt_event_merge #(
   input  logic [1023:0] head_requests,
   input  logic [191:0] head_timer_point,
   output logic         head_pop,
+  input  logic         head_load,
+  input  logic [63:0]  load_first_requests,
+  input  logic [15:0]  load_first_sample,
+  input  logic [15:0]  load_open_samples,
+  input  logic [15:0]  load_many_samples,
+  input  logic         load_last_event,
   output logic         xreg_valid,
   output logic         xreg_write,
   output logic [15:0]  xreg_addr,
@@ -35,41 +41,26 @@ module sdt_event_merge #(
 );
 
   // event slots are numbered {sample, lane, kind}, which is the issue order
-  logic [1023:0] requests;
+  // search state of the head word
+  logic [63:0]   current_requests;
+  logic [15:0]   current_sample;
+  logic [15:0]   open_samples;
+  logic [15:0]   many_samples;
+  logic          last_event;
 
-  logic [15:0]   sample_after;
-  logic [15:0]   sample_same;
-  logic [63:1]   slot_after;
-
-  logic [15:0]   full_any;
-  logic [15:0]   full_many;
-  logic [5:0]    full_first [16];
-  logic [63:0]   same_requests;
-  logic [63:0]   same_pending;
-  logic          same_any;
-  logic          same_many;
-  logic [5:0]    same_first;
-  logic [3:0]    same_sample;
-  logic [5:0]    same_point;
-  logic [15:0]   open_any;
-  logic [15:0]   open_many;
+  logic          current_many;
+  logic          current_three;
+  logic [63:0]   current_below;
+  logic [63:0]   current_rest;
   logic [15:0]   open_below;
-  logic [15:0]   later_hot;
-  logic          later_any;
-  logic          later_many;
-  logic [3:0]    later_sample;
-  logic [5:0]    later_slot;
-  logic [5:0]    later_point;
+  logic [15:0]   next_sample;
+  logic          open_many;
+  logic [63:0]   next_requests;
+  logic          next_last;
 
-  logic [15:0]   winner_hot;
   logic [3:0]    winner_sample;
   logic [5:0]    winner_slot;
-  logic          last_event;
   logic [31:0]   winner_levels;
-  logic [31:0]   same_levels;
-  logic [31:0]   later_levels;
-  logic [63:1]   same_below;
-  logic [63:1]   later_below;
   logic [5:0]    winner_point;
   logic          select;
 
@@ -96,206 +87,130 @@ module sdt_event_merge #(
   logic [31:0]   params_rdata;
   logic [31:0]   map_rdata;
 
-  // event slots of the head word, decoded on its way into the head
-  assign requests = head_requests;
-
-  // The search is split by sample. Every sample is searched whole from the head
-  // word alone, and only the sample of the last winner is searched again under
-  // the slot mask, so the position registers enter late and with small fanout.
-  // A search tree marks with many a subtree with two or more requests, and an
-  // empty tree returns all ones as its index.
-
-  // whole samples
-  for (genvar s = 0; s < 16; s++) begin : g_full
-    for (genvar level = 1; level < 7; level++) begin : g_tree
-      localparam int NODES = 64 >> level;
-
-      logic [NODES-1:0] any;
-      logic [NODES-1:0] many;
-      logic [level-1:0] index [NODES];
-
-      for (genvar node = 0; node < NODES; node++) begin : g_node
-        if (level == 1) begin : g_leaf
-          assign any[node] = requests[64*s + 2*node] | requests[64*s + 2*node + 1];
-          assign many[node] = requests[64*s + 2*node] & requests[64*s + 2*node + 1];
-          assign index[node] = ~requests[64*s + 2*node];
-        end else begin : g_inner
-          logic left_any;
-          logic right_any;
-
-          assign left_any = g_tree[level-1].any[2*node];
-          assign right_any = g_tree[level-1].any[2*node + 1];
-          assign any[node] = left_any | right_any;
-          assign many[node] = g_tree[level-1].many[2*node] | g_tree[level-1].many[2*node + 1] | (left_any & right_any);
-          assign index[node] = left_any ? {1'b0, g_tree[level-1].index[2*node]} : {1'b1, g_tree[level-1].index[2*node + 1]};
-        end
-      end
-    end
-
-    assign full_any[s] = g_tree[6].any[0];
-    assign full_many[s] = g_tree[6].many[0];
-    assign full_first[s] = g_tree[6].index[0];
-  end
-
-  // sample of the last winner, slots after it
-  for (genvar j = 0; j < 64; j++) begin : g_same_requests
-    logic [15:0] column;
-
-    for (genvar s = 0; s < 16; s++) begin : g_column
-      assign column[s] = requests[64*s + j];
-    end
-
-    assign same_requests[j] = |(column & sample_same);
-  end
-
-  assign same_pending = same_requests & {slot_after, 1'b0};
-
-  for (genvar level = 1; level < 7; level++) begin : g_same
+  // search
+  // The head word's requests stay in the head. The search keeps the pending
+  // requests of the current sample, the later samples with requests and
+  // whether the next winner is the word's last event, all in registers, so
+  // that the pop, which enables the head's clock gates, waits for no search.
+  for (genvar level = 1; level < 7; level++) begin : g_current
     localparam int NODES = 64 >> level;
 
     logic [NODES-1:0] any;
     logic [NODES-1:0] many;
+    logic [NODES-1:0] three;
     logic [level-1:0] index [NODES];
 
     for (genvar node = 0; node < NODES; node++) begin : g_node
       if (level == 1) begin : g_leaf
-        assign any[node] = same_pending[2*node] | same_pending[2*node + 1];
-        assign many[node] = same_pending[2*node] & same_pending[2*node + 1];
-        assign index[node] = ~same_pending[2*node];
+        assign any[node] = current_requests[2*node] | current_requests[2*node + 1];
+        assign many[node] = current_requests[2*node] & current_requests[2*node + 1];
+        assign three[node] = 1'b0;
+        assign index[node] = ~current_requests[2*node];
       end else begin : g_inner
         logic left_any;
         logic right_any;
+        logic left_many;
+        logic right_many;
 
-        assign left_any = g_same[level-1].any[2*node];
-        assign right_any = g_same[level-1].any[2*node + 1];
+        assign left_any = g_current[level-1].any[2*node];
+        assign right_any = g_current[level-1].any[2*node + 1];
+        assign left_many = g_current[level-1].many[2*node];
+        assign right_many = g_current[level-1].many[2*node + 1];
         assign any[node] = left_any | right_any;
-        assign many[node] = g_same[level-1].many[2*node] | g_same[level-1].many[2*node + 1] | (left_any & right_any);
-        assign index[node] = left_any ? {1'b0, g_same[level-1].index[2*node]} : {1'b1, g_same[level-1].index[2*node + 1]};
+        assign many[node] = left_many | right_many | (left_any & right_any);
+        assign three[node] = g_current[level-1].three[2*node] | g_current[level-1].three[2*node + 1] |
+                             (left_many & right_any) | (left_any & right_many);
+        assign index[node] = left_any ? {1'b0, g_current[level-1].index[2*node]} : {1'b1, g_current[level-1].index[2*node + 1]};
       end
     end
   end
 
-  assign same_any = g_same[6].any[0];
-  assign same_many = g_same[6].many[0];
-  assign same_first = g_same[6].index[0];
+  assign current_many = g_current[6].many[0];
+  assign current_three = g_current[6].three[0];
+  assign winner_slot = g_current[6].index[0];
 
-  always_comb begin
-    same_sample = 4'd0;
-    for (int s = 0; s < 16; s++) begin
-      same_sample = same_sample | (sample_same[s] ? 4'(s) : 4'd0);
+  // requests behind the winner
+  for (genvar level = 0; level < 7; level++) begin : g_prefix
+    logic [63:0] below;
+
+    if (level == 0) begin : g_first
+      assign below = {current_requests[62:0], 1'b0};
+    end else begin : g_next
+      localparam int SPAN = 1 << (level - 1);
+
+      assign below = g_prefix[level-1].below | (g_prefix[level-1].below << SPAN);
     end
   end
 
-  assign same_point = same_first[0] ? head_timer_point[6*same_first[5:1] +: 6] : 6'd0;
+  assign current_below = g_prefix[6].below;
+  assign current_rest = current_requests & current_below;
 
-  // later samples
-  assign open_any = sample_after & full_any;
-  assign open_many = sample_after & full_many;
-
-  for (genvar level = 1; level < 5; level++) begin : g_later
-    localparam int NODES = 16 >> level;
-
-    logic [NODES-1:0] any;
-    logic [NODES-1:0] many;
-    logic [level-1:0] index [NODES];
-
-    for (genvar node = 0; node < NODES; node++) begin : g_node
-      if (level == 1) begin : g_leaf
-        assign any[node] = open_any[2*node] | open_any[2*node + 1];
-        assign many[node] = open_many[2*node] | open_many[2*node + 1] | (open_any[2*node] & open_any[2*node + 1]);
-        assign index[node] = ~open_any[2*node];
-      end else begin : g_inner
-        logic left_any;
-        logic right_any;
-
-        assign left_any = g_later[level-1].any[2*node];
-        assign right_any = g_later[level-1].any[2*node + 1];
-        assign any[node] = left_any | right_any;
-        assign many[node] = g_later[level-1].many[2*node] | g_later[level-1].many[2*node + 1] | (left_any & right_any);
-        assign index[node] = left_any ? {1'b0, g_later[level-1].index[2*node]} : {1'b1, g_later[level-1].index[2*node + 1]};
-      end
-    end
-  end
-
-  assign later_any = g_later[4].any[0];
-  assign later_many = g_later[4].many[0];
-  assign later_sample = g_later[4].index[0];
-
-  // the last sample is taken when no sample is open, as the single tree did
+  // next sample with requests
   assign open_below[0] = 1'b0;
 
   for (genvar s = 1; s < 16; s++) begin : g_open_below
-    assign open_below[s] = |open_any[s-1:0];
+    assign open_below[s] = |open_samples[s-1:0];
   end
 
-  assign later_hot[14:0] = open_any[14:0] & ~open_below[14:0];
-  assign later_hot[15] = ~open_below[15];
+  assign next_sample = open_samples & ~open_below;
+  assign open_many = |(open_samples & open_below);
 
   always_comb begin
-    later_slot = 6'd0;
+    next_requests = 64'd0;
     for (int s = 0; s < 16; s++) begin
-      later_slot = later_slot | (later_hot[s] ? full_first[s] : 6'd0);
-    end
-    if (!later_any) begin
-      later_slot = 6'h3F;
+      next_requests = next_requests | ({64{next_sample[s]}} & head_requests[64*s +: 64]);
     end
   end
 
-  assign later_point = later_slot[0] ? head_timer_point[6*later_slot[5:1] +: 6] : 6'd0;
+  // the winner leaves at most one event exactly when the current sample holds
+  // two and no later sample any, or the current sample holds one and the next
+  // sample is the last and holds one
+  assign next_last = current_many ? ~current_three & ~(|open_samples) :
+                                    ~open_many & ~(|(next_sample & many_samples));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_requests <= 64'd0;
+      current_sample <= 16'd0;
+      open_samples <= 16'd0;
+      many_samples <= 16'd0;
+      last_event <= 1'b0;
+    end else if (head_load) begin
+      current_requests <= load_first_requests;
+      current_sample <= load_first_sample;
+      open_samples <= load_open_samples;
+      many_samples <= load_many_samples;
+      last_event <= load_last_event;
+    end else if (select) begin
+      if (current_many) begin
+        current_requests <= current_rest;
+      end else begin
+        current_requests <= next_requests;
+        current_sample <= next_sample;
+        open_samples <= open_samples & ~next_sample;
+      end
+      last_event <= next_last;
+    end
+  end
 
   // winner
-  assign winner_hot = same_any ? sample_same : later_hot;
-  assign winner_sample = same_any ? same_sample : later_sample;
-  assign winner_slot = same_any ? same_first : later_slot;
-  assign winner_point = same_any ? same_point : later_point;
-  assign last_event = ~(same_many | (same_any & later_any) | later_many);
+  always_comb begin
+    winner_sample = 4'd0;
+    for (int s = 0; s < 16; s++) begin
+      winner_sample = winner_sample | (current_sample[s] ? 4'(s) : 4'd0);
+    end
+  end
 
-  // snapshot of the winner's sample
-  // Both candidates are formed ahead of the choice, so that same_any, which
-  // comes last, only selects.
   for (genvar l = 0; l < 32; l++) begin : g_snapshot
-    assign same_levels[l] = |(sample_same & head_samples[16*l +: 16]);
-    assign later_levels[l] = |(later_hot & head_samples[16*l +: 16]);
+    assign winner_levels[l] = |(current_sample & head_samples[16*l +: 16]);
   end
 
-  assign winner_levels = same_any ? same_levels : later_levels;
-
-  // slots below the next position
-  // A winner in the current sample is below slot j exactly when a pending
-  // request is, which needs no index.
-  for (genvar j = 1; j < 64; j++) begin : g_below
-    assign same_below[j] = |same_pending[j-1:0];
-    assign later_below[j] = later_slot < 6'(j);
-  end
+  assign winner_point = winner_slot[0] ? head_timer_point[6*winner_slot[5:1] +: 6] : 6'd0;
 
   // M1
   assign m1_free = ~m1_valid | send_event;
   assign select = m1_free & head_valid;
   assign head_pop = select & last_event;
-
-  // sample_after[0] also marks a head word with no event issued yet
-  // sample_same is cleared with the word's last event, so that a sample is never both open and the current one
-  for (genvar s = 0; s < 16; s++) begin : g_sample_position
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        sample_after[s] <= 1'b1;
-        sample_same[s] <= 1'b0;
-      end else if (select) begin
-        sample_after[s] <= last_event | (~same_any & open_below[s]) | (same_any & sample_after[s]);
-        sample_same[s] <= ~last_event & winner_hot[s];
-      end
-    end
-  end
-
-  for (genvar j = 1; j < 64; j++) begin : g_slot_position
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        slot_after[j] <= 1'b0;
-      end else if (select) begin
-        slot_after[j] <= same_any ? same_below[j] : later_below[j];
-      end
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

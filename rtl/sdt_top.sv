@@ -44,6 +44,12 @@ module sdt_top #(
   logic [1023:0]          head_requests;
   logic [191:0]           head_timer_point;
   logic                   head_pop;
+  logic                   head_load;
+  logic [63:0]            load_first_requests;
+  logic [15:0]            load_first_sample;
+  logic [15:0]            load_open_samples;
+  logic [15:0]            load_many_samples;
+  logic                   load_last_event;
 
   logic                   xreg_valid;
   logic                   xreg_write;
@@ -139,6 +145,12 @@ module sdt_top #(
     .head_requests(head_requests),
     .head_timer_point(head_timer_point),
     .head_pop(head_pop),
+    .head_load(head_load),
+    .load_first_requests(load_first_requests),
+    .load_first_sample(load_first_sample),
+    .load_open_samples(load_open_samples),
+    .load_many_samples(load_many_samples),
+    .load_last_event(load_last_event),
     .xreg_valid(xreg_valid),
     .xreg_write(xreg_write),
     .xreg_addr(xreg_addr),
@@ -162,6 +174,12 @@ module sdt_top #(
     .head_requests(head_requests),
     .head_timer_point(head_timer_point),
     .head_pop(head_pop),
+    .head_load(head_load),
+    .load_first_requests(load_first_requests),
+    .load_first_sample(load_first_sample),
+    .load_open_samples(load_open_samples),
+    .load_many_samples(load_many_samples),
+    .load_last_event(load_last_event),
     .xreg_valid(xreg_valid),
     .xreg_write(xreg_write),
     .xreg_addr(xreg_addr),

@@ -12,6 +12,7 @@ module sdt_word_queue #(
   input  logic                  pop,
   output logic [WIDTH-1:0]      load_entry,
   input  logic [HEAD_WIDTH-1:0] load_head,
+  output logic                  head_load,
   output logic                  head_valid,
   output logic [HEAD_WIDTH-1:0] head_entry,
   output logic                  dropped
@@ -24,12 +25,10 @@ module sdt_word_queue #(
   logic [3:0]       read_slot;
   logic [3:0]       write_slot;
   logic [1:0]       count;
-  logic             head_load;
   logic             head_free;
   logic             ring_empty;
   logic             ring_full;
   logic             take_ring;
-  logic             take_word;
   logic             push;
 
   // occupancy
@@ -38,8 +37,7 @@ module sdt_word_queue #(
   assign ring_empty = count == 2'd0;
   assign ring_full = count == 2'd3;
   assign take_ring = head_free & ~ring_empty;
-  assign take_word = head_free & ring_empty & write_valid;
-  assign push = write_valid & ~take_word & (~ring_full | take_ring);
+  assign push = write_valid & (~ring_full | take_ring);
   assign dropped = write_valid & ring_full & ~take_ring;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -95,11 +93,11 @@ module sdt_word_queue #(
   assign ring_head = ({WIDTH{read_slot[0]}} & g_ring[0].entry) | ({WIDTH{read_slot[1]}} & g_ring[1].entry) | ({WIDTH{read_slot[2]}} & g_ring[2].entry) | ({WIDTH{read_slot[3]}} & g_ring[3].entry);
 
   // head
-  // The head holds load_head, the caller's decoded form of load_entry.
-  assign load_entry = ring_empty ? write_entry : ring_head;
-  // A free head also takes a captured word without events, which leaves
-  // head_valid low, so its gates need no lane activity either.
-  assign head_load = head_free & (~ring_empty | word_valid);
+  // The head holds load_head, the caller's decoded form of load_entry. Every
+  // word passes through the ring, so the head loads from registers only and
+  // the caller has a whole cycle to decode it.
+  assign load_entry = ring_head;
+  assign head_load = take_ring;
 
   for (genvar slice = 0; slice < HEAD_SLICES; slice++) begin : g_head_slice
     localparam int LOW = slice * SLICE;
@@ -126,7 +124,7 @@ module sdt_word_queue #(
     if (!rst_n) begin
       head_valid <= 1'b0;
     end else begin
-      head_valid <= ~head_free | ~ring_empty | write_valid;
+      head_valid <= ~head_free | ~ring_empty;
     end
   end
 

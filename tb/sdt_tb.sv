@@ -986,6 +986,8 @@ module sdt_tb;
   endtask
 
   // experiments with the own program: lane 0 edges and register operations at chosen M2 slots
+  // an event of a word captured at edge k with the queue empty is at M2 from edge k+4
+  localparam longint CAPTURE_TO_M2 = 4;
   localparam int OWN_MAP = 0;
   localparam int OWN_WRITE = 1;
   localparam int OWN_READ_STATE = 2;
@@ -1101,8 +1103,8 @@ module sdt_tb;
         fail($sformatf("calibration round %0d: the lane map write took effect at record %0d", round, changed));
         return;
       end
-      candidate[round][0] = own_edges[changed] + 3 - 1 - launch;
-      candidate[round][1] = own_edges[changed] + 3 - launch;
+      candidate[round][0] = own_edges[changed] + CAPTURE_TO_M2 - 1 - launch;
+      candidate[round][1] = own_edges[changed] + CAPTURE_TO_M2 - launch;
       if (round == 0) begin
         minimum_field_latency = own_seen_edge[0] - own_edges[0];
         counter_origin = own_edges[0] - longint'(own_time[0][31:4]) - epoch_release_edge;
@@ -1155,9 +1157,9 @@ module sdt_tb;
       // ops ahead of this event; a context read right after an event of its context is held one slot
       while (op < own_op_slot.size()) begin
         slot = own_op_slot[op];
-        if (own_op_kind[op] >= OWN_READ_STATE && j > 0 && own_edges[j - 1] + 3 == slot - 1 && map_context == own_op_context[op])
+        if (own_op_kind[op] >= OWN_READ_STATE && j > 0 && own_edges[j - 1] + CAPTURE_TO_M2 == slot - 1 && map_context == own_op_context[op])
           slot++;
-        if (j < own_edges.size() && slot > own_edges[j] + 3) break;
+        if (j < own_edges.size() && slot > own_edges[j] + CAPTURE_TO_M2) break;
         case (own_op_kind[op])
           OWN_MAP: map_context = own_op_context[op];
           OWN_WRITE: sr[own_op_context[op]][31:0] = own_op_value[op];
@@ -1188,7 +1190,7 @@ module sdt_tb;
         if (own_context[j] != expected_context || own_data[j] != expected_data ||
             own_time[j] != {28'(own_edges[j] - epoch_release_edge - counter_origin), 4'(own_sample)})
           fail($sformatf("%s record %0d (edge captured at %0d, M2 slot %0d, nearest op slot %0d): expected context %0d data %h time %h, seen context %0d data %h time %h",
-                         label, j, own_edges[j], own_edges[j] + 3, op > 0 ? own_op_slot[op - 1] : -1, expected_context,
+                         label, j, own_edges[j], own_edges[j] + CAPTURE_TO_M2, op > 0 ? own_op_slot[op - 1] : -1, expected_context,
                          expected_data, {28'(own_edges[j] - epoch_release_edge - counter_origin), 4'(own_sample)},
                          own_context[j], own_data[j], own_time[j]));
       end
@@ -1924,10 +1926,10 @@ module sdt_tb;
       lanes_events++;
 
       // issue slot, one cycle later after an event of the same context in the slot before
-      issue = longint'(index) + 4;
+      issue = longint'(index) + 5;
       if (issue <= lanes_issue_last) issue = lanes_issue_last + 1;
       if (issue == lanes_issue_last + 1 && context_number == lanes_issue_context) issue++;
-      if (issue >= longint'(index) + 6 && keys[e][0] && state_arms(lanes_state[context_number])) lanes_queued_arms++;
+      if (issue >= longint'(index) + 7 && keys[e][0] && state_arms(lanes_state[context_number])) lanes_queued_arms++;
       lanes_issue_last = issue;
       lanes_issue_context = context_number;
 

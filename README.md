@@ -15,7 +15,7 @@ The B stepping is route-10 with the hold and transition ECO of `eco/b_stepping.t
 | hold at ss, tt and ff, 40 ps uncertainty | >= 0 | +214 ps at ss, +85 ps at tt, +46 ps at ff | signoff-11 |
 | clk_reg 25 MHz, asynchronous | met | met after routing | signoff-11 |
 | throughput | 1,000 events per kcycle | 1,000 | bench workload |
-| latency, sample word to trigger | at most 12 cycles | 10 | bench workload |
+| latency, sample word to trigger | at most 12 cycles | 11 | bench workload |
 | utilization | 46% | 44.6% routed (window 44 to 48%) | signoff-11 |
 | outline | about 2:1, long side west to east | 3,470 x 1,708 um (2.03:1) | signoff-11 |
 | global route overflow | 0 | 0 after the tree | place-14 |
