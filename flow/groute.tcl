@@ -35,6 +35,102 @@ proc timing_summary {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# macro input buffers
+# An SRAM input carries only 0.06 um2 of gate, so a net that reaches it from
+# afar can break the side-area rule on met4 beyond what diodes repair (route-10:
+# 560 um of met4 around the configuration macro, 16,376 against 11,676 with 44
+# diodes). Such a pin gets a buffer of its own in front of it, whose input gate
+# carries the long wire.
+set macro_buffer_cell sky130_fd_sc_hd__buf_6
+set macro_buffer_reach 100.0
+set macro_buffer_gap 4.0
+set dbu [$block getDefUnits]
+set macro_buffers 0
+set macro_inputs_blocked 0
+# pins that face a routing corridor keep their net, since the nearest free
+# site lies beyond the macro
+set free_areas {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend free_areas [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+}
+set hard_blockages {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend hard_blockages [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+}
+proc inside {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# nearest point of a row, as {distance x y}
+proc nearest_row_point {x y} {
+  global free_areas
+  set best {1e9 0 0}
+  foreach box $free_areas {
+    lassign $box x0 y0 x1 y1
+    set near_x [expr {min(max($x, $x0), $x1)}]
+    set near_y [expr {min(max($y, $y0), $y1)}]
+    set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
+    if {$distance < [lindex $best 0]} {
+      set best [list $distance $near_x $near_y]
+    }
+  }
+  return $best
+}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set reach 0.0
+    foreach other [$net getITerms] {
+      if {[$other getIoType] ne "OUTPUT"} continue
+      set box [[$other getInst] getBBox]
+      set reach [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $pin_y)}]
+    }
+    if {$reach <= $macro_buffer_reach} continue
+
+    # just outside the macro edge that holds the pin
+    set x $pin_x
+    set y $pin_y
+    if {[$pin_box yMin] <= [$macro_box yMin]} {
+      set y [expr {[$macro_box yMin] / double($dbu) - $macro_buffer_gap}]
+    } elseif {[$pin_box yMax] >= [$macro_box yMax]} {
+      set y [expr {[$macro_box yMax] / double($dbu) + $macro_buffer_gap}]
+    } elseif {[$pin_box xMin] <= [$macro_box xMin]} {
+      set x [expr {[$macro_box xMin] / double($dbu) - $macro_buffer_gap}]
+    } else {
+      set x [expr {[$macro_box xMax] / double($dbu) + $macro_buffer_gap}]
+    }
+    lassign [nearest_row_point $x $y] distance x y
+    set blocked [expr {$distance > $macro_buffer_gap + 10.0 || [inside $x $y $hard_blockages]}]
+    if {$blocked} {
+      incr macro_inputs_blocked
+      continue
+    }
+    set name macro_input_buffer_$macro_buffers
+    insert_buffer -buffer_cell $macro_buffer_cell -load_pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    incr macro_buffers
+  }
+}
+puts "groute: $macro_buffers macro inputs buffered, $macro_inputs_blocked left as they are in front of a blockage"
+detailed_placement -max_displacement {200 100}
+check_placement -verbose
+
 # global route
 # Signals stay on met1 to met4, and met5 carries the grid only.
 foreach {layer adjustment} $grt_adjustment {
