@@ -1265,8 +1265,8 @@ at ss, tt and ff, in this order:
    functional and shift paths alike, and the new cells are legalised.
 5. Every net is routed again along its guide, antenna violations are
    repaired by jumpers first and diodes after them, and the layout is
-   extracted again. A second round repairs what the first round's routed
-   wires still miss.
+   extracted again. Up to two more rounds repair what the routed wires of
+   the round before still miss.
 
 The transition target is 5% under the limit, since the routes of resized
 drivers' nets change a little, and the hold repair adds 20 ps of margin. The B

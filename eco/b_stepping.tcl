@@ -43,7 +43,7 @@ set axis_limit 7
 set diode_cell sky130_fd_sc_hd__diode_2
 set route_iterations 12
 set route_attempts 10
-set eco_rounds 2
+set eco_rounds $::env(SDT_ECO_ROUNDS)
 
 proc timing_summary {label} {
   global corners

@@ -121,6 +121,7 @@ handoff-%: finish
 B_OUT ?= $(OUT)_b
 ECO_SLEW_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 0.02
+ECO_ROUNDS ?= 3
 B_SDC := eco/sdt_b_func.sdc eco/sdt_b_shift.sdc eco/sdt_b_flow.sdc
 B_SPEF := $(foreach corner,$(CORNER_NAMES),$(B_OUT)/final_$(corner).spef)
 
@@ -128,7 +129,8 @@ eco: finish
 	@$(STAGE) eco_b $(B_OUT) "eco/b_stepping.tcl flow/extract.tcl $(KIT) $(OUT)/final.odb $(ROUTE_SPEF) $(CONSTRAINTS) $(B_SDC)" \
 	  "$(B_OUT)/final.odb $(B_OUT)/final.def $(B_OUT)/final.v $(B_SPEF) $(B_OUT)/reports/eco_report.txt" \
 	  env SDT_OUT=$(B_OUT) SDT_ECO_START=$(OUT) SDT_SDC=eco/sdt_b_flow.sdc \
-	  SDT_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) SDT_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(OPENROAD) eco/b_stepping.tcl
+	  SDT_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) SDT_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) SDT_ECO_ROUNDS=$(ECO_ROUNDS) \
+	  $(OPENROAD) eco/b_stepping.tcl
 
 eco-gds: eco
 	@$(STAGE) eco_gds $(B_OUT) "flow/stream_gds.py $(B_OUT)/final.def $(SRAM_LEFS)" "$(B_OUT)/final.gds" \
