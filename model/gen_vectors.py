@@ -8,7 +8,7 @@ if __package__ in (None, ""):
 from model.microcode import CAN, I2C, LIN, SPI, UART, assemble, write_hex
 from model.sdt_model import (ADDR_CONFIG, ADDR_CONTEXT, ADDR_COMPARATOR, ADDR_LANE_CTRL, ADDR_LANE_MAP,
                              ADDR_ID, ADDR_MICROCODE, ADDR_PARAMS, ADDR_PROFILE, ADDR_STATUS, ADDR_TRIGGER,
-                             COMPARATORS, FIELD_TYPES, ID_VALUE, MASK32,
+                             COMPARATORS, FIELD_TYPES, ID_VALUE, LANES, MASK32,
                              Model, ModelError, RegOp, TYPE_NAMES, cfg0_word, cfg1_word, context_words,
                              lane_ctrl_word, qualifier_word, trigger_control)
 from model.waveforms import CANFDBus, I2CBus, LINBus, SPIBus, UARTBus, Waveform, canfd_bits, line_value
@@ -360,6 +360,7 @@ def run_spi():
     time = fifth.words(time + 333, [0x1F, 0x00, 0x15, 0x0A, 0x11, 0x1E])
     time = third.words(time + 700, [0xBEEF, 0x0001, 0x8000], extra_bits=5)
     fourth.words(time + 600, [0x0123456789ABCDEF, 0xFEDCBA9876543210], gap=90)
+    run.line_count = search_section(run, 64, run.wave.end() // 16 + 64) + 64
     run.requirements.append(("records of context 1 issued 2, 3 and 4 cycles after its previous event",
                              lambda result: {2, 3, 4} <= record_gaps(result, 1)))
     run.comparator(0, 0x3C, 0xFF, context=1, field_type=FIELD_TYPES["DATA"])
@@ -367,6 +368,210 @@ def run_spi():
     run.trigger(0, 0b01, context=1)
     run.trigger(1, 0b10, context=4)
     return run
+
+
+# word layouts for the merger's search
+
+def node_halves(level, node):
+    # lanes under the two halves of a node of a sample's request tree, from level 2 up
+    half = 1 << (level - 2)
+    base = node << (level - 1)
+    return range(base, base + half), range(base + half, base + 2 * half)
+
+
+def search_words():
+    words = []
+
+    # two edges alone on one sample, one under each half of a node
+    for sample in range(16):
+        for level in range(2, 7):
+            for node in range(64 >> level):
+                left, right = node_halves(level, node)
+                turn = sample + node
+                words.append([(sample, left[turn % len(left)]), (sample, right[turn % len(right)])])
+
+    # three edges alone on one sample, two under one half of a node and one under the other
+    index = 0
+    for level in range(3, 7):
+        for node in range(64 >> level):
+            left, right = node_halves(level, node)
+            for sample in (index % 16, (index + 8) % 16):
+                turn = sample + node
+                pair = [left[turn % len(left)], left[(turn + 1) % len(left)]]
+                words.append([(sample, lane) for lane in pair + [right[turn % len(right)]]])
+                pair = [right[turn % len(right)], right[(turn + 1) % len(right)]]
+                words.append([(sample, lane) for lane in [left[turn % len(left)]] + pair])
+            index += 1
+
+    # two edges on one sample and one on a later one, and the reverse
+    index = 0
+    for first in range(16):
+        for last in range(first + 1, 16):
+            lanes = [index % LANES, (index + 9) % LANES, (index + 20) % LANES]
+            words.append([(first, lanes[0]), (first, lanes[1]), (last, lanes[2])])
+            words.append([(first, lanes[2]), (last, lanes[0]), (last, lanes[1])])
+            index += 1
+    return words
+
+
+def lane_settings(run):
+    maps = {}
+    controls = {}
+    for addr, data in run.writes:
+        if ADDR_LANE_MAP <= addr < ADDR_LANE_MAP + LANES:
+            maps[addr - ADDR_LANE_MAP] = data
+        elif ADDR_LANE_CTRL <= addr < ADDR_LANE_CTRL + LANES:
+            controls[addr - ADDR_LANE_CTRL] = data
+    return maps, controls
+
+
+def map_lanes(run, first_context, cycle, control, configure):
+    # lanes that the run already uses move to their new contexts by register writes after its traffic
+    maps, controls = lane_settings(run)
+    for lane in range(LANES):
+        context = first_context + lane
+        configure(context, lane)
+        if lane in maps:
+            run.op(cycle, 0, ADDR_LANE_MAP + lane, context, label=f"map lane {lane}")
+            cycle += 64
+            if controls.get(lane) != control:
+                run.op(cycle, 0, ADDR_LANE_CTRL + lane, control, label=f"control lane {lane}")
+                cycle += 64
+        else:
+            run.writes.append((ADDR_LANE_MAP + lane, context))
+            run.writes.append((ADDR_LANE_CTRL + lane, control))
+    return cycle
+
+
+def search_section(run, first_context, line):
+    # Every lane clocks a one-bit SPI context of its own, so each rise and the fall after it give one
+    # record. A first fall or a last rise would give none, so the lanes start and end the words low, and
+    # then a lost edge of any lane loses a record.
+    def configure(context, lane):
+        run.context(context, SPI.state("BIT"),
+                    cfg0_word(clock_lane=lane, data_lane=lane, aux_lane=lane, idle_state=SPI.state("IDLE"),
+                              word_length=1))
+
+    line = map_lanes(run, first_context, line, lane_ctrl_word(), configure)
+    rises = [0] * LANES
+
+    def toggle(time, lane):
+        wire = run.wave.lane(lane)
+        wire.set(time, 1 - wire.level)
+        rises[lane] += wire.level
+
+    def lower(line):
+        high = [lane for lane in range(LANES) if run.wave.lane(lane).level]
+        for start in range(0, len(high), 4):
+            for sample, lane in enumerate(high[start:start + 4]):
+                toggle(line * 16 + 4 * sample, lane)
+            line += 6
+        return line
+
+    line = lower(line + 8)
+    for word in search_words():
+        for sample, lane in word:
+            toggle(line * 16 + sample, lane)
+        line += len(word) + 2
+    line = lower(line)
+    for lane in range(LANES):
+        for _ in range(rises[lane]):
+            run.wave.expect(first_context + lane, "DATA", 1)
+    run.requirements += search_requirements()
+    return line
+
+
+# search cases met by the issued events
+
+def split(events):
+    # the node of the request tree where the slots of these events part, and how many lie under its first half
+    slots = [2 * event.lane + event.kind for event in events]
+    level = (min(slots) ^ max(slots)).bit_length()
+    node = min(slots) >> level
+    first = sum(1 for slot in slots if not (slot >> (level - 1)) & 1)
+    return level, node, first
+
+
+def search_cases(result):
+    cases = {"two": set(), "three": set(), "many then one": set(), "one then many": set()}
+    words = {}
+    for event in result.issues.values():
+        words.setdefault(event.line, {}).setdefault(event.sample, []).append(event)
+    for samples in words.values():
+        order = sorted(samples)
+        last = samples[order[-1]]
+        if len(order) == 1 and len(last) == 2:
+            level, node, _ = split(last)
+            cases["two"].add((order[0], level, node))
+        if len(last) == 3 and split(last)[0] > 1:
+            cases["three"].add(split(last))
+        if len(order) >= 2 and len(last) == 1 and len(samples[order[-2]]) >= 2:
+            cases["many then one"].add((order[-2], order[-1]))
+        if len(order) == 2 and len(last) >= 2:
+            cases["one then many"].add(order[-1])
+    return cases
+
+
+def search_requirements():
+    nodes = {(level, node) for level in range(2, 7) for node in range(64 >> level)}
+    wanted = {
+        "two": {(sample, level, node) for sample in range(16) for level, node in nodes},
+        "three": {(level, node, first) for level, node in nodes if level > 2 for first in (1, 2)},
+        "many then one": {(first, last) for first in range(16) for last in range(first + 1, 16)},
+        "one then many": set(range(1, 16)),
+    }
+    return [(f"search case {name}", lambda result, name=name, cases=cases: cases <= search_cases(result)[name])
+            for name, cases in wanted.items()]
+
+
+def sample_point_section(run, first_context, line, spacing=97):
+    # Every lane runs a UART of its own whose edges fall on its sample points. The sample point equals the
+    # period, so a point follows every period whether or not an edge comes with it, and the period of a
+    # little over six words lets the queue drain between two points.
+    profile = run.profile(spacing, spacing)
+    control = lane_ctrl_word(timer=1, nominal=profile, idle_level=1, idle_bits=2)
+
+    def configure(context, lane):
+        run.context(context, UART.state("IDLE"),
+                    cfg0_word(clock_lane=lane, data_lane=lane, aux_lane=lane, asynchronous=1,
+                              idle_state=UART.state("IDLE"), word_length=8))
+
+    def start(lanes, time):
+        # a rise starts the timers, and the first point samples the start bit
+        if any(run.wave.lane(lane).level for lane in lanes):
+            for lane in lanes:
+                run.wave.lane(lane).set(time, 0)
+            time += 8
+        for lane in lanes:
+            run.wave.lane(lane).set(time, 1)
+        return time
+
+    def points(lane, time, levels):
+        wire = run.wave.lane(lane)
+        for level in levels:
+            time += spacing
+            if level != wire.level:
+                wire.set(time, level)
+                run.allowed_coincidences.add((time // 16, lane, time % 16))
+        data = levels[1:9]
+        run.wave.expect(first_context + lane, "DATA", sum(bit << index for index, bit in enumerate(data)))
+        return time
+
+    time = map_lanes(run, first_context, line, control, configure) * 16 + 128
+
+    # Aligned pairs of lanes in step. The first lane's edge meets the second's point at the second point,
+    # and the reverse at the fourth. No lane is high at two points in a row before its stop bit, which
+    # would stop its timer.
+    for node in range(LANES // 2):
+        lanes = (2 * node, 2 * node + 1)
+        time = start(lanes, time)
+        points(lanes[0], time, [0, 1, 0, 0, 1, 0, 1, 0, 1, 1])
+        time = points(lanes[1], time, [0, 0, 1, 0, 1, 0, 1, 0, 1, 1]) + 48
+
+    run.requirements.append(("an edge and a point beside a point of the neighbouring lane, on either side",
+                             lambda result: {(2, node, first) for node in range(LANES // 2) for first in (1, 2)}
+                             <= search_cases(result)["three"]))
+    return time // 16
 
 
 def run_uart():
@@ -402,6 +607,7 @@ def run_uart():
     for value in (0x1FF, 0x100, 0x0AA):
         time = wide.character(time, value) + 55
     wide.character(time, 0x155, stop_error=2)
+    run.line_count = max(run.line_count, sample_point_section(run, 64, run.wave.end() // 16 + 200) + 64)
 
     run.requirements.append(("a UART sample point in a word where another lane has an edge",
                              point_beside_edge))
