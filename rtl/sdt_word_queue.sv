@@ -22,7 +22,6 @@ module sdt_word_queue #(
   localparam int HEAD_SLICES = (HEAD_WIDTH + SLICE - 1) / SLICE;
 
   logic [WIDTH-1:0] ring_head;
-  logic [3:0]       read_slot;
   logic [3:0]       write_slot;
   logic [1:0]       count;
   logic             head_free;
@@ -43,13 +42,9 @@ module sdt_word_queue #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 2'd0;
-      read_slot <= 4'b0001;
       write_slot <= 4'b0001;
     end else begin
       count <= count + {1'b0, push} - {1'b0, take_ring};
-      if (take_ring) begin
-        read_slot <= {read_slot[2:0], read_slot[3]};
-      end
       if (push) begin
         write_slot <= {write_slot[2:0], write_slot[3]};
       end
@@ -90,7 +85,27 @@ module sdt_word_queue #(
     end
   end
 
-  assign ring_head = ({WIDTH{read_slot[0]}} & g_ring[0].entry) | ({WIDTH{read_slot[1]}} & g_ring[1].entry) | ({WIDTH{read_slot[2]}} & g_ring[2].entry) | ({WIDTH{read_slot[3]}} & g_ring[3].entry);
+  // read slot, one copy a slice
+  // Each slice's mux has its own copy of the read slot, kept through
+  // synthesis, so that no select drives all of an entry's bits (one register
+  // had a chain of ten buffers and 6.6 ns on place-14).
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_read
+    localparam int LOW = slice * SLICE;
+    localparam int BITS = (WIDTH - LOW < SLICE) ? WIDTH - LOW : SLICE;
+    logic [3:0] slot;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot <= 4'b0001;
+      end else if (take_ring) begin
+        slot <= {slot[2:0], slot[3]};
+      end
+    end
+
+    assign ring_head[LOW +: BITS] = ({BITS{slot[0]}} & g_ring[0].entry[LOW +: BITS]) | ({BITS{slot[1]}} & g_ring[1].entry[LOW +: BITS]) |
+                                    ({BITS{slot[2]}} & g_ring[2].entry[LOW +: BITS]) | ({BITS{slot[3]}} & g_ring[3].entry[LOW +: BITS]);
+  end
 
   // head
   // The head holds load_head, the caller's decoded form of load_entry. Every
