@@ -87,8 +87,8 @@ module sdt_word_queue #(
 
   // read slot, one copy a slice
   // Each slice's mux has its own copy of the read slot, kept through
-  // synthesis, so that no select drives all of an entry's bits (one register
-  // had a chain of ten buffers and 6.6 ns on place-14).
+  // synthesis, so that no select drives all of an entry's bits through a
+  // long chain of buffers.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_read
     localparam int LOW = slice * SLICE;
     localparam int BITS = (WIDTH - LOW < SLICE) ? WIDTH - LOW : SLICE;

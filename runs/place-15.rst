@@ -1,7 +1,7 @@
-Fourteenth placement: the merger's search state in registers
+Fifteenth placement: the merger's search state in registers
 ============================================================
 
-place-14 is ``make place THREADS=8`` from an empty build folder on commit
+place-15 is ``make place THREADS=8`` from an empty build folder on commit
 fd07a01, the first RTL after the freeze (CH-1 in the design review): the head
 loads only from the ring, and the merger keeps its search state and the
 last-event flag in registers, so that the pop no longer waits for a search.
@@ -13,7 +13,7 @@ Stage times: synthesis about 2 minutes, global placement 256 s, place
 
    * - figure
      - place-13 (ef08d6a)
-     - place-14 (fd07a01)
+     - place-15 (fd07a01)
    * - cells after synthesis
      - 65,543
      - 63,113
@@ -50,7 +50,7 @@ and the placement repair drove it through a chain of ten buffers, which took
 the register, takes about 6.5 ns. Commit 5c3dd29 gives each of the ring's
 eight 128-bit slices its own copy of the read slot, kept through synthesis,
 and the next placement starts from it. The tree stage and routing were not
-run on place-14. The worst path to u_merge.many_samples also ran through 27
+run on place-15. The worst path to u_merge.many_samples also ran through 27
 buf_1 that the setup repair had put on a side branch, an artefact of the
 repair rather than of the logic. The recovery miss lies on the reset tree,
 as on place-13, where the later stages repaired it.
