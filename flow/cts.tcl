@@ -174,14 +174,14 @@ proc tree_taps {root} {
 }
 
 # Connect a clock pin to the tap whose arrival is nearest the target, each
-# micron of new wire counted as 0.3 ps. Returns the tap's arrival.
-proc attach {iterm taps target} {
+# micron of new wire counted as weight seconds. Returns the tap's arrival.
+proc attach {iterm taps target {weight 0.3e-12}} {
   global dbu
   lassign [location_of $iterm] pin_x pin_y
   set best ""
   foreach tap $taps {
     lassign $tap net time x y
-    set cost [expr {abs($time - $target) + 0.3e-12 * (abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    set cost [expr {abs($time - $target) + $weight * (abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
     if {$best eq "" || $cost < $best_cost} {
       set best $net
       set best_time $time
@@ -219,7 +219,9 @@ proc remove_idle_buffers {roots} {
 
 # Clock figures per clock and corner, as sign-off takes them: arrivals at the
 # register clock pins with their mean and spread, gated against free
-# registers, and port registers and macro clock pins against the mean.
+# registers, port registers and macro clock pins against the mean, and the
+# register clock pins' slew. Sign-off holds that slew to 150 ps at tt, which
+# lies between the two corners loaded here.
 # Sign-off allows port registers 3% of the period or 0.5 ns off the mean, the
 # larger, on a die with macros.
 proc clock_report {label} {
@@ -237,10 +239,6 @@ proc clock_report {label} {
       dict set gated [sta_name $inst] 1
     }
     sta::worst_slack_cmd max
-    set worst_slew 0.0
-    dict for {pin corners} $pins {
-      set worst_slew [expr {max($worst_slew, [sta::pin_property $pin slew_max])}]
-    }
     foreach corner [list $slow_corner $fast_corner] {
       set mean [expr {[dict get $means $corner] * 1e9}]
       set all {}
@@ -279,8 +277,17 @@ proc clock_report {label} {
           puts [format "  macro %s %.3f ns, %+.3f ns from the mean" $pin $time [expr {$time - $mean}]]
         }
       }
+      set scene [list [sta::find_scene $corner]]
+      set worst_slew 0.0
+      set slow_pins 0
+      dict for {pin corners} $pins {
+        set vertex [lindex [$pin vertices] 0]
+        set slew [expr {max([$vertex slew_scenes_string rise $scene max 0 4], [$vertex slew_scenes_string fall $scene max 0 4])}]
+        set worst_slew [expr {max($worst_slew, $slew)}]
+        incr slow_pins [expr {$slew > 0.150}]
+      }
+      puts [format "  worst register clock pin slew %.3f ns, %d pins over 0.150 ns" $worst_slew $slow_pins]
     }
-    puts [format "%s: worst register clock pin slew %.3f ns" $clock $worst_slew]
   }
   report_clock_skew
 }
@@ -330,8 +337,11 @@ puts "cts: [expr {[llength $macro_pins] / 2}] macro clock pins taken off the clo
 # tree
 unset_dont_use $clock_buffers
 pad_cells
+# The builder's dummy loads (1,347 inverters of up to 16x on the leaf and
+# branch nets of place-14's tree) raise the clock pin slew, and the edits
+# below undo the balance they were placed for.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -sink_clustering_enable -apply_ndr none -repair_clock_nets
+  -sink_clustering_enable -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -342,53 +352,119 @@ foreach clock [all_clocks] {
   dict set clock_roots [get_name $clock] [[$block findBTerm $port] getNet]
 }
 
-# leaf buffers beside their registers
-# The tree builder leaves a leaf buffer at its branch point of the tree. In
-# the gated trees of the word queue's slices, whose registers spread over the
-# west region, leaf buffers stood up to 500 um from the registers they drive
-# (place-11), and those leaf wires set the register clock pins' slew
-# (signoff-6: 592 pins over 150 ps at tt). Each leaf buffer more than 30 um
-# from the middle of its loads moves there, so that the wire from its parent,
-# whose loads are buffer inputs, takes the length instead.
-set leaf_nets {}
-dict for {clock root} $clock_roots {
-  set below [tree_below $root]
-  lappend leaf_nets {*}[dict get $below leaves]
-  foreach gate [dict get $below gates] {
-    lappend leaf_nets {*}[dict get [tree_below [[$gate findITerm GCLK] getNet]] leaves]
-  }
-}
-set leaf_moves 0
-foreach net $leaf_nets {
-  set driver [driver_of $net]
-  if {$driver eq "" || ![is_clock_buffer $driver]} {
-    continue
-  }
-  set sum_x 0.0
-  set sum_y 0.0
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [location_of $iterm] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr loads
+# Leaf nets of every tree, gated ones too.
+proc all_leaf_nets {} {
+  global clock_roots
+  set found {}
+  dict for {clock root} $clock_roots {
+    set below [tree_below $root]
+    lappend found {*}[dict get $below leaves]
+    foreach gate [dict get $below gates] {
+      lappend found {*}[dict get [tree_below [[$gate findITerm GCLK] getNet]] leaves]
     }
   }
-  if {$loads == 0} {
-    continue
-  }
-  set master [$driver getMaster]
-  lassign [location_of [$driver findITerm X]] x y
-  set center_x [expr {$sum_x / $loads}]
-  set center_y [expr {$sum_y / $loads}]
-  if {abs($x - $center_x) + abs($y - $center_y) > 30 * $dbu} {
-    $driver setLocation [expr {round($center_x - [$master getWidth] / 2.0)}] \
-      [expr {round($center_y - [$master getHeight] / 2.0)}]
-    incr leaf_moves
-  }
+  return $found
 }
-puts "cts: $leaf_moves of [llength $leaf_nets] leaf buffers moved beside their registers"
+
+# A leaf net's loads as {x y iterm}, halved across the longer side until each
+# piece has at most piece_registers loads within piece_span um.
+proc pieces {points} {
+  global dbu piece_span piece_registers
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $points]
+  if {$count == 1 || ($count <= $piece_registers && $width + $height <= $piece_span * $dbu)} {
+    return [list $points]
+  }
+  set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {$count / 2}]
+  concat [pieces [lrange $points 0 [expr {$half - 1}]]] [pieces [lrange $points $half end]]
+}
+
+# Cut each leaf net into its pieces. Each piece after the first gets a copy of
+# the leaf buffer on the same input net, so its loads pass as many buffers as
+# before, and each buffer stands at the middle of its loads. An uncut leaf
+# buffer moves there only if it stands more than 30 um away. New names are
+# numbered across both cuts, since a piece may be cut again. Returns the
+# counts of moved buffers, cut nets and added buffers.
+proc cut_leaf_nets {nets} {
+  global block dbu piece_count
+  set moved 0
+  set cut 0
+  set added 0
+  foreach net $nets {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_clock_buffer $driver]} {
+      continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend points [list {*}[location_of $iterm] $iterm]
+      }
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+    set master [$driver getMaster]
+    set input [[$driver findITerm A] getNet]
+    set parts [pieces $points]
+    if {[llength $parts] > 1} {
+      incr cut
+    }
+    set index 0
+    foreach part $parts {
+      set center_x [expr {[tcl::mathop::+ {*}[lmap point $part {lindex $point 0}]] / double([llength $part])}]
+      set center_y [expr {[tcl::mathop::+ {*}[lmap point $part {lindex $point 1}]] / double([llength $part])}]
+      if {$index == 0} {
+        set buffer $driver
+        lassign [location_of [$driver findITerm X]] x y
+        if {[llength $parts] == 1 && abs($x - $center_x) + abs($y - $center_y) <= 30 * $dbu} {
+          continue
+        }
+        incr moved
+      } else {
+        incr piece_count
+        set buffer [odb::dbInst_create $block $master [$driver getName]_piece_$piece_count]
+        [$buffer findITerm A] connect $input
+        set piece_net [odb::dbNet_create $block [$net getName]_piece_$piece_count]
+        $piece_net setSigType CLOCK
+        [$buffer findITerm X] connect $piece_net
+        foreach point $part {
+          set iterm [lindex $point 2]
+          $iterm disconnect
+          $iterm connect $piece_net
+        }
+        incr added
+      }
+      $buffer setLocation [expr {round($center_x - [$master getWidth] / 2.0)}] \
+        [expr {round($center_y - [$master getHeight] / 2.0)}]
+      $buffer setPlacementStatus PLACED
+      incr index
+    }
+  }
+  return [list $moved $cut $added]
+}
+
+# leaf nets cut beside their registers
+# The tree builder leaves a leaf buffer at its branch point of the tree. In
+# the gated trees of the word queue's slices and the lane timers, whose
+# registers spread over the west region, a leaf net of 5 to 13 registers
+# spanned up to 820 um, and the clock pins on it saw up to 316 ps of slew at
+# ss and 213 ps at tt (place-14), against sign-off's 150 ps at tt. With
+# pieces of at most 12 registers within 150 um, every register clock pin of
+# place-14 stayed under 150 ps at ss and 100 ps at tt.
+set piece_span 150.0
+set piece_registers 12
+set piece_count 0
+set leaf_nets [all_leaf_nets]
+lassign [cut_leaf_nets $leaf_nets] moved cut added
+puts "cts: $moved of [llength $leaf_nets] leaf buffers moved beside their registers"
+puts "cts: $cut leaf nets cut, $added leaf buffers added"
+# The timer's parasitics must cover the new nets before insert_buffer runs.
+estimate_parasitics -placement
 
 # clock port wires
 # The tree builder leaves the wire from a clock port to its root buffers in the
@@ -501,7 +577,117 @@ foreach {iterm taps target} $moves {
   attach $iterm $taps $target
 }
 puts "cts: $gates clock gates and [expr {[llength $attached] / 5 - $gates}] macro clock pins moved onto the register trees"
-puts "cts: [remove_idle_buffers [dict values $clock_roots]] idle tree buffers removed"
+
+# leaf nets cut again
+# A gate or an SRAM pin's buffer may join a leaf net far from its registers
+# (400 um on one engine leaf, 213 ps at ss), so each leaf net is cut once
+# more. The joined pin gets its own copy of the leaf buffer and keeps its
+# arrival.
+lassign [cut_leaf_nets [all_leaf_nets]] moved cut added
+puts "cts: $cut leaf nets cut after the moves, $added leaf buffers added"
+
+# port registers toward the mean
+# Sign-off holds the registers on port paths to 0.5 ns of the mean arrival of
+# all registers. On place-14 the west capture registers came up to 0.49 ns
+# late at ss, behind branches loaded with the clock gates' wires, and the
+# trigger unit's output registers 0.31 ns early. A free leaf net whose port
+# registers are on average more than port_guard late moves its leaf buffer
+# onto the branch net whose arrival brings them to the mean, with new wire
+# counted at 1 ps/um. An early one gets a clkbuf_8 in front of its leaf
+# buffer, about 0.2 ns at ss, since the branch nets near it all arrive
+# earlier than the leaf nets. Leaf nets are no taps here, since another
+# buffer's wire on them would slow their registers' edges.
+# Each move also speeds up the branch that the buffer leaves. Moving every
+# such leaf at once swung the worst offset between 0.3 and 0.6 ns from round
+# to round, so only the farthest leaf of each branch moves in a round, and
+# the offsets are measured again in each of port_rounds rounds, the last of
+# which only measures. Idle tree buffers go first in each round: removed
+# after the last round, 45 of them left west capture registers 0.63 ns early
+# where the rounds had measured no leaf beyond 0.45 ns.
+# Scan ports are left out, since sign-off times them only in shift mode,
+# where both clocks run at 40 ns and the allowance is 1.2 ns.
+set port_guard 0.15e-9
+set port_rounds 8
+set port_registers {}
+foreach inst [concat \
+  [get_fanout -from [get_ports {smp_* reg_req reg_write reg_addr* reg_wdata*}] -endpoints_only -only_cells] \
+  [get_fanin -to [get_ports {trg_* fld_* reg_ack reg_rdata* reg_error}] -startpoints_only -only_cells]] {
+  dict set port_registers [get_full_name $inst] 1
+}
+set idle 0
+for {set round 1} {$round <= $port_rounds} {incr round} {
+  incr idle [remove_idle_buffers [dict values $clock_roots]]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set farthest {}
+  set moves {}
+  set worst 0.0
+  dict for {clock root} $clock_roots {
+    set below [tree_below $root]
+    set mean [mean_arrival [concat [registers_below $root] [gated_registers $root]]]
+    set leaves {}
+    foreach net [dict get $below leaves] {
+      dict set leaves $net 1
+    }
+    set taps {}
+    foreach tap [tree_taps $root] {
+      if {![dict exists $leaves [lindex $tap 0]]} {
+        lappend taps $tap
+      }
+    }
+    foreach net [dict keys $leaves] {
+      set driver [driver_of $net]
+      if {$driver eq "" || ![is_clock_buffer $driver]} {
+        continue
+      }
+      set ports {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $port_registers [sta_name [$iterm getInst]]]} {
+          lappend ports [$iterm getInst]
+        }
+      }
+      if {[llength $ports] == 0} {
+        continue
+      }
+      set offset [expr {[mean_arrival $ports] - $mean}]
+      set worst [expr {max($worst, abs($offset))}]
+      set pin [$driver findITerm A]
+      set parent [$pin getNet]
+      if {abs($offset) > $port_guard && \
+          (![dict exists $farthest $parent] || abs($offset) > abs([lindex [dict get $farthest $parent] 1]))} {
+        dict set farthest $parent [list $pin $offset $taps]
+      }
+    }
+  }
+  set delays {}
+  dict for {parent record} $farthest {
+    lassign $record pin offset taps
+    if {$offset < 0} {
+      lappend delays $pin
+    } else {
+      lappend moves $pin $taps [expr {[slow_arrival [pin_name $pin]] - $offset}]
+    }
+  }
+  if {[llength $moves] + [llength $delays] == 0 || $round == $port_rounds} {
+    puts [format "cts: port round %d, leaf nets up to %.3f ns off the mean" $round [expr {$worst * 1e9}]]
+    break
+  }
+  puts [format "cts: port round %d, leaf nets up to %.3f ns off the mean, %d leaf buffers moved, %d delayed" \
+    $round [expr {$worst * 1e9}] [expr {[llength $moves] / 3}] [llength $delays]]
+  unset_dont_use $clock_buffers
+  foreach pin $delays {
+    set leaf [$pin getInst]
+    lassign [$leaf getLocation] x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [sta::find_pin [pin_name $pin]] \
+      -buffer_name [sta_name $leaf]_delay -net_name [sta_name $leaf]_delay_net \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  set_dont_use $clock_buffers
+  foreach {pin taps target} $moves {
+    attach $pin $taps $target 1.0e-12
+  }
+}
+puts "cts: $idle idle tree buffers removed"
 
 detailed_placement -max_displacement {1000 300}
 
@@ -512,13 +698,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-set port_registers {}
-foreach inst [concat \
-  [get_fanout -from [get_ports {smp_* reg_req reg_write reg_addr* reg_wdata* scan_in*}] -endpoints_only -only_cells] \
-  [get_fanin -to [get_ports {trg_* fld_* reg_ack reg_rdata* reg_error scan_out*}] -startpoints_only -only_cells]] {
-  dict set port_registers [get_full_name $inst] 1
-}
 
 set clock_file $reports/cts_clock.txt
 set timing $reports/cts_timing.txt
