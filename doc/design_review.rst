@@ -185,8 +185,9 @@ called for it.
      - The head loads only from the ring, one cycle after the queue write, and
        the word's first sample, its later samples with requests and whether
        its first event is also its last are decoded on the way in. The merger
-       keeps the current sample's pending requests and the last-event flag in
-       registers and works out the flag for the next event one cycle ahead,
+       keeps the current sample, a mask of its slots after the last winner and
+       the last-event flag in registers and works out the flag for the next
+       event one cycle ahead,
        so the pop follows from registers. The latency from capture to the east
        ports grows from 10 to 11 cycles (limit 12) and the arm backlog bound
        by one cycle. Throughput and the drop rule are unchanged, since a word

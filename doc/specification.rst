@@ -372,14 +372,16 @@ samples, the timer point numbers and the 1,024 event requests in issue order
 (an edge and a timer point per lane and sample), decoded as the word enters
 the head.
 
-The merger's search state is loaded with the head. It holds the pending
-requests of the current sample, the later samples that have requests, the
-samples with two or more, and whether the next event is the word's last. Each
-select clears the winner from the current sample, or moves to the next sample
-with requests when the winner was the current sample's last, and works out
-from these registers whether the event after it is the last. The pop, which
-enables the clock gates of the head, therefore follows from registers, and
-no search over the head word lies between one pop and the next.
+The merger's search state is loaded with the head. It holds the current
+sample, a mask of that sample's slots after the last winner, the later
+samples that have requests, the samples with two or more, and whether the
+next event is the word's last. The word's first sample with requests and its
+last-event flag are decoded on the way into the head. Each select masks the
+winner and the slots before it out of the current sample, or moves to the next
+sample with requests when the winner was the current sample's last, and works
+out from these registers whether the event after it is the last. The pop,
+which enables the clock gates of the head, therefore follows from registers,
+and no search over the head word lies between one pop and the next.
 
 Bit engine
 ----------

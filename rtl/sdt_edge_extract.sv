@@ -11,7 +11,6 @@ module sdt_edge_extract (
   output logic [191:0] head_timer_point,
   input  logic         head_pop,
   output logic         head_load,
-  output logic [63:0]  load_first_requests,
   output logic [15:0]  load_first_sample,
   output logic [15:0]  load_open_samples,
   output logic [15:0]  load_many_samples,
@@ -262,13 +261,6 @@ module sdt_edge_extract (
 
   assign load_first_sample = load_any & ~load_any_below;
   assign load_open_samples = load_any & load_any_below;
-
-  always_comb begin
-    load_first_requests = 64'd0;
-    for (int s = 0; s < 16; s++) begin
-      load_first_requests = load_first_requests | ({64{load_first_sample[s]}} & load_requests[64*s +: 64]);
-    end
-  end
 
   assign load_last_event = ~(|(load_first_sample & load_many_samples)) & ~(|load_open_samples);
   assign {head_timer_point, head_requests, head_samples, head_cycle} = head_entry;

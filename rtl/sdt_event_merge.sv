@@ -11,7 +11,6 @@ module sdt_event_merge #(
   input  logic [191:0] head_timer_point,
   output logic         head_pop,
   input  logic         head_load,
-  input  logic [63:0]  load_first_requests,
   input  logic [15:0]  load_first_sample,
   input  logic [15:0]  load_open_samples,
   input  logic [15:0]  load_many_samples,
@@ -42,20 +41,20 @@ module sdt_event_merge #(
 
   // event slots are numbered {sample, lane, kind}, which is the issue order
   // search state of the head word
-  logic [63:0]   current_requests;
   logic [15:0]   current_sample;
+  logic [63:0]   current_mask;
   logic [15:0]   open_samples;
   logic [15:0]   many_samples;
   logic          last_event;
 
+  logic [63:0]   current_requests;
   logic          current_many;
   logic          current_three;
   logic [63:0]   current_below;
-  logic [63:0]   current_rest;
+  logic [63:0]   winner_hot;
   logic [15:0]   open_below;
   logic [15:0]   next_sample;
   logic          open_many;
-  logic [63:0]   next_requests;
   logic          next_last;
 
   logic [3:0]    winner_sample;
@@ -88,24 +87,32 @@ module sdt_event_merge #(
   logic [31:0]   map_rdata;
 
   // search
-  // The head word's requests stay in the head. The search keeps the pending
-  // requests of the current sample, the later samples with requests and
-  // whether the next winner is the word's last event, all in registers, so
-  // that the pop, which enables the head's clock gates, waits for no search.
+  // The head word's requests stay in the head. The search keeps the current
+  // sample, a mask of its slots after the last winner, the later samples with
+  // requests and whether the next winner is the word's last event, all in
+  // registers, so that the pop, which enables the head's clock gates, waits
+  // for no search. The word's first sample and its last-event flag are
+  // decoded on its way into the head, so a load selects no requests.
+  always_comb begin
+    current_requests = 64'd0;
+    for (int s = 0; s < 16; s++) begin
+      current_requests = current_requests | ({64{current_sample[s]}} & head_requests[64*s +: 64]);
+    end
+    current_requests = current_requests & current_mask;
+  end
+
   for (genvar level = 1; level < 7; level++) begin : g_current
     localparam int NODES = 64 >> level;
 
     logic [NODES-1:0] any;
     logic [NODES-1:0] many;
     logic [NODES-1:0] three;
-    logic [level-1:0] index [NODES];
 
     for (genvar node = 0; node < NODES; node++) begin : g_node
       if (level == 1) begin : g_leaf
         assign any[node] = current_requests[2*node] | current_requests[2*node + 1];
         assign many[node] = current_requests[2*node] & current_requests[2*node + 1];
         assign three[node] = 1'b0;
-        assign index[node] = ~current_requests[2*node];
       end else begin : g_inner
         logic left_any;
         logic right_any;
@@ -120,16 +127,14 @@ module sdt_event_merge #(
         assign many[node] = left_many | right_many | (left_any & right_any);
         assign three[node] = g_current[level-1].three[2*node] | g_current[level-1].three[2*node + 1] |
                              (left_many & right_any) | (left_any & right_many);
-        assign index[node] = left_any ? {1'b0, g_current[level-1].index[2*node]} : {1'b1, g_current[level-1].index[2*node + 1]};
       end
     end
   end
 
   assign current_many = g_current[6].many[0];
   assign current_three = g_current[6].three[0];
-  assign winner_slot = g_current[6].index[0];
 
-  // requests behind the winner
+  // slots behind a pending request
   for (genvar level = 0; level < 7; level++) begin : g_prefix
     logic [63:0] below;
 
@@ -143,7 +148,7 @@ module sdt_event_merge #(
   end
 
   assign current_below = g_prefix[6].below;
-  assign current_rest = current_requests & current_below;
+  assign winner_hot = current_requests & ~current_below;
 
   // next sample with requests
   assign open_below[0] = 1'b0;
@@ -155,13 +160,6 @@ module sdt_event_merge #(
   assign next_sample = open_samples & ~open_below;
   assign open_many = |(open_samples & open_below);
 
-  always_comb begin
-    next_requests = 64'd0;
-    for (int s = 0; s < 16; s++) begin
-      next_requests = next_requests | ({64{next_sample[s]}} & head_requests[64*s +: 64]);
-    end
-  end
-
   // the winner leaves at most one event exactly when the current sample holds
   // two and no later sample any, or the current sample holds one and the next
   // sample is the last and holds one
@@ -170,23 +168,23 @@ module sdt_event_merge #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      current_requests <= 64'd0;
       current_sample <= 16'd0;
+      current_mask <= 64'd0;
       open_samples <= 16'd0;
       many_samples <= 16'd0;
       last_event <= 1'b0;
     end else if (head_load) begin
-      current_requests <= load_first_requests;
       current_sample <= load_first_sample;
+      current_mask <= '1;
       open_samples <= load_open_samples;
       many_samples <= load_many_samples;
       last_event <= load_last_event;
     end else if (select) begin
       if (current_many) begin
-        current_requests <= current_rest;
+        current_mask <= current_below;
       end else begin
-        current_requests <= next_requests;
         current_sample <= next_sample;
+        current_mask <= '1;
         open_samples <= open_samples & ~next_sample;
       end
       last_event <= next_last;
@@ -201,11 +199,20 @@ module sdt_event_merge #(
     end
   end
 
+  always_comb begin
+    winner_slot = 6'd0;
+    winner_point = 6'd0;
+    for (int j = 0; j < 64; j++) begin
+      winner_slot = winner_slot | (winner_hot[j] ? 6'(j) : 6'd0);
+    end
+    for (int l = 0; l < 32; l++) begin
+      winner_point = winner_point | ({6{winner_hot[2*l + 1]}} & head_timer_point[6*l +: 6]);
+    end
+  end
+
   for (genvar l = 0; l < 32; l++) begin : g_snapshot
     assign winner_levels[l] = |(current_sample & head_samples[16*l +: 16]);
   end
-
-  assign winner_point = winner_slot[0] ? head_timer_point[6*winner_slot[5:1] +: 6] : 6'd0;
 
   // M1
   assign m1_free = ~m1_valid | send_event;

@@ -45,7 +45,6 @@ module sdt_top #(
   logic [191:0]           head_timer_point;
   logic                   head_pop;
   logic                   head_load;
-  logic [63:0]            load_first_requests;
   logic [15:0]            load_first_sample;
   logic [15:0]            load_open_samples;
   logic [15:0]            load_many_samples;
@@ -146,7 +145,6 @@ module sdt_top #(
     .head_timer_point(head_timer_point),
     .head_pop(head_pop),
     .head_load(head_load),
-    .load_first_requests(load_first_requests),
     .load_first_sample(load_first_sample),
     .load_open_samples(load_open_samples),
     .load_many_samples(load_many_samples),
@@ -175,7 +173,6 @@ module sdt_top #(
     .head_timer_point(head_timer_point),
     .head_pop(head_pop),
     .head_load(head_load),
-    .load_first_requests(load_first_requests),
     .load_first_sample(load_first_sample),
     .load_open_samples(load_open_samples),
     .load_many_samples(load_many_samples),
