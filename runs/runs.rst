@@ -480,3 +480,23 @@ with a 10% derate and are estimates.
      - sign-off DRC clean, LVS clean, router checker clean, 16 antenna nets
      - 1,023,609
      - B-stepping ECO of commit 854f375 and its sign-off run
+   * - place-15
+     - fd07a01
+     - placement, eight threads (CH-1: search state in registers, head loaded from the ring)
+     - -1.639 on the placement's global route (-0.503 after repair)
+     - -211.0
+     - +0.320 (ss)
+     - 0
+     - not routed
+     - 2,409,443 design area (41%)
+     - Fifteenth placement: the merger's search state in registers
+   * - place-16
+     - 5c3dd29
+     - placement, eight threads (a read-slot copy per ring slice)
+     - -0.997 on the placement's global route (-0.250 after repair)
+     - -134.9
+     - +0.320 (ss)
+     - 0
+     - not routed
+     - 2,404,786 design area (41%)
+     - Sixteenth placement: one read-slot copy per ring slice
