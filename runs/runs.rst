@@ -488,7 +488,7 @@ with a 10% derate and are estimates.
      - +0.320 (ss)
      - 0
      - not routed
-     - 2,409,443 design area (41%)
+     - not recorded
      - Fifteenth placement: the merger's search state in registers
    * - place-16
      - 5c3dd29
@@ -498,5 +498,5 @@ with a 10% derate and are estimates.
      - +0.320 (ss)
      - 0
      - not routed
-     - 2,404,786 design area (41%)
+     - not recorded
      - Sixteenth placement: one read-slot copy per ring slice
