@@ -253,16 +253,42 @@ module sdt_edge_extract (
     assign load_many_samples[s] = g_tree[6].many[0];
   end
 
-  assign load_any_below[0] = 1'b0;
+  // samples with requests before each, in doubling steps
+  for (genvar level = 0; level < 5; level++) begin : g_load_below
+    logic [15:0] below;
 
-  for (genvar s = 1; s < 16; s++) begin : g_load_any_below
-    assign load_any_below[s] = |load_any[s-1:0];
+    if (level == 0) begin : g_first
+      assign below = {load_any[14:0], 1'b0};
+    end else begin : g_next
+      assign below = g_load_below[level-1].below | (g_load_below[level-1].below << (1 << (level - 1)));
+    end
   end
 
+  assign load_any_below = g_load_below[4].below;
   assign load_first_sample = load_any & ~load_any_below;
   assign load_open_samples = load_any & load_any_below;
 
-  assign load_last_event = ~(|(load_first_sample & load_many_samples)) & ~(|load_open_samples);
+  // a word's first event is its last when one sample holds all its requests,
+  // and that one no more than one
+  for (genvar level = 1; level < 5; level++) begin : g_sample_tree
+    localparam int NODES = 16 >> level;
+
+    logic [NODES-1:0] any;
+    logic [NODES-1:0] many;
+
+    for (genvar node = 0; node < NODES; node++) begin : g_node
+      if (level == 1) begin : g_leaf
+        assign any[node] = load_any[2*node] | load_any[2*node + 1];
+        assign many[node] = load_any[2*node] & load_any[2*node + 1];
+      end else begin : g_inner
+        assign any[node] = g_sample_tree[level-1].any[2*node] | g_sample_tree[level-1].any[2*node + 1];
+        assign many[node] = g_sample_tree[level-1].many[2*node] | g_sample_tree[level-1].many[2*node + 1] |
+                            (g_sample_tree[level-1].any[2*node] & g_sample_tree[level-1].any[2*node + 1]);
+      end
+    end
+  end
+
+  assign load_last_event = ~g_sample_tree[4].many[0] & ~(|load_many_samples);
   assign {head_timer_point, head_requests, head_samples, head_cycle} = head_entry;
 
   // status, sticky until written with ones

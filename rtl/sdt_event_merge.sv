@@ -151,11 +151,17 @@ module sdt_event_merge #(
   assign winner_hot = current_requests & ~current_below;
 
   // next sample with requests
-  assign open_below[0] = 1'b0;
+  for (genvar level = 0; level < 5; level++) begin : g_open_below
+    logic [15:0] below;
 
-  for (genvar s = 1; s < 16; s++) begin : g_open_below
-    assign open_below[s] = |open_samples[s-1:0];
+    if (level == 0) begin : g_first
+      assign below = {open_samples[14:0], 1'b0};
+    end else begin : g_next
+      assign below = g_open_below[level-1].below | (g_open_below[level-1].below << (1 << (level - 1)));
+    end
   end
+
+  assign open_below = g_open_below[4].below;
 
   assign next_sample = open_samples & ~open_below;
   assign open_many = |(open_samples & open_below);
