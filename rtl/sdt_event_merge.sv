@@ -93,13 +93,20 @@ module sdt_event_merge #(
   // registers, so that the pop, which enables the head's clock gates, waits
   // for no search. The word's first sample and its last-event flag are
   // decoded on its way into the head, so a load selects no requests.
-  always_comb begin
-    current_requests = 64'd0;
-    for (int s = 0; s < 16; s++) begin
-      current_requests = current_requests | ({64{current_sample[s]}} & head_requests[64*s +: 64]);
-    end
-    current_requests = current_requests & current_mask;
+  // The select is formed in four groups of four samples, kept through
+  // synthesis, since a single 16-way select was mapped as one chain of
+  // AOI gates, about 4 ns at ss.
+  for (genvar group = 0; group < 4; group++) begin : g_select
+    (* keep *) logic [63:0] requests;
+
+    assign requests = ({64{current_sample[4*group]}} & head_requests[64*(4*group) +: 64]) |
+                      ({64{current_sample[4*group + 1]}} & head_requests[64*(4*group + 1) +: 64]) |
+                      ({64{current_sample[4*group + 2]}} & head_requests[64*(4*group + 2) +: 64]) |
+                      ({64{current_sample[4*group + 3]}} & head_requests[64*(4*group + 3) +: 64]);
   end
+
+  assign current_requests = (g_select[0].requests | g_select[1].requests | g_select[2].requests | g_select[3].requests) &
+                            current_mask;
 
   for (genvar level = 1; level < 7; level++) begin : g_current
     localparam int NODES = 64 >> level;
