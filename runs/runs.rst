@@ -500,3 +500,33 @@ with a 10% derate and are estimates.
      - not routed
      - not recorded
      - Sixteenth placement: one read-slot copy per ring slice
+   * - route-11, signoff-12
+     - 5c3dd29
+     - whole sign-off run of route-11 (place-16, tree of 946b7ab, SRAM input buffers of e22a9d3), both modes, three corners, eight threads
+     - -1.215 (ss)
+     - sign-off's sum -36.3 over 78 endpoints
+     - +0.296 at ss, +0.094 at tt, +0.045 at ff
+     - 0
+     - sign-off DRC clean, LVS clean, router checker clean, no antenna net
+     - 952,551
+     - Twelfth whole sign-off run: route-11, the merger's search state in registers
+   * - place-17
+     - 7a42f98
+     - placement, tree and global route with repair, eight threads
+     - -0.840 at global route after repair (-1.787 on the placement's global route)
+     - -313 on the placement's global route
+     - +0.392 (ss), +0.027 (ff) at global route
+     - 104 after the tree
+     - not routed
+     - not recorded
+     - Seventeenth placement: current sample and slot mask
+   * - place-18
+     - 29bff6c
+     - placement, eight threads
+     - -1.558 on the placement's global route (-0.333 after repair)
+     - -442.9
+     - +0.320 (ss)
+     - 0
+     - not routed
+     - not recorded
+     - Eighteenth placement: sample prefixes in doubling steps

@@ -1,22 +1,22 @@
 name,figure,value
 sdt,bench_cycles,3100
 sdt,bench_events_per_kcycle,1000
-sdt,bench_latency_cycles,10
-sdt,bench_window_end_ns,91206
-sdt,bench_window_start_ns,64377
-sdt,cell_area_um2,1.00556e+06
+sdt,bench_latency_cycles,11
+sdt,bench_window_end_ns,91219
+sdt,bench_window_start_ns,64390
+sdt,cell_area_um2,952551
 sdt,core_area_um2,5.81808e+06
 sdt,die_area_um2,5.92773e+06
-sdt,excepted_endpoints,28630
+sdt,excepted_endpoints,28600
 sdt,exceptions,10
-sdt,hold_slack_ns,0.046372
+sdt,hold_slack_ns,0.044656
 sdt,max_delays_ns,12.8
 sdt,period_ns,12.8
-sdt,power_mw,114.062
-sdt,setup_slack_ns,-1.59781
-sdt,synth_cells,65536
-sdt,timed_endpoints,87614
-sdt,wire_length_um,7.61608e+06
+sdt,power_mw,110.081
+sdt,setup_slack_ns,-1.21484
+sdt,synth_cells,63051
+sdt,timed_endpoints,87499
+sdt,wire_length_um,6.01141e+06
 sdt_b,bench_cycles,3100
 sdt_b,bench_events_per_kcycle,1000
 sdt_b,bench_latency_cycles,10

@@ -2,32 +2,32 @@
 
 `sdt_top` is the serial-bus decode trigger of the Antlion acquisition ASIC: one flat hard block in the sky130 high-density cells (sky130hd) with seven SRAM macros, clocked at 78.125 MHz. It takes 32 logic lanes at 16 samples per clock, turns lane transitions and asynchronous bit sample points into time-ordered events, decodes I2C, SPI, UART, LIN and CAN FD in a microcoded bit engine over 128 contexts at one event per cycle, compares every completed field against a bank of 16 masked comparators, and sends decoded-field and trigger records east. The design is described in the specification and the interface document under `doc/`.
 
-![Routed sdt_top, run route-10 (signoff-11)](runs/signoff-11.png)
+![Routed sdt_top, run route-11 (signoff-12)](runs/signoff-12.png)
 
-The block is not signed off. The last whole sign-off run is signoff-11 (runs/signoff-11.rst) on route-10, the frozen RTL (commit ef08d6a) through the flow of commit 1549d3d; `runs/signoff.csv` holds its figures. Its stages up to the global route were built by `make signoff THREADS=8 SIGNOFF_ARGS=--record` from an empty build folder (signoff-9, commit 136e4a2, runs/signoff-9.rst), and the make of 1549d3d, whose inputs to those stages are the same, began at the route stage in a copy of that folder. It ran every check in both modes at three corners: 24 checks pass, among them routing and LVS, and hold passes at every corner after the route stage's repair on the routed wires. DRC and the electrical check found no fault; they fail only because the run's checkout still listed their pending rows from signoff-7, which are now removed. Setup at ss misses by 1.598 ns at the word queue head's clock gate enables, 8 nets break the antenna rule at SRAM data inputs, and port skew and clock-pin slew are over their limits; each stands in `signoff/pending` with its figure and cause. The figures come from the bench of the RTL (CI) and from the runs named beside them.
+The block is not signed off. The last whole sign-off run is signoff-12 (runs/signoff-12.rst) on route-11: the RTL of commit 5c3dd29, the first after the freeze (CH-1 in the design review: the merger's search state in registers, the head loaded only from the ring), with the tree stage of 946b7ab and the SRAM input buffers of e22a9d3. It was built from an empty build folder by `make place`, `make route`, `make handoff` and `make signoff-run SIGNOFF_ARGS=--record` at eight threads, with each project check run after it; `runs/signoff.csv` holds its figures. It ran every check in both modes at three corners: 25 checks pass, among them routing, DRC, LVS, hold at every corner, port skew (0.445 ns at ss, none over) and clock-pin slew (88 ps at tt). Antenna and clocks found no fault and fail only on their pending rows from signoff-11, which are now removed. Setup at ss misses by 1.215 ns on 78 endpoints, 64 of them on the head load into the merger's search state, and one SRAM output pin is over its capacitance limit; each stands in `signoff/pending` with its figure and cause. The RTL has moved on from route-11 (7a42f98, 29bff6c, 768adeb) against the paths that place-16 to place-18 showed, and none of those commits is routed yet. The figures come from the bench of the RTL (CI) and from the runs named beside them.
 
-The B stepping is route-10 with the hold and transition ECO of `eco/b_stepping.tcl`. Its last sign-off run is signoff-b-2 (runs/eco-b-3.rst) on eco-b-3, `make eco-gds THREADS=8` with the stage script and settings of commit 854f375 in a copy of signoff-11's build folder, whose A stages were all current: 26 checks pass, among them equivalence with the A netlist (scan included), the frozen ports, logic, clock tree, pins and outline, routing, DRC and LVS, hold at every corner with 60 ps of uncertainty, no capacitance miss, and the share of instances touched (2.67% by the sign-off's count). It is not signed off either: setup at ss misses by 1.807 ns (0.209 ns more than A), 49 pins at ss are still over 0.8 ns (825 nets on A), 16 nets break the antenna rule, and the clock checks fail as in A. signoff-b-1 (runs/eco-b-1.rst) is the run before it.
+The B stepping is route-10 with the hold and transition ECO of `eco/b_stepping.tcl`. Its last sign-off run is signoff-b-2 (runs/eco-b-3.rst) on eco-b-3, `make eco-gds THREADS=8` with the stage script and settings of commit 854f375 in a copy of signoff-11's build folder, whose A stages were all current: 26 checks pass, among them equivalence with the A netlist (scan included), the frozen ports, logic, clock tree, pins and outline, routing, DRC and LVS, hold at every corner with 60 ps of uncertainty, no capacitance miss, and the share of instances touched (2.67% by the sign-off's count). It is not signed off either: setup at ss misses by 1.807 ns (0.209 ns more than A), 49 pins at ss are still over 0.8 ns (825 nets on A), 16 nets break the antenna rule, and the clock checks fail as in A. signoff-b-1 (runs/eco-b-1.rst) is the run before it. It was run on route-10, the A stepping before the RTL change, and has not been run on route-11.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | -1.598 ns routed (102 endpoints, the head slices' gate enables and the merger's search) | signoff-11 |
-| clk_acq setup at tt_025C_1v80 | WNS >= 0 | +3.53 ns | signoff-11 |
-| hold at ss, tt and ff, 40 ps uncertainty | >= 0 | +214 ps at ss, +85 ps at tt, +46 ps at ff | signoff-11 |
-| clk_reg 25 MHz, asynchronous | met | met after routing | signoff-11 |
+| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | -1.215 ns routed (78 endpoints, 64 on the head load into the merger's search state) | signoff-12 |
+| clk_acq setup at tt_025C_1v80 | WNS >= 0 | +3.59 ns | signoff-12 |
+| hold at ss, tt and ff, 40 ps uncertainty | >= 0 | +296 ps at ss, +94 ps at tt, +45 ps at ff | signoff-12 |
+| clk_reg 25 MHz, asynchronous | met | met after routing | signoff-12 |
 | throughput | 1,000 events per kcycle | 1,000 | bench workload |
 | latency, sample word to trigger | at most 12 cycles | 11 | bench workload |
-| utilization | 46% | 44.6% routed (window 44 to 48%) | signoff-11 |
-| outline | about 2:1, long side west to east | 3,470 x 1,708 um (2.03:1) | signoff-11 |
-| global route overflow | 0 | 0 after the tree | place-14 |
-| router violations | 0 | 0 | route-10 |
-| sign-off DRC, LVS | clean | clean; LVS clean | signoff-11 |
-| max transition on signal nets | 1.2 ns | none over | signoff-11 |
-| max capacitance | Liberty limits | none over | signoff-11 |
-| antenna | none | 8 nets over the ratio, at SRAM data inputs | signoff-11 |
-| port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.590 ns (155 of 680), 258 ps (469 of 14,471 pins) | signoff-11 |
-| hold buffers | under 8% of cell area | 1.22% | signoff-11 |
-| static IR drop | under 2% per rail | 0.54% (estimate: SRAM power as the requirements assume) | signoff-11 |
-| B-stepping misses on A | under 3% of instances | 824 against 2,622 (824 nets over 0.8 ns, no hold endpoint) | signoff-11 |
+| utilization | 46% | 43.7% routed (window 44 to 48%, missed) | signoff-12 |
+| outline | about 2:1, long side west to east | 3,470 x 1,708 um (2.03:1) | signoff-12 |
+| global route overflow | 0 | 0 after the tree | route-11 |
+| router violations | 0 | 0 | route-11 |
+| sign-off DRC, LVS | clean | clean; LVS clean | signoff-12 |
+| max transition on signal nets | 1.2 ns | none over | signoff-12 |
+| max capacitance | Liberty limits | one pin over (u_context0 dout1[13], 29.8 fF against 27.56 fF at ss) | signoff-12 |
+| antenna | none | none | signoff-12 |
+| port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.445 ns (none of 679 over), 88 ps (none of 14,451 pins over) | signoff-12 |
+| hold buffers | under 8% of cell area | 1.53% | signoff-12 |
+| static IR drop | under 2% per rail | 0.53% (estimate: SRAM power as the requirements assume) | signoff-12 |
+| B-stepping misses on A | under 3% of instances | 499 nets over 0.8 ns, no hold endpoint under 20 ps (route stage's count; the project script's figure is in runs/signoff-12.rst) | route-11 |
 | B: hold at ss, tt and ff, 60 ps uncertainty | >= 0 | +182 ps at ss, +63 ps at tt, +22 ps at ff | signoff-b-2 |
 | B: max transition on signal nets | 0.8 ns | 49 pins over at ss (worst 1.118 ns), none at tt | signoff-b-2 |
 | B: setup at ss | A's slack kept (WNS and TNS zero) | -1.807 ns, TNS -48.39 ns (A: -1.598, -44.68) | signoff-b-2 |
@@ -71,20 +71,21 @@ It checks that the committed vectors are what the model writes, runs `signoff ru
 
 ## RTL freeze
 
-The RTL is frozen at commit ef08d6a. Its function is complete: the bench's twelve runs pass, and so do coverage (lines 100%, branches 99.7% in signoff-7) and the mutant draws. From this commit on, every RTL change states in its commit message the report, review finding or failing test that calls for it. On route-10 setup at ss misses by 1.598 ns in one loop through the merger's search and the word queue head (see the open items); closing it changes the merger's pipeline, which is an architecture change and needs its own design review before the RTL follows.
+The RTL was frozen at commit ef08d6a, with its function complete: the bench's twelve runs passed, and so did coverage (lines 100%, branches 99.7% in signoff-7) and the mutant draws. Every RTL change since states in its commit message the report, review finding or failing test that calls for it. Route-10 missed setup at ss by 1.598 ns in one loop through the merger's search, the pop and the word queue head's gate enables; the merger's pipeline was changed for it after its own review (CH-1 in the design review, commit fd07a01): the head loads only from the ring, the search state and the last-event flag are registers, and the latency grows from 10 to 11 cycles. Placement and routing reports then called for four more changes, each with its run named in its commit: one read-slot copy per ring slice (5c3dd29, place-15), the current sample with a slot mask and a one-hot winner (7a42f98, place-16), sample prefixes in doubling steps (29bff6c, place-17) and the current sample's request select in kept groups (768adeb, place-18). The bench's twelve runs, coverage and the mutant draws pass on each; the bench gained search words for the new logic (e2bb664).
 
 ## Open items
 
-The flow finishes the route stage's database, which now ends with a repair on the routed wires (e092e9b, 1549d3d). Its last whole sign-off run is signoff-11 (runs/signoff-11.rst); signoff-9 (runs/signoff-9.rst) is the same placement routed without the repair, from an empty build folder, and signoff-10 (runs/signoff-10.rst) the first run of the repair, which lost the router's patches.
+The flow finishes the route stage's database, which ends with a repair on the routed wires (e092e9b, 1549d3d). Its last whole sign-off run is signoff-12 (runs/signoff-12.rst) on route-11; signoff-11 (runs/signoff-11.rst) is the run before the RTL change.
 
-- Setup at ss: route-10 misses by 1.598 ns on 102 endpoints (44.7 ns in all), all in one loop through the merger's search and the word queue head. The merger's position registers reach the head slices' gate enables through the search of the current sample and the pop (-1.598 ns), the head's registers reach the same enables through the whole search (-1.090 ns), and they reach the merger's M1 and position registers (-0.73 ns, u_merge.m1_levels[6]). Each gate sees the clock 1.8 ns before its registers (the gate and three levels of clkbuf_16 below it), and the head's load path from the lane timers has only +0.012 ns, so the search cannot move ahead of the head. Three attempts missed the target: the decoded head and ring gates of cfd17af and ef08d6a, the configuration macro's rows, and the repair on the routed wires (300 resizing and pin-swap moves gained 0.21 ns and lost it in the incremental route). The cure, the pop out of the gate enables and the search cut into two cycles at one event per cycle, changes the merger's pipeline. With the target missed three times, the B-stepping ECO goes on from route-10, and neither stepping is signed off.
-- Antenna: 8 nets break the side-area ratio on met4 at SRAM data inputs (7 at u_config's din0), with the route stage's diodes on them; more diodes on each such pin, or a jumper near the macro, is the next step.
-- Port registers stand up to 0.590 ns off the mean at ss (155 of 680, limit 0.5) and clock pins reach 258 ps at tt (469 pins, limit 150 ps), on gated leaf nets of the word queue's slices and the lane timers' control registers that span hundreds of um. The ECO stage's clock edits (`ECO_CLOCK_EDITS=1`) brought the port registers over the limit from 161 to 31 on route-7, but its cut leaf nets reached 1,162 ps and clocked the control registers about 1 ns late (signoff-8); the cuts belong in the clock tree stage, where timing repair follows them.
+- Setup at ss: route-11 misses by 1.215 ns on 78 endpoints (36.3 ns in all). 64 are the head load into u_merge.current_requests, where the first sample's 64 requests were selected out of the decoded load; three more (u_merge.last_event, current_sample, -0.63 ns) lie on the same load; eight are the head slices' gate enables, now reached only through the M2 stall (the issued context compared with the lane map, send_event and the pop, -0.19 ns); two are u_comparators.hit_op_rdata from the write-back row (-0.36 ns) and one a microcode address pin (-0.24 ns). Commits 7a42f98, 29bff6c and 768adeb act on the load and on the merger's own loop; place-17 reached -0.840 ns after the repair at global route and place-18 -1.558 ns on the placement's global route with ideal clocks (u_merge.current_sample); none is routed yet, and place-19 (768adeb) had not finished its placement. The stall path needs the lane-map compare registered a cycle ahead.
+- One capacitance miss on route-11: u_context0's dout1[13] drives 29.8 fF at ss (27.56 fF limit) over a longer wire to its E1 register than its neighbours; no stage repairs capacitance on macro output nets after routing.
+- The floorplan check's utilization window fails on route-11 (43.7% against 44 to 48%): the netlist shrank by about 2,500 cells and now meets the floorplan script's known height fault (below).
+- Antenna, port skew and clock-pin slew pass on route-11: the global route stage puts a buffer in front of each SRAM input driven from over 100 um away (188 inputs; 159 facing a routing corridor are left as they are), and the tree stage cuts leaf nets into pieces of at most 12 registers within 150 um, builds no dummy loads and pulls port registers towards the mean.
 - The ECO stage (`route_eco`) reads the routed database in a new session, where the router cannot route only the changed nets (DRT-1231 beside kept wires, even with no cell changed: runs/route-repair-1.rst), so it routes every net again; it stays off the way to `finish`.
-- The route stage's repair round repairs no slew: repair_design's buffers, judged on wire-load models, came out slow on long routes in route-repair-1. route-10 has no net over 1.2 ns, and 825 nets over the B stepping's 0.8 ns.
+- The route stage's repair round repairs no slew: repair_design's buffers, judged on wire-load models, came out slow on long routes in route-repair-1. route-11 has no net over 1.2 ns, and 499 nets over the B stepping's 0.8 ns (825 on route-10).
 - Global routing at placement stopped once on GRT-0229 (an edge usage of 65,535) in its third round; the stage now routes again with the rounds before the failing one, so place-12's placement report rests on two rounds.
-- The floorplan script computes the core height before it widens the core to the macro row's minimum, so the outline is taller than the plan asks for (37.8% at the floorplan for 40% planned on place-8). Routed utilization is 44.6% on route-10, inside the window, with the fault still in the script.
-- B stepping (signoff-b-2 on eco-b-3): hold passes with 60 ps at every corner, but 49 pins stay over 0.8 ns, 16 nets break the antenna rule and setup lost 0.209 ns to the ECO's buffers on the head registers' long nets. A new session cannot route only the nets that the ECO changed (runs/eco-b-1.rst), so every net is routed again along its guide, which breaks the antenna rule on 125 to 173 nets each round and costs hundreds of diodes; the antenna repair's jumper mode inserted none after detailed routing. A third round, and buffers placed along the routed path of a long net rather than by its loads, are the next steps.
+- The floorplan script computes the core height before it widens the core to the macro row's minimum, so the outline is taller than the plan asks for (37.8% at the floorplan for 40% planned on place-8). Routed utilization is 43.7% on route-11, below the window (44.6% on route-10), with the fault still in the script.
+- B stepping (signoff-b-2 on eco-b-3, on route-10 before the RTL change; not yet run on route-11): hold passes with 60 ps at every corner, but 49 pins stay over 0.8 ns, 16 nets break the antenna rule and setup lost 0.209 ns to the ECO's buffers on the head registers' long nets. A new session cannot route only the nets that the ECO changed (runs/eco-b-1.rst), so every net is routed again along its guide, which breaks the antenna rule on 125 to 173 nets each round and costs hundreds of diodes; the antenna repair's jumper mode inserted none after detailed routing. A third round, and buffers placed along the routed path of a long net rather than by its loads, are the next steps.
 - Two mutants survive the draws: flops without reset whose reset value reaches no output (`u_reg_if.in_flight`, `u_comparators.hit_op_write`).
 - test_mode bypasses the two reset synchronizers only, not the synchronous-reset synchronizer or the register interface's toggle-clear synchronizer (see the specification).
 - The locked limit plans 72,000 cells where the requirements estimate about 36,000. The project keeps the locked figure and lists the difference in `signoff/pending`.
