@@ -76,11 +76,13 @@ lane-map compare a cycle ahead would take it off that path.
      - 1.53%, 499 nets over 0.8 ns, no hold endpoint under 20 ps
 
 Project checks: scan (8 chains, 14,451 flops), four-state, utilization
-(43.66%, limit 47%) and hold-buffer share pass; the floorplan check fails on
-its utilization window, 43.7% against 44 to 48%, since the smaller netlist
-now meets the floorplan script's known height fault (the core is taller than
-the plan asks for). The clock, clock-slew and B-miss scripts were still
-running when this record was written.
+(43.66%, limit 47%), hold-buffer share, SRAM clock pins (worst +0.366 ns
+from the mean, budget 0.5 ns), clock-path slew (no clock-path limit in the
+constraints) and the B-stepping misses (498 nets over 0.8 ns and no hold
+endpoint, against 2,348) pass; the floorplan check fails on its utilization
+window, 43.7% against 44 to 48%, since the smaller netlist now meets the
+floorplan script's known height fault (the core is taller than the plan asks
+for).
 
 The capacitance miss is the macro output itself: dout1[13] of context 0
 drives its E1 register over a longer wire than its neighbours. No stage

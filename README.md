@@ -27,7 +27,7 @@ The B stepping is route-10 with the hold and transition ECO of `eco/b_stepping.t
 | port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.445 ns (none of 679 over), 88 ps (none of 14,451 pins over) | signoff-12 |
 | hold buffers | under 8% of cell area | 1.53% | signoff-12 |
 | static IR drop | under 2% per rail | 0.53% (estimate: SRAM power as the requirements assume) | signoff-12 |
-| B-stepping misses on A | under 3% of instances | 499 nets over 0.8 ns, no hold endpoint under 20 ps (route stage's count; the project script's figure is in runs/signoff-12.rst) | route-11 |
+| B-stepping misses on A | under 3% of instances | 498 against 2,348 (498 nets over 0.8 ns, no hold endpoint) | signoff-12 |
 | B: hold at ss, tt and ff, 60 ps uncertainty | >= 0 | +182 ps at ss, +63 ps at tt, +22 ps at ff | signoff-b-2 |
 | B: max transition on signal nets | 0.8 ns | 49 pins over at ss (worst 1.118 ns), none at tt | signoff-b-2 |
 | B: setup at ss | A's slack kept (WNS and TNS zero) | -1.807 ns, TNS -48.39 ns (A: -1.598, -44.68) | signoff-b-2 |
