@@ -259,12 +259,27 @@ module sdt_event_merge #(
   end
 
   // M2 stall and register slot
-  // every lane is compared with the issued context, so the hold is a one-bit select by m1_lane and stays off the lane map mux
+  // Every lane's entry is compared with the context that issues at the next
+  // edge, and the result is registered beside issue_context, so the hold is a
+  // one-bit select by m1_lane from registers. The stall reaches the pop and
+  // the head's gate enables, whose clock arrives well ahead of their
+  // registers. After a reset the lane map and the issued context are both 0.
+  assign event_context = lane_map[m1_lane];
+
   for (genvar l = 0; l < 32; l++) begin : g_match
-    assign lane_match[l] = lane_map[l] == issue_context;
+    logic [6:0] next_entry;
+
+    assign next_entry = (map_write & (request_addr[4:0] == 5'(l))) ? request_wdata[6:0] : lane_map[l];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_match[l] <= 1'b1;
+      end else begin
+        lane_match[l] <= next_entry == (sync_rst_n ? event_context : 7'd0);
+      end
+    end
   end
 
-  assign event_context = lane_map[m1_lane];
   assign event_hold = issue_event & lane_match[m1_lane];
 
   // a context read right after an event of its context waits one slot, and the event behind it waits too
