@@ -4,7 +4,7 @@
 
 ![Routed sdt_top, run route-11 (signoff-12)](runs/signoff-12.png)
 
-The block is not signed off. The last whole sign-off run is signoff-12 (runs/signoff-12.rst) on route-11: the RTL of commit 5c3dd29, the first after the freeze (CH-1 in the design review: the merger's search state in registers, the head loaded only from the ring), with the tree stage of 946b7ab and the SRAM input buffers of e22a9d3. It was built from an empty build folder by `make place`, `make route`, `make handoff` and `make signoff-run SIGNOFF_ARGS=--record` at eight threads, with each project check run after it; `runs/signoff.csv` holds its figures. It ran every check in both modes at three corners: 25 checks pass, among them routing, DRC, LVS, hold at every corner, port skew (0.445 ns at ss, none over) and clock-pin slew (88 ps at tt). Antenna and clocks found no fault and fail only on their pending rows from signoff-11, which are now removed. Setup at ss misses by 1.215 ns on 78 endpoints, 64 of them on the head load into the merger's search state, and one SRAM output pin is over its capacitance limit; each stands in `signoff/pending` with its figure and cause. The RTL has moved on from route-11 (7a42f98, 29bff6c, 768adeb) against the paths that place-16 to place-18 showed, and none of those commits is routed yet. The figures come from the bench of the RTL (CI) and from the runs named beside them.
+The block is not signed off. The last whole sign-off run is signoff-12 (runs/signoff-12.rst) on route-11: the RTL of commit 5c3dd29, the first after the freeze (CH-1 in the design review: the merger's search state in registers, the head loaded only from the ring), with the tree stage of 946b7ab and the SRAM input buffers of e22a9d3. It was built from an empty build folder by `make place`, `make route`, `make handoff` and `make signoff-run SIGNOFF_ARGS=--record` at eight threads, with each project check run after it; `runs/signoff.csv` holds its figures. It ran every check in both modes at three corners: 25 checks pass, among them routing, DRC, LVS, hold at every corner, port skew (0.445 ns at ss, none over) and clock-pin slew (88 ps at tt). Antenna and clocks found no fault and fail only on their pending rows from signoff-11, which are now removed. Setup at ss misses by 1.215 ns on 78 endpoints, 64 of them on the head load into the merger's search state, and one SRAM output pin is over its capacitance limit; each stands in `signoff/pending` with its figure and cause. The RTL has moved on from route-11 (7a42f98, 29bff6c, 768adeb, 4077e0f) against the paths that place-16 to place-18 and signoff-12 showed, and none of those commits is routed yet. The figures come from the bench of the RTL (CI) and from the runs named beside them.
 
 The B stepping is route-10 with the hold and transition ECO of `eco/b_stepping.tcl`. Its last sign-off run is signoff-b-2 (runs/eco-b-3.rst) on eco-b-3, `make eco-gds THREADS=8` with the stage script and settings of commit 854f375 in a copy of signoff-11's build folder, whose A stages were all current: 26 checks pass, among them equivalence with the A netlist (scan included), the frozen ports, logic, clock tree, pins and outline, routing, DRC and LVS, hold at every corner with 60 ps of uncertainty, no capacitance miss, and the share of instances touched (2.67% by the sign-off's count). It is not signed off either: setup at ss misses by 1.807 ns (0.209 ns more than A), 49 pins at ss are still over 0.8 ns (825 nets on A), 16 nets break the antenna rule, and the clock checks fail as in A. signoff-b-1 (runs/eco-b-1.rst) is the run before it. It was run on route-10, the A stepping before the RTL change, and has not been run on route-11.
 
@@ -71,13 +71,13 @@ It checks that the committed vectors are what the model writes, runs `signoff ru
 
 ## RTL freeze
 
-The RTL was frozen at commit ef08d6a, with its function complete: the bench's twelve runs passed, and so did coverage (lines 100%, branches 99.7% in signoff-7) and the mutant draws. Every RTL change since states in its commit message the report, review finding or failing test that calls for it. Route-10 missed setup at ss by 1.598 ns in one loop through the merger's search, the pop and the word queue head's gate enables; the merger's pipeline was changed for it after its own review (CH-1 in the design review, commit fd07a01): the head loads only from the ring, the search state and the last-event flag are registers, and the latency grows from 10 to 11 cycles. Placement and routing reports then called for four more changes, each with its run named in its commit: one read-slot copy per ring slice (5c3dd29, place-15), the current sample with a slot mask and a one-hot winner (7a42f98, place-16), sample prefixes in doubling steps (29bff6c, place-17) and the current sample's request select in kept groups (768adeb, place-18). The bench's twelve runs, coverage and the mutant draws pass on each; the bench gained search words for the new logic (e2bb664).
+The RTL was frozen at commit ef08d6a, with its function complete: the bench's twelve runs passed, and so did coverage (lines 100%, branches 99.7% in signoff-7) and the mutant draws. Every RTL change since states in its commit message the report, review finding or failing test that calls for it. Route-10 missed setup at ss by 1.598 ns in one loop through the merger's search, the pop and the word queue head's gate enables; the merger's pipeline was changed for it after its own review (CH-1 in the design review, commit fd07a01): the head loads only from the ring, the search state and the last-event flag are registers, and the latency grows from 10 to 11 cycles. Placement and routing reports then called for four more changes, each with its run named in its commit: one read-slot copy per ring slice (5c3dd29, place-15), the current sample with a slot mask and a one-hot winner (7a42f98, place-16), sample prefixes in doubling steps (29bff6c, place-17) the current sample's request select in kept groups (768adeb, place-18) and the M2 stall's lane-map compare registered a cycle ahead (4077e0f, signoff-12). The bench's twelve runs, coverage and the mutant draws pass on each; the bench gained search words for the new logic (e2bb664).
 
 ## Open items
 
 The flow finishes the route stage's database, which ends with a repair on the routed wires (e092e9b, 1549d3d). Its last whole sign-off run is signoff-12 (runs/signoff-12.rst) on route-11; signoff-11 (runs/signoff-11.rst) is the run before the RTL change.
 
-- Setup at ss: route-11 misses by 1.215 ns on 78 endpoints (36.3 ns in all). 64 are the head load into u_merge.current_requests, where the first sample's 64 requests were selected out of the decoded load; three more (u_merge.last_event, current_sample, -0.63 ns) lie on the same load; eight are the head slices' gate enables, now reached only through the M2 stall (the issued context compared with the lane map, send_event and the pop, -0.19 ns); two are u_comparators.hit_op_rdata from the write-back row (-0.36 ns) and one a microcode address pin (-0.24 ns). Commits 7a42f98, 29bff6c and 768adeb act on the load and on the merger's own loop; place-17 reached -0.840 ns after the repair at global route and place-18 -1.558 ns on the placement's global route with ideal clocks (u_merge.current_sample); none is routed yet, and place-19 (768adeb) had not finished its placement. The stall path needs the lane-map compare registered a cycle ahead.
+- Setup at ss: route-11 misses by 1.215 ns on 78 endpoints (36.3 ns in all). 64 are the head load into u_merge.current_requests, where the first sample's 64 requests were selected out of the decoded load; three more (u_merge.last_event, current_sample, -0.63 ns) lie on the same load; eight are the head slices' gate enables, now reached only through the M2 stall (the issued context compared with the lane map, send_event and the pop, -0.19 ns); two are u_comparators.hit_op_rdata from the write-back row (-0.36 ns) and one a microcode address pin (-0.24 ns). Commits 7a42f98, 29bff6c and 768adeb act on the load and on the merger's own loop; place-17 reached -0.840 ns after the repair at global route and place-18 -1.558 ns on the placement's global route with ideal clocks (u_merge.current_sample); none is routed yet, and place-19 (768adeb) had not finished its placement. Commit 4077e0f registers the stall's lane-map compare a cycle ahead; it is not placed yet, and a bounded miter of the merger against 768adeb found no difference in four cycles after reset and left the fifth undecided.
 - One capacitance miss on route-11: u_context0's dout1[13] drives 29.8 fF at ss (27.56 fF limit) over a longer wire to its E1 register than its neighbours; no stage repairs capacitance on macro output nets after routing.
 - The floorplan check's utilization window fails on route-11 (43.7% against 44 to 48%): the netlist shrank by about 2,500 cells and now meets the floorplan script's known height fault (below).
 - Antenna, port skew and clock-pin slew pass on route-11: the global route stage puts a buffer in front of each SRAM input driven from over 100 um away (188 inputs; 159 facing a routing corridor are left as they are), and the tree stage cuts leaf nets into pieces of at most 12 registers within 150 um, builds no dummy loads and pulls port registers towards the mean.
