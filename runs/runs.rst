@@ -530,3 +530,13 @@ with a 10% derate and are estimates.
      - not routed
      - not recorded
      - Eighteenth placement: sample prefixes in doubling steps
+   * - place-19
+     - 768adeb
+     - placement, eight threads, beside the sign-off of route-11
+     - -1.704 on the placement's global route (-0.418 after repair)
+     - -92.7
+     - +0.320 (ss)
+     - 0
+     - not routed
+     - not recorded
+     - Nineteenth placement: the request select in kept groups

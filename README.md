@@ -77,7 +77,7 @@ The RTL was frozen at commit ef08d6a, with its function complete: the bench's tw
 
 The flow finishes the route stage's database, which ends with a repair on the routed wires (e092e9b, 1549d3d). Its last whole sign-off run is signoff-12 (runs/signoff-12.rst) on route-11; signoff-11 (runs/signoff-11.rst) is the run before the RTL change.
 
-- Setup at ss: route-11 misses by 1.215 ns on 78 endpoints (36.3 ns in all). 64 are the head load into u_merge.current_requests, where the first sample's 64 requests were selected out of the decoded load; three more (u_merge.last_event, current_sample, -0.63 ns) lie on the same load; eight are the head slices' gate enables, now reached only through the M2 stall (the issued context compared with the lane map, send_event and the pop, -0.19 ns); two are u_comparators.hit_op_rdata from the write-back row (-0.36 ns) and one a microcode address pin (-0.24 ns). Commits 7a42f98, 29bff6c and 768adeb act on the load and on the merger's own loop; place-17 reached -0.840 ns after the repair at global route and place-18 -1.558 ns on the placement's global route with ideal clocks (u_merge.current_sample); none is routed yet, and place-19 (768adeb) had not finished its placement. Commit 4077e0f registers the stall's lane-map compare a cycle ahead; it is not placed yet, and a bounded miter of the merger against 768adeb found no difference in four cycles after reset and left the fifth undecided.
+- Setup at ss: route-11 misses by 1.215 ns on 78 endpoints (36.3 ns in all). 64 are the head load into u_merge.current_requests, where the first sample's 64 requests were selected out of the decoded load; three more (u_merge.last_event, current_sample, -0.63 ns) lie on the same load; eight are the head slices' gate enables, now reached only through the M2 stall (the issued context compared with the lane map, send_event and the pop, -0.19 ns); two are u_comparators.hit_op_rdata from the write-back row (-0.36 ns) and one a microcode address pin (-0.24 ns). Commits 7a42f98, 29bff6c and 768adeb act on the load and on the merger's own loop; place-17 reached -0.840 ns after the repair at global route and place-18 -1.558 ns on the placement's global route with ideal clocks (u_merge.current_sample); none is routed yet; place-19 (768adeb) reached -1.704 ns on the placement's global route (TNS -93 ns against place-18's -443 ns), with the head load into u_merge.last_event worst again. Commit 4077e0f registers the stall's lane-map compare a cycle ahead; it is not placed yet, and a bounded miter of the merger against 768adeb found no difference in four cycles after reset and left the fifth undecided.
 - One capacitance miss on route-11: u_context0's dout1[13] drives 29.8 fF at ss (27.56 fF limit) over a longer wire to its E1 register than its neighbours; no stage repairs capacitance on macro output nets after routing.
 - The floorplan check's utilization window fails on route-11 (43.7% against 44 to 48%): the netlist shrank by about 2,500 cells and now meets the floorplan script's known height fault (below).
 - Antenna, port skew and clock-pin slew pass on route-11: the global route stage puts a buffer in front of each SRAM input driven from over 100 um away (188 inputs; 159 facing a routing corridor are left as they are), and the tree stage cuts leaf nets into pieces of at most 12 registers within 150 um, builds no dummy loads and pulls port registers towards the mean.
