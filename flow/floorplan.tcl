@@ -67,6 +67,11 @@ set channel_min 300.0
 set width_min [expr {($row_width + 3 * $macro_gap_min) / $middle_fraction}]
 set height_min [expr {2 * ($macro_corridor + $large_height) + $channel_min}]
 set core_width [expr {max($core_width, $width_min)}]
+# The height follows the width, so that a width raised to its minimum does not
+# leave the core larger than the cell area asks for (with the height taken
+# before the width's minimum, place-14 to place-19 had 5% more core than
+# planned and route-11 43.7% utilization against the planned 46%).
+set core_height [expr {$core_area / $core_width}]
 set core_height [expr {max($core_height, $height_min)}]
 set core_width [expr {ceil($core_width / $outline_step_x) * $outline_step_x}]
 set core_height [expr {ceil($core_height / $outline_step_y) * $outline_step_y}]
