@@ -76,7 +76,7 @@ module sdt_edge_extract (
   logic [127:0]           load_timer_sample;
   logic [191:0]           load_timer_point;
   logic [1023:0]          load_requests;
-  logic [15:0]            load_any;
+  (* keep *) logic [15:0] load_any;
   logic [15:0]            load_any_below;
 
   logic                   overflow;
@@ -254,8 +254,11 @@ module sdt_edge_extract (
   end
 
   // samples with requests before each, in doubling steps
+  // Each step is kept through synthesis: without, the steps were mapped as a
+  // ripple of 13 two-input gates into load_open_samples (place-19, 4.8 ns at
+  // ss).
   for (genvar level = 0; level < 5; level++) begin : g_load_below
-    logic [15:0] below;
+    (* keep *) logic [15:0] below;
 
     if (level == 0) begin : g_first
       assign below = {load_any[14:0], 1'b0};

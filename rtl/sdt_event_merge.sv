@@ -158,8 +158,10 @@ module sdt_event_merge #(
   assign winner_hot = current_requests & ~current_below;
 
   // next sample with requests
+  // Kept step by step through synthesis, like the load's prefix in the edge
+  // extractor, so that the steps are not mapped as a ripple.
   for (genvar level = 0; level < 5; level++) begin : g_open_below
-    logic [15:0] below;
+    (* keep *) logic [15:0] below;
 
     if (level == 0) begin : g_first
       assign below = {open_samples[14:0], 1'b0};

@@ -1,7 +1,8 @@
 module sdt_word_queue #(
   parameter int WIDTH = 1020,
   parameter int HEAD_WIDTH = 1756,
-  parameter int SLICE = 128
+  parameter int SLICE = 128,
+  parameter int READ_SLICE = 16
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -20,6 +21,7 @@ module sdt_word_queue #(
 
   localparam int SLICES = (WIDTH + SLICE - 1) / SLICE;
   localparam int HEAD_SLICES = (HEAD_WIDTH + SLICE - 1) / SLICE;
+  localparam int READ_SLICES = (WIDTH + READ_SLICE - 1) / READ_SLICE;
 
   logic [WIDTH-1:0] ring_head;
   logic [3:0]       write_slot;
@@ -85,13 +87,15 @@ module sdt_word_queue #(
     end
   end
 
-  // read slot, one copy a slice
-  // Each slice's mux has its own copy of the read slot, kept through
-  // synthesis, so that no select drives all of an entry's bits through a
-  // long chain of buffers.
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_read
-    localparam int LOW = slice * SLICE;
-    localparam int BITS = (WIDTH - LOW < SLICE) ? WIDTH - LOW : SLICE;
+  // read slot, one copy for every READ_SLICE bits
+  // Each group of READ_SLICE bits of the mux has its own copy of the read
+  // slot, kept through synthesis, so that a select drives its mux inputs
+  // without a tree of buffers (with one copy per 128 bits, place-19 had the
+  // head load's worst path reach its loads through four buffers, 2.9 ns of
+  // 13.8 ns at ss).
+  for (genvar slice = 0; slice < READ_SLICES; slice++) begin : g_read
+    localparam int LOW = slice * READ_SLICE;
+    localparam int BITS = (WIDTH - LOW < READ_SLICE) ? WIDTH - LOW : READ_SLICE;
     logic [3:0] slot;
 
     (* keep *)
