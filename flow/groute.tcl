@@ -35,17 +35,22 @@ proc timing_summary {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# macro input buffers
+# macro pin buffers
 # An SRAM input carries only 0.06 um2 of gate, so a net that reaches it from
 # afar can break the side-area rule on met4 beyond what diodes repair (route-10:
 # 560 um of met4 around the configuration macro, 16,376 against 11,676 with 44
 # diodes). Such a pin gets a buffer of its own in front of it, whose input gate
-# carries the long wire.
+# carries the long wire. An SRAM output may drive 27.6 fF, which a routed wire
+# of about 150 um reaches (route-11: u_context0 dout1[13], 132 um to its load
+# at the tree stage, 29.8 fF), so an output whose loads lie that far gets a
+# buffer beside it that drives them.
 set macro_buffer_cell sky130_fd_sc_hd__buf_6
 set macro_buffer_reach 100.0
+set macro_output_reach 100.0
 set macro_buffer_gap 4.0
 set dbu [$block getDefUnits]
 set macro_buffers 0
+set macro_output_buffers 0
 set macro_inputs_blocked 0
 # pins that face a routing corridor keep their net, since the nearest free
 # site lies beyond the macro
@@ -91,17 +96,22 @@ foreach inst [$block getInsts] {
   set macro_box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set direction [$iterm getIoType]
+    if {$direction ni {INPUT OUTPUT} || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set far [expr {$direction eq "INPUT" ? "OUTPUT" : "INPUT"}]
     set reach 0.0
+    set loads {}
     foreach other [$net getITerms] {
-      if {[$other getIoType] ne "OUTPUT"} continue
+      if {[$other getIoType] ne $far} continue
       set box [[$other getInst] getBBox]
-      set reach [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $pin_y)}]
+      set reach [expr {max($reach, abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $pin_y))}]
+      lappend loads [sta::find_pin [[$other getInst] getName]/[[$other getMTerm] getName]]
     }
-    if {$reach <= $macro_buffer_reach} continue
+    set limit [expr {$direction eq "INPUT" ? $macro_buffer_reach : $macro_output_reach}]
+    if {$reach <= $limit || [llength $loads] == 0} continue
 
     # just outside the macro edge that holds the pin
     set x $pin_x
@@ -121,13 +131,20 @@ foreach inst [$block getInsts] {
       incr macro_inputs_blocked
       continue
     }
-    set name macro_input_buffer_$macro_buffers
-    insert_buffer -buffer_cell $macro_buffer_cell -load_pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] \
-      -location [list $x $y] -buffer_name $name -net_name ${name}_net
-    incr macro_buffers
+    if {$direction eq "INPUT"} {
+      set name macro_input_buffer_$macro_buffers
+      insert_buffer -buffer_cell $macro_buffer_cell -load_pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      incr macro_buffers
+    } else {
+      set name macro_output_buffer_$macro_output_buffers
+      insert_buffer -buffer_cell $macro_buffer_cell -load_pins $loads \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      incr macro_output_buffers
+    }
   }
 }
-puts "groute: $macro_buffers macro inputs buffered, $macro_inputs_blocked left as they are in front of a blockage"
+puts "groute: $macro_buffers macro inputs and $macro_output_buffers outputs buffered, $macro_inputs_blocked pins left as they are in front of a blockage"
 detailed_placement -max_displacement {200 100}
 check_placement -verbose
 
