@@ -142,8 +142,11 @@ module sdt_event_merge #(
   assign current_three = g_current[6].three[0];
 
   // slots behind a pending request
+  // Kept step by step through synthesis: without, the steps were mapped as a
+  // ripple of about ten two-input gates in the merger's loop through
+  // current_sample (place-19, -1.20 ns at ss before repair).
   for (genvar level = 0; level < 7; level++) begin : g_prefix
-    logic [63:0] below;
+    (* keep *) logic [63:0] below;
 
     if (level == 0) begin : g_first
       assign below = {current_requests[62:0], 1'b0};
