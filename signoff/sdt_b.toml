@@ -104,7 +104,6 @@ reason = "asynchronous assertion and two-stage release in the reset synchronizer
 # coordinates of the current floorplan, copied from build/sdt/reports/power_sources.txt, and the floorplan check fails
 # once they no longer match the database.
 sources.VPWR = [
-  ["met5", 0.500, 1683.680], ["met5", 3469.740, 1683.680],
   ["met5", 0.500, 1629.280], ["met5", 3469.740, 1629.280],
   ["met5", 0.500, 1574.880], ["met5", 3469.740, 1574.880],
   ["met5", 0.500, 1520.480], ["met5", 3469.740, 1520.480],
@@ -137,7 +136,6 @@ sources.VPWR = [
   ["met5", 0.500, 51.680], ["met5", 3469.740, 51.680]
 ]
 sources.VGND = [
-  ["met5", 0.500, 1656.480], ["met5", 3469.740, 1656.480],
   ["met5", 0.500, 1602.080], ["met5", 3469.740, 1602.080],
   ["met5", 0.500, 1547.680], ["met5", 3469.740, 1547.680],
   ["met5", 0.500, 1493.280], ["met5", 3469.740, 1493.280],
