@@ -555,8 +555,11 @@ proc reroute {} {
     repair_antennas $diode_cell -jumper_only -allow_congestion
     route_again
   }
-  if {[check_antennas] > 0} {
-    repair_antennas $diode_cell -iterations 1 -allow_congestion
+  # Two diode rounds, the second with a margin on the ratio: on eco-b-3 one
+  # round a reroute left 16 nets over the ratio at sign-off.
+  foreach margin {0 20} {
+    if {[check_antennas] == 0} break
+    repair_antennas $diode_cell -iterations 1 -ratio_margin $margin -allow_congestion
     global_connect
     route_again
   }
