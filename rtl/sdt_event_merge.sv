@@ -51,7 +51,6 @@ module sdt_event_merge #(
   logic          current_many;
   logic          current_three;
   logic [63:0]   current_below;
-  logic [63:0]   winner_hot;
   logic [15:0]   open_below;
   logic [15:0]   next_sample;
   logic          open_many;
@@ -158,7 +157,6 @@ module sdt_event_merge #(
   end
 
   assign current_below = g_prefix[6].below;
-  assign winner_hot = current_requests & ~current_below;
 
   // next sample with requests
   // Kept step by step through synthesis, like the load's prefix in the edge
@@ -217,16 +215,51 @@ module sdt_event_merge #(
     end
   end
 
-  always_comb begin
-    winner_slot = 6'd0;
-    winner_point = 6'd0;
-    for (int j = 0; j < 64; j++) begin
-      winner_slot = winner_slot | (winner_hot[j] ? 6'(j) : 6'd0);
+  // The winner's slot and timer point come from four groups of 16 slots, each
+  // with a prefix of its own, and the first group with a request gives them.
+  // Taken through the whole 64-slot prefix, m1_point missed by 0.77 ns on
+  // route-13.
+  for (genvar group = 0; group < 4; group++) begin : g_winner
+    logic [15:0] requests;
+    logic [15:0] hot;
+    logic        any;
+    logic [3:0]  slot;
+    logic [5:0]  point;
+
+    assign requests = current_requests[16*group +: 16];
+    assign any = |requests;
+
+    for (genvar level = 0; level < 5; level++) begin : g_step
+      (* keep *) logic [15:0] below;
+
+      if (level == 0) begin : g_first
+        assign below = {requests[14:0], 1'b0};
+      end else begin : g_next
+        assign below = g_step[level-1].below | (g_step[level-1].below << (1 << (level - 1)));
+      end
     end
-    for (int l = 0; l < 32; l++) begin
-      winner_point = winner_point | ({6{winner_hot[2*l + 1]}} & head_timer_point[6*l +: 6]);
+
+    assign hot = requests & ~g_step[4].below;
+
+    always_comb begin
+      slot = 4'd0;
+      point = 6'd0;
+      for (int j = 0; j < 16; j++) begin
+        slot = slot | (hot[j] ? 4'(j) : 4'd0);
+      end
+      for (int l = 0; l < 8; l++) begin
+        point = point | ({6{hot[2*l + 1]}} & head_timer_point[6*(8*group + l) +: 6]);
+      end
     end
   end
+
+  assign winner_slot = g_winner[0].any ? {2'd0, g_winner[0].slot} :
+                       g_winner[1].any ? {2'd1, g_winner[1].slot} :
+                       g_winner[2].any ? {2'd2, g_winner[2].slot} :
+                       g_winner[3].any ? {2'd3, g_winner[3].slot} : 6'd0;
+  assign winner_point = g_winner[0].any ? g_winner[0].point :
+                        g_winner[1].any ? g_winner[1].point :
+                        g_winner[2].any ? g_winner[2].point : g_winner[3].point;
 
   for (genvar l = 0; l < 32; l++) begin : g_snapshot
     assign winner_levels[l] = |(current_sample & head_samples[16*l +: 16]);
