@@ -540,3 +540,23 @@ with a 10% derate and are estimates.
      - not routed
      - not recorded
      - Nineteenth placement: the request select in kept groups
+   * - place-20, route-12, signoff-13
+     - 092b4d9 (4077e0f RTL)
+     - whole sign-off run from an empty build folder, floorplan height after the width's minimum, both modes, three corners, eight threads
+     - -0.299 (ss)
+     - sign-off's sum -0.84 over 5 endpoints
+     - +0.183 at ss, +0.055 at tt, +0.014 at ff
+     - 82
+     - sign-off DRC clean, LVS clean, router checker clean, no antenna net
+     - 923,605
+     - Thirteenth whole sign-off run: route-12, the corrected floorplan height
+   * - place-21, route-13
+     - 140a40b
+     - placement, tree, global route and route, seven threads, beside route-12; no sign-off run
+     - -0.771 (ss, route stage)
+     - -3.51 (route stage)
+     - +0.283 at ss, +0.109 at tt, +0.048 at ff (route stage)
+     - 0
+     - router checker clean, no antenna net (route stage)
+     - not recorded
+     - Route-13: read-slot copies per 16 bits and kept prefixes
