@@ -689,6 +689,44 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
 }
 puts "cts: $idle idle tree buffers removed"
 
+# early SRAM clock pins
+# Where every tap near an SRAM clock pin arrives early, the pin gets clkbuf_8
+# stages in front of its own buffer, about 0.2 ns each at ss, until it lies
+# within macro_guard of the registers' mean (route-12: u_microcode1 clk0 was
+# 0.44 ns early after the tree and 0.83 ns at sign-off, against 0.5 ns).
+set macro_guard 0.15e-9
+set macro_stages_max 4
+set macro_delays 0
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set clock_mean {}
+dict for {clock root} $clock_roots {
+  dict set clock_mean $clock [mean_arrival [concat [registers_below $root] [gated_registers $root]]]
+}
+unset_dont_use $clock_buffers
+dict for {pin clock} $macro_clock {
+  set iterm [$block findITerm $pin]
+  set mean [dict get $clock_mean $clock]
+  for {set stage 1} {$stage <= $macro_stages_max} {incr stage} {
+    if {[slow_arrival $pin] >= $mean - $macro_guard} {
+      break
+    }
+    set buffer [driver_of [$iterm getNet]]
+    lassign [$buffer getLocation] x y
+    set name [string map {/ _} $pin]_delay_$stage
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [sta::find_pin [pin_name [$buffer findITerm A]]] \
+      -buffer_name $name -net_name ${name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr macro_delays
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+  if {$stage > 1} {
+    puts [format "cts: %s %.3f ns from the mean after %d delay stages" $pin [expr {([slow_arrival $pin] - $mean) * 1e9}] [expr {$stage - 1}]]
+  }
+}
+set_dont_use $clock_buffers
+puts "cts: $macro_delays delay stages in front of early SRAM clock pins"
+
 detailed_placement -max_displacement {1000 300}
 
 # constraints against the built tree
