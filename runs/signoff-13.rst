@@ -84,5 +84,16 @@ uncertainty is the ECO's to meet.
 
 Project checks: the floorplan check now passes (utilization 44.5% against
 44 to 48%, outline 2.10:1, macros, keep-outs and pins as planned), and so do
-the four-state simulation and the rest listed in the run table of the
-README.
+the scan shift simulation, the four-state simulation, utilization (44.54%,
+limit 47%), the hold-buffer share (1.12%), the clock-path slew and the
+B-stepping misses (479: 478 nets over 0.8 ns and one endpoint under 20 ps of
+hold slack, against 2,287). The clock check fails on one SRAM clock pin:
+
+.. code-block:: text
+
+   u_engine.u_microcode1.u_macro/clk0  ss -0.830  tt -0.455  ff -0.291 ns
+   from the clk_acq mean, budget 0.500 ns (tree stage: -0.443 ns at ss)
+
+Every tap near the macro arrives early. Commit e799a78 puts clkbuf_8 delay
+stages in front of such a pin after the tree's port-register rounds; on
+this placement it took the pin to -0.065 ns at the tree stage.

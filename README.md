@@ -25,9 +25,9 @@ The B stepping is route-10 with the hold and transition ECO of `eco/b_stepping.t
 | max capacitance | Liberty limits | none over (worst 23.9 fF, u_context0 dout1[2], against 27.56 fF) | signoff-13 |
 | antenna | none | none | signoff-13 |
 | port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.367 ns (none of 679 over), 90 ps (none of 14,547 pins over) | signoff-13 |
-| hold buffers | under 8% of cell area | 1.53% | signoff-12 |
+| hold buffers | under 8% of cell area | 1.12% | signoff-13 |
 | static IR drop | under 2% per rail | 0.53% (estimate: SRAM power as the requirements assume) | signoff-13 |
-| B-stepping misses on A | under 3% of instances | 498 against 2,348 (498 nets over 0.8 ns, no hold endpoint) | signoff-12 |
+| B-stepping misses on A | under 3% of instances | 479 against 2,287 (478 nets over 0.8 ns, one hold endpoint) | signoff-13 |
 | B: hold at ss, tt and ff, 60 ps uncertainty | >= 0 | +182 ps at ss, +63 ps at tt, +22 ps at ff | signoff-b-2 |
 | B: max transition on signal nets | 0.8 ns | 49 pins over at ss (worst 1.118 ns), none at tt | signoff-b-2 |
 | B: setup at ss | A's slack kept (WNS and TNS zero) | -1.807 ns, TNS -48.39 ns (A: -1.598, -44.68) | signoff-b-2 |
@@ -78,6 +78,7 @@ The RTL was frozen at commit ef08d6a, with its function complete: the bench's tw
 The flow finishes the route stage's database, which ends with a repair on the routed wires (e092e9b, 1549d3d). Its last whole sign-off run is signoff-13 (runs/signoff-13.rst) on route-12; signoff-12 (runs/signoff-12.rst) is the run before the floorplan correction.
 
 - Setup at ss: route-12 misses by 0.299 ns on 5 endpoints (0.84 ns in all): the merger's loop from u_merge.current_sample through the request select and the 64-slot prefix back to current_sample (-0.299 ns) and into u_merge.m1_point (-0.265 ns), and the head load into u_merge.last_event (-0.015 ns). route-13 (da76cd4, 140a40b) passes the loop and every head-load path and misses only on m1_point (-0.771 ns), which read the whole kept prefix; commit ba6e15b takes the winner's slot and point from four groups of 16 slots and is not signed off yet.
+- SRAM clock pins: on route-12 u_microcode1's clk0 arrives 0.830 ns before the clk_acq mean at ss (budget 0.5 ns), and the project's clock check fails on it; the other 13 pins lie within 0.38 ns. Commit e799a78 adds delay stages in front of such a pin in the tree stage and is not routed yet.
 - Placement parasitics understate the merger's and the head load's paths by 1.2 to 1.6 ns against the placement's own global route (place-20: -0.180 ns after the place stage's repair, -1.783 ns on its global route), so the place stage's repair stops short, and the tree and global route stages carry the rest.
 - Synthesis maps prefix reductions into ripples of two-input gates under its delay target; only kept intermediate wires stop it, and a kept chain of or2 gates can be slower than the ripple it replaces (route-13).
 - The global route stage puts a buffer in front of each SRAM input driven from over 100 um away (186 inputs on route-12), and, since abefaa4, beside each SRAM output whose loads lie over 100 um away (45 outputs on route-13). route-12, without the output buffers, has no capacitance miss (worst 23.9 fF against 27.56 fF).
