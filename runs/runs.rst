@@ -560,3 +560,13 @@ with a 10% derate and are estimates.
      - router checker clean, no antenna net (route stage)
      - not recorded
      - Route-13: read-slot copies per 16 bits and kept prefixes
+   * - eco-b-4, signoff-b-3
+     - 092b4d9 (4077e0f RTL)
+     - B-stepping ECO on route-12 (stage script of 58cc3c7, three rounds) and its sign-off run, both modes, three corners
+     - -0.459 (ss)
+     - sign-off's sum -0.95 over 6 endpoints
+     - -0.009 at ff with 60 ps (one scan input path), +0.080 at ss, +0.062 at tt (stage)
+     - none
+     - sign-off DRC clean, LVS clean, router checker clean, 5 antenna nets
+     - 939,537
+     - B-stepping ECO on route-12 and its sign-off run

@@ -6,7 +6,7 @@
 
 The block is not signed off. The last whole sign-off run is signoff-13 (runs/signoff-13.rst) on route-12: commit 092b4d9, the RTL of 4077e0f with the floorplan's core height taken after the width's minimum, built from an empty build folder by `make place`, `make route`, `make handoff` and `make signoff-run SIGNOFF_ARGS=--record` at eight threads, with each project check run after it and the sign-off configuration of f136095 (the power sources of the lower core); `runs/signoff.csv` holds its figures. It ran every check in both modes at three corners: 27 checks pass, among them routing, DRC, LVS, antenna, hold at every corner, clocks and IR drop, and the electrical check found no fault and fails only on its pending row from signoff-12, now removed. Setup at ss misses by 0.299 ns on 5 endpoints (0.84 ns in all), in the merger's loop through the current sample's request select and the 64-slot prefix, and stands in `signoff/pending`. route-13 (runs/route-13.rst), the RTL of da76cd4 and 140a40b, was taken through the route stage only: every head-load path and the loop pass there, and the winner's timer point misses by 0.771 ns. Commit ba6e15b acts on that path and is not signed off yet. The figures come from the bench of the RTL (CI) and from the runs named beside them.
 
-The B stepping is route-10 with the hold and transition ECO of `eco/b_stepping.tcl`. Its last sign-off run is signoff-b-2 (runs/eco-b-3.rst) on eco-b-3, `make eco-gds THREADS=8` with the stage script and settings of commit 854f375 in a copy of signoff-11's build folder, whose A stages were all current: 26 checks pass, among them equivalence with the A netlist (scan included), the frozen ports, logic, clock tree, pins and outline, routing, DRC and LVS, hold at every corner with 60 ps of uncertainty, no capacitance miss, and the share of instances touched (2.67% by the sign-off's count). It is not signed off either: setup at ss misses by 1.807 ns (0.209 ns more than A), 49 pins at ss are still over 0.8 ns (825 nets on A), 16 nets break the antenna rule, and the clock checks fail as in A. signoff-b-1 (runs/eco-b-1.rst) is the run before it. It was run on route-10, the A stepping before the RTL change, and has not been run on route-11.
+The B stepping is route-12 with the hold and transition ECO of `eco/b_stepping.tcl`. Its last sign-off run is signoff-b-3 (runs/eco-b-4.rst) on eco-b-4, `make eco-gds THREADS=8` in signoff-13's build folder with the stage script of 58cc3c7 (three rounds, a second diode round with a 20% ratio margin): 26 checks pass, among them equivalence with the A netlist (scan included), the frozen ports, logic, clock tree, pins and outline, routing, DRC, LVS, clocks, IR drop and the share of instances touched (2.15% by the sign-off's count). It is not signed off: setup at ss misses by 0.459 ns (0.16 ns more than A), one scan input path misses hold at ff by 9 ps with 60 ps of uncertainty, 114 pins at ss are over 0.8 ns (481 nets on A) and 5 nets break the antenna rule (16 on eco-b-3). signoff-b-2 (runs/eco-b-3.rst) is the run before it, on route-10.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
@@ -85,7 +85,7 @@ The flow finishes the route stage's database, which ends with a repair on the ro
 - The ECO stage (`route_eco`) reads the routed database in a new session, where the router cannot route only the changed nets (DRT-1231 beside kept wires, even with no cell changed: runs/route-repair-1.rst), so it routes every net again; it stays off the way to `finish`.
 - The route stage's repair round repairs no slew: repair_design's buffers, judged on wire-load models, came out slow on long routes in route-repair-1. route-12 has no net over 1.2 ns, and 481 nets over the B stepping's 0.8 ns (499 on route-11, 825 on route-10).
 - Global routing at placement stopped once on GRT-0229 (an edge usage of 65,535) in its third round; the stage now routes again with the rounds before the failing one, so place-12's placement report rests on two rounds.
-- B stepping (signoff-b-2 on eco-b-3, on route-10 before the RTL change; not yet run on route-11): hold passes with 60 ps at every corner, but 49 pins stay over 0.8 ns, 16 nets break the antenna rule and setup lost 0.209 ns to the ECO's buffers on the head registers' long nets. A new session cannot route only the nets that the ECO changed (runs/eco-b-1.rst), so every net is routed again along its guide, which breaks the antenna rule on 125 to 173 nets each round and costs hundreds of diodes; the antenna repair's jumper mode inserted none after detailed routing. A third round, and buffers placed along the routed path of a long net rather than by its loads, are the next steps.
+- B stepping (signoff-b-3 on eco-b-4, on route-12): 114 pins stay over 0.8 ns at ss where the stage's own extraction counted 11 nets, 5 nets break the antenna rule, one scan input path misses hold at ff by 9 ps, and setup lost 0.16 ns to the rounds' reroutes. A new session cannot route only the nets that the ECO changed (runs/eco-b-1.rst), so every net is routed again along its guide in each round, which breaks the antenna rule on 33 to 97 nets each time; the antenna repair's jumper mode inserted none after detailed routing, and the second diode round with a 20% margin put in 1,274 diodes in its first round. A check of the slow nets on a final extraction after the last reroute, buffers along a long net's routed path, and hold repair against the sign-off constraints' input paths are the next steps.
 - Two mutants survive the draws: flops without reset whose reset value reaches no output (`u_reg_if.in_flight`, `u_comparators.hit_op_write`).
 - test_mode bypasses the two reset synchronizers only, not the synchronous-reset synchronizer or the register interface's toggle-clear synchronizer (see the specification).
 - The locked limit plans 72,000 cells where the requirements estimate about 36,000. The project keeps the locked figure and lists the difference in `signoff/pending`.
