@@ -570,3 +570,13 @@ with a 10% derate and are estimates.
      - sign-off DRC clean, LVS clean, router checker clean, 5 antenna nets
      - 939,537
      - B-stepping ECO on route-12 and its sign-off run
+   * - place-22, route-14, signoff-14
+     - ba6e15b (tree stage of e799a78)
+     - whole sign-off run from an empty build folder, both modes, three corners, seven threads
+     - -0.129 (ss)
+     - sign-off's sum -0.38 over 6 endpoints
+     - +0.258 at ss, +0.083 at tt, +0.044 at ff (route stage)
+     - 0
+     - LVS clean, router checker clean, no antenna net
+     - 950,423
+     - Fourteenth whole sign-off run: route-14, the winner in four groups

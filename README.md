@@ -2,32 +2,32 @@
 
 `sdt_top` is the serial-bus decode trigger of the Antlion acquisition ASIC: one flat hard block in the sky130 high-density cells (sky130hd) with seven SRAM macros, clocked at 78.125 MHz. It takes 32 logic lanes at 16 samples per clock, turns lane transitions and asynchronous bit sample points into time-ordered events, decodes I2C, SPI, UART, LIN and CAN FD in a microcoded bit engine over 128 contexts at one event per cycle, compares every completed field against a bank of 16 masked comparators, and sends decoded-field and trigger records east. The design is described in the specification and the interface document under `doc/`.
 
-![Routed sdt_top, run route-12 (signoff-13)](runs/signoff-13.png)
+![Routed sdt_top, run route-14 (signoff-14)](runs/signoff-14.png)
 
-The block is not signed off. The last whole sign-off run is signoff-13 (runs/signoff-13.rst) on route-12: commit 092b4d9, the RTL of 4077e0f with the floorplan's core height taken after the width's minimum, built from an empty build folder by `make place`, `make route`, `make handoff` and `make signoff-run SIGNOFF_ARGS=--record` at eight threads, with each project check run after it and the sign-off configuration of f136095 (the power sources of the lower core); `runs/signoff.csv` holds its figures. It ran every check in both modes at three corners: 27 checks pass, among them routing, DRC, LVS, antenna, hold at every corner, clocks and IR drop, and the electrical check found no fault and fails only on its pending row from signoff-12, now removed. Setup at ss misses by 0.299 ns on 5 endpoints (0.84 ns in all), in the merger's loop through the current sample's request select and the 64-slot prefix, and stands in `signoff/pending`. route-13 (runs/route-13.rst), the RTL of da76cd4 and 140a40b, was taken through the route stage only: every head-load path and the loop pass there, and the winner's timer point misses by 0.771 ns. Commit ba6e15b acts on that path and is not signed off yet. The figures come from the bench of the RTL (CI) and from the runs named beside them.
+The block is not signed off. The last whole sign-off run is signoff-14 (runs/signoff-14.rst) on route-14: the RTL of commit ba6e15b (the winner's slot and timer point in four groups of 16 slots, with da76cd4 and 140a40b before it) and the tree stage of e799a78, built from an empty build folder by `make route`, `make handoff` and `make signoff-run SIGNOFF_ARGS=--record` at seven threads, with each project check run after it; `runs/signoff.csv` holds its figures. Setup at ss misses by 0.129 ns on 6 endpoints (0.38 ns in all), all in the merger from u_merge.current_sample, and the port registers' clock skew at ss is 0.545 ns against 0.5 ns; each stands in `signoff/pending`. Routing, LVS, antenna, electrical, IR drop and hold at every corner pass, and so do all eight project checks. signoff-13 (runs/signoff-13.rst) on route-12, commit 092b4d9 with the floorplan's corrected core height, is the run before it: 27 checks pass, setup misses by 0.299 ns and the project's clock check fails on one SRAM clock pin. The figures come from the bench of the RTL (CI) and from the runs named beside them.
 
 The B stepping is route-12 with the hold and transition ECO of `eco/b_stepping.tcl`. Its last sign-off run is signoff-b-3 (runs/eco-b-4.rst) on eco-b-4, `make eco-gds THREADS=8` in signoff-13's build folder with the stage script of 58cc3c7 (three rounds, a second diode round with a 20% ratio margin): 26 checks pass, among them equivalence with the A netlist (scan included), the frozen ports, logic, clock tree, pins and outline, routing, DRC, LVS, clocks, IR drop and the share of instances touched (2.15% by the sign-off's count). It is not signed off: setup at ss misses by 0.459 ns (0.16 ns more than A), one scan input path misses hold at ff by 9 ps with 60 ps of uncertainty, 114 pins at ss are over 0.8 ns (481 nets on A) and 5 nets break the antenna rule (16 on eco-b-3). signoff-b-2 (runs/eco-b-3.rst) is the run before it, on route-10.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | -0.299 ns routed (5 endpoints, the merger's loop through the 64-slot prefix) | signoff-13 |
+| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | -0.129 ns routed (6 endpoints in the merger, from current_sample) | signoff-14 |
 | clk_acq setup at tt_025C_1v80 | WNS >= 0 | +3.46 ns | signoff-13 |
 | hold at ss, tt and ff, 40 ps uncertainty | >= 0 | +183 ps at ss, +55 ps at tt, +14 ps at ff | signoff-13 |
 | clk_reg 25 MHz, asynchronous | met | met after routing | signoff-13 |
 | throughput | 1,000 events per kcycle | 1,000 | bench workload |
 | latency, sample word to trigger | at most 12 cycles | 11 | bench workload |
-| utilization | 46% | 44.5% routed (window 44 to 48%) | signoff-13 |
+| utilization | 46% | 45.0% routed (window 44 to 48%) | signoff-14 |
 | outline | about 2:1, long side west to east | 3,470 x 1,654 um (2.10:1) | signoff-13 |
-| global route overflow | 0 | 82 after the repair rounds (route-13: 0) | route-12 |
-| router violations | 0 | 0 | route-12 |
+| global route overflow | 0 | 0 after the repair rounds | route-14 |
+| router violations | 0 | 0 | route-14 |
 | sign-off DRC, LVS | clean | clean; LVS clean | signoff-13 |
 | max transition on signal nets | 1.2 ns | none over (worst 1.119 ns) | signoff-13 |
 | max capacitance | Liberty limits | none over (worst 23.9 fF, u_context0 dout1[2], against 27.56 fF) | signoff-13 |
 | antenna | none | none | signoff-13 |
-| port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.367 ns (none of 679 over), 90 ps (none of 14,547 pins over) | signoff-13 |
-| hold buffers | under 8% of cell area | 1.12% | signoff-13 |
+| port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.545 ns on route-14 (211 of 679 over); 0.367 ns and 90 ps on route-12 | signoff-14, signoff-13 |
+| hold buffers | under 8% of cell area | 2.13% | signoff-14 |
 | static IR drop | under 2% per rail | 0.53% (estimate: SRAM power as the requirements assume) | signoff-13 |
-| B-stepping misses on A | under 3% of instances | 479 against 2,287 (478 nets over 0.8 ns, one hold endpoint) | signoff-13 |
+| B-stepping misses on A | under 3% of instances | 459 against 2,370 (459 nets over 0.8 ns, no hold endpoint) | signoff-14 |
 | B: hold at ss, tt and ff, 60 ps uncertainty | >= 0 | +182 ps at ss, +63 ps at tt, +22 ps at ff | signoff-b-2 |
 | B: max transition on signal nets | 0.8 ns | 49 pins over at ss (worst 1.118 ns), none at tt | signoff-b-2 |
 | B: setup at ss | A's slack kept (WNS and TNS zero) | -1.807 ns, TNS -48.39 ns (A: -1.598, -44.68) | signoff-b-2 |
@@ -75,10 +75,11 @@ The RTL was frozen at commit ef08d6a, with its function complete: the bench's tw
 
 ## Open items
 
-The flow finishes the route stage's database, which ends with a repair on the routed wires (e092e9b, 1549d3d). Its last whole sign-off run is signoff-13 (runs/signoff-13.rst) on route-12; signoff-12 (runs/signoff-12.rst) is the run before the floorplan correction.
+The flow finishes the route stage's database, which ends with a repair on the routed wires (e092e9b, 1549d3d). Its last whole sign-off run is signoff-14 (runs/signoff-14.rst) on route-14; signoff-13 (runs/signoff-13.rst) on route-12 is the run before it, and the B stepping's ECO was last run on route-12.
 
-- Setup at ss: route-12 misses by 0.299 ns on 5 endpoints (0.84 ns in all): the merger's loop from u_merge.current_sample through the request select and the 64-slot prefix back to current_sample (-0.299 ns) and into u_merge.m1_point (-0.265 ns), and the head load into u_merge.last_event (-0.015 ns). route-13 (da76cd4, 140a40b) passes the loop and every head-load path and misses only on m1_point (-0.771 ns), which read the whole kept prefix; commit ba6e15b takes the winner's slot and point from four groups of 16 slots and is not signed off yet.
-- SRAM clock pins: on route-12 u_microcode1's clk0 arrives 0.830 ns before the clk_acq mean at ss (budget 0.5 ns), and the project's clock check fails on it; the other 13 pins lie within 0.38 ns. Commit e799a78 adds delay stages in front of such a pin in the tree stage and is not routed yet.
+- Setup at ss: route-14 misses by 0.129 ns on 6 endpoints (0.38 ns in all), all from u_merge.current_sample: the winner's timer point and kind (m1_point, m1_kind) and the loop back into current_sample. route-12 (4077e0f RTL) missed by 0.299 ns on the loop and m1_point, route-13 (140a40b) by 0.771 ns on m1_point alone; ba6e15b's grouped winner took route-14 to -0.129 ns.
+- Port skew at ss on route-14: 0.545 ns against 0.5 ns, 211 of 679 port registers over, the west capture registers (u_edge.word_samples) late; the tree stage's port rounds already ended at 0.488 ns with placement parasitics, where route-12's ended at 0.264 ns.
+- SRAM clock pins: on route-12 u_microcode1's clk0 arrived 0.830 ns before the clk_acq mean at ss (budget 0.5 ns). With e799a78's delay stages route-14 passes the project's clock check (worst 0.162 ns).
 - Placement parasitics understate the merger's and the head load's paths by 1.2 to 1.6 ns against the placement's own global route (place-20: -0.180 ns after the place stage's repair, -1.783 ns on its global route), so the place stage's repair stops short, and the tree and global route stages carry the rest.
 - Synthesis maps prefix reductions into ripples of two-input gates under its delay target; only kept intermediate wires stop it, and a kept chain of or2 gates can be slower than the ripple it replaces (route-13).
 - The global route stage puts a buffer in front of each SRAM input driven from over 100 um away (186 inputs on route-12), and, since abefaa4, beside each SRAM output whose loads lie over 100 um away (45 outputs on route-13). route-12, without the output buffers, has no capacitance miss (worst 23.9 fF against 27.56 fF).
