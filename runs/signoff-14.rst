@@ -59,8 +59,11 @@ sign-off.
      - 479 against 2,287
      - 459 against 2,370
 
-Every other check that had run when this record was written passes:
-routing, LVS, antenna, electrical, IR drop, power, equivalence, gate-level
-simulation, coverage and mutants among them. All eight project checks pass
-(floorplan at 45.0%, scan, four-state, utilization, hold share, SRAM clock
-pins, clock-path slew and B-stepping misses).
+Twenty-seven checks pass, among them routing, DRC, LVS, antenna,
+electrical (worst slew 0.996 ns, worst capacitance 21.9 fF), IR drop (0.54%,
+estimate), power (111.5 mW, estimate), equivalence, gate-level simulation,
+coverage, mutants and hold at every corner (+0.258, +0.083 and +0.044 ns at
+ss, tt and ff); the run fails on clocks and leaves slack open under its
+pending row. All eight project checks pass (floorplan at 45.0%, scan,
+four-state, utilization, hold share 2.13%, SRAM clock pins, clock-path slew
+and B-stepping misses, 459 against 2,370).

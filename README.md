@@ -4,39 +4,39 @@
 
 ![Routed sdt_top, run route-14 (signoff-14)](runs/signoff-14.png)
 
-The block is not signed off. The last whole sign-off run is signoff-14 (runs/signoff-14.rst) on route-14: the RTL of commit ba6e15b (the winner's slot and timer point in four groups of 16 slots, with da76cd4 and 140a40b before it) and the tree stage of e799a78, built from an empty build folder by `make route`, `make handoff` and `make signoff-run SIGNOFF_ARGS=--record` at seven threads, with each project check run after it; `runs/signoff.csv` holds its figures. Setup at ss misses by 0.129 ns on 6 endpoints (0.38 ns in all), all in the merger from u_merge.current_sample, and the port registers' clock skew at ss is 0.545 ns against 0.5 ns; each stands in `signoff/pending`. Routing, LVS, antenna, electrical, IR drop and hold at every corner pass, and so do all eight project checks. signoff-13 (runs/signoff-13.rst) on route-12, commit 092b4d9 with the floorplan's corrected core height, is the run before it: 27 checks pass, setup misses by 0.299 ns and the project's clock check fails on one SRAM clock pin. The figures come from the bench of the RTL (CI) and from the runs named beside them.
+The block is not signed off. The last whole sign-off run is signoff-14 (runs/signoff-14.rst) on route-14: the RTL of commit ba6e15b (the winner's slot and timer point in four groups of 16 slots, with da76cd4 and 140a40b before it) and the tree stage of e799a78, built from an empty build folder by `make route`, `make handoff` and `make signoff-run SIGNOFF_ARGS=--record` at seven threads, with each project check run after it; `runs/signoff.csv` holds its figures. Setup at ss misses by 0.129 ns on 6 endpoints (0.38 ns in all), all in the merger from u_merge.current_sample, and the port registers' clock skew at ss is 0.545 ns against 0.5 ns; each stands in `signoff/pending`. 27 checks pass, among them routing, DRC, LVS, antenna, electrical, IR drop and hold at every corner, and so do all eight project checks. signoff-13 (runs/signoff-13.rst) on route-12, commit 092b4d9 with the floorplan's corrected core height, is the run before it: 27 checks pass, setup misses by 0.299 ns and the project's clock check fails on one SRAM clock pin. The figures come from the bench of the RTL (CI) and from the runs named beside them.
 
 The B stepping is route-12 with the hold and transition ECO of `eco/b_stepping.tcl`. Its last sign-off run is signoff-b-3 (runs/eco-b-4.rst) on eco-b-4, `make eco-gds THREADS=8` in signoff-13's build folder with the stage script of 58cc3c7 (three rounds, a second diode round with a 20% ratio margin): 26 checks pass, among them equivalence with the A netlist (scan included), the frozen ports, logic, clock tree, pins and outline, routing, DRC, LVS, clocks, IR drop and the share of instances touched (2.15% by the sign-off's count). It is not signed off: setup at ss misses by 0.459 ns (0.16 ns more than A), one scan input path misses hold at ff by 9 ps with 60 ps of uncertainty, 114 pins at ss are over 0.8 ns (481 nets on A) and 5 nets break the antenna rule (16 on eco-b-3). signoff-b-2 (runs/eco-b-3.rst) is the run before it, on route-10.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
 | clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | -0.129 ns routed (6 endpoints in the merger, from current_sample) | signoff-14 |
-| clk_acq setup at tt_025C_1v80 | WNS >= 0 | +3.46 ns | signoff-13 |
-| hold at ss, tt and ff, 40 ps uncertainty | >= 0 | +183 ps at ss, +55 ps at tt, +14 ps at ff | signoff-13 |
-| clk_reg 25 MHz, asynchronous | met | met after routing | signoff-13 |
+| clk_acq setup at tt_025C_1v80 | WNS >= 0 | +3.47 ns | signoff-14 |
+| hold at ss, tt and ff, 40 ps uncertainty | >= 0 | +258 ps at ss, +83 ps at tt, +44 ps at ff | signoff-14 |
+| clk_reg 25 MHz, asynchronous | met | met after routing | signoff-14 |
 | throughput | 1,000 events per kcycle | 1,000 | bench workload |
 | latency, sample word to trigger | at most 12 cycles | 11 | bench workload |
 | utilization | 46% | 45.0% routed (window 44 to 48%) | signoff-14 |
-| outline | about 2:1, long side west to east | 3,470 x 1,654 um (2.10:1) | signoff-13 |
+| outline | about 2:1, long side west to east | 3,470 x 1,654 um (2.10:1) | signoff-14 |
 | global route overflow | 0 | 0 after the repair rounds | route-14 |
 | router violations | 0 | 0 | route-14 |
-| sign-off DRC, LVS | clean | clean; LVS clean | signoff-13 |
-| max transition on signal nets | 1.2 ns | none over (worst 1.119 ns) | signoff-13 |
-| max capacitance | Liberty limits | none over (worst 23.9 fF, u_context0 dout1[2], against 27.56 fF) | signoff-13 |
-| antenna | none | none | signoff-13 |
-| port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.545 ns on route-14 (211 of 679 over); 0.367 ns and 90 ps on route-12 | signoff-14, signoff-13 |
+| sign-off DRC, LVS | clean | clean; LVS clean | signoff-14 |
+| max transition on signal nets | 1.2 ns | none over (worst 0.996 ns) | signoff-14 |
+| max capacitance | Liberty limits | none over (worst 21.9 fF, u_microcode0 dout0[2], against 27.56 fF) | signoff-14 |
+| antenna | none | none | signoff-14 |
+| port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.545 ns (211 of 679 over), 91 ps (none of 14,771 pins over); route-12: 0.367 ns | signoff-14 |
 | hold buffers | under 8% of cell area | 2.13% | signoff-14 |
-| static IR drop | under 2% per rail | 0.53% (estimate: SRAM power as the requirements assume) | signoff-13 |
+| static IR drop | under 2% per rail | 0.54% (estimate: SRAM power as the requirements assume) | signoff-14 |
 | B-stepping misses on A | under 3% of instances | 459 against 2,370 (459 nets over 0.8 ns, no hold endpoint) | signoff-14 |
-| B: hold at ss, tt and ff, 60 ps uncertainty | >= 0 | +182 ps at ss, +63 ps at tt, +22 ps at ff | signoff-b-2 |
-| B: max transition on signal nets | 0.8 ns | 49 pins over at ss (worst 1.118 ns), none at tt | signoff-b-2 |
-| B: setup at ss | A's slack kept (WNS and TNS zero) | -1.807 ns, TNS -48.39 ns (A: -1.598, -44.68) | signoff-b-2 |
-| B: instances touched | at most 3% | 2.67% by the sign-off's count (549 added without diodes, 1,259 resized, 546 moved); 2.94% with the 766 diodes, each cell once | signoff-b-2, eco-b-3 |
-| B: cell moves | at most 10 um | 9.53 um | eco-b-3 |
-| B: equivalence with the A netlist, frozen items | proven, unchanged | proven; ports, logic, clock tree, pins, outline unchanged | signoff-b-2 |
-| B: antenna, DRC, LVS | none, clean | 16 nets; DRC clean, LVS clean | signoff-b-2 |
-| B: hold buffers | under 8% of cell area | 1.20% | eco-b-3 |
-| cells | about 36,000 (estimate) | 65,536 in the flat netlist | signoff-11 |
+| B: hold at ss, tt and ff, 60 ps uncertainty | >= 0 | +144 ps at ss, +28 ps at tt, -9 ps at ff (one scan input path) | signoff-b-3 |
+| B: max transition on signal nets | 0.8 ns | 114 pins over at ss (worst 1.233 ns), none at tt or ff | signoff-b-3 |
+| B: setup at ss | A's slack kept (WNS and TNS zero) | -0.459 ns, TNS -0.95 ns (A on route-12: -0.299, -0.84) | signoff-b-3 |
+| B: instances touched | at most 3% | 2.15% by the sign-off's count (359 added without diodes, 884 resized, 437 moved); 4.17% by the stage's count with the 1,937 diodes | signoff-b-3, eco-b-4 |
+| B: cell moves | at most 10 um | 9.66 um | eco-b-4 |
+| B: equivalence with the A netlist, frozen items | proven, unchanged | proven; ports, logic, clock tree, pins, outline unchanged | signoff-b-3 |
+| B: antenna, DRC, LVS | none, clean | 5 nets; DRC clean, LVS clean | signoff-b-3 |
+| B: hold buffers | under 8% of cell area | 1.11% | signoff-b-3 (project check) |
+| cells | about 36,000 (estimate) | 63,562 in the flat netlist | signoff-14 |
 
 Figures through the SRAM macros rest on their typical-only Liberty with a 10% derate and are estimates.
 
