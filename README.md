@@ -71,7 +71,7 @@ It checks that the committed vectors are what the model writes, runs `signoff ru
 
 ## RTL freeze
 
-The RTL was frozen at commit ef08d6a, with its function complete: the bench's twelve runs passed, and so did coverage (lines 100%, branches 99.7% in signoff-7) and the mutant draws. Every RTL change since states in its commit message the report, review finding or failing test that calls for it. Route-10 missed setup at ss by 1.598 ns in one loop through the merger's search, the pop and the word queue head's gate enables; the merger's pipeline was changed for it after its own review (CH-1 in the design review, commit fd07a01): the head loads only from the ring, the search state and the last-event flag are registers, and the latency grows from 10 to 11 cycles. Placement and routing reports then called for four more changes, each with its run named in its commit: one read-slot copy per ring slice (5c3dd29, place-15), the current sample with a slot mask and a one-hot winner (7a42f98, place-16), sample prefixes in doubling steps (29bff6c, place-17) the current sample's request select in kept groups (768adeb, place-18) and the M2 stall's lane-map compare registered a cycle ahead (4077e0f, signoff-12). Three more followed from place-19 and route-13: a read-slot copy for every 16 bits of the ring's mux and the load's sample prefix kept step by step (da76cd4, place-19), the merger's 64-slot prefix kept step by step (140a40b, place-19), and the winner's slot and timer point taken in four groups of 16 slots (ba6e15b, route-13), for which an equivalence proof against 140a40b passed. The bench's twelve runs, coverage and the mutant draws pass on each; the bench gained search words for the new logic (e2bb664).
+The RTL was frozen at commit ef08d6a, with its function complete: the bench's twelve runs passed, and so did coverage (lines 100%, branches 99.7% in signoff-7) and the mutant draws. Every RTL change since states in its commit message the report, review finding or failing test that calls for it. Route-10 missed setup at ss by 1.598 ns in one loop through the merger's search, the pop and the word queue head's gate enables; the merger's pipeline was changed for it after its own review (CH-1 in the design review, commit fd07a01): the head loads only from the ring, the search state and the last-event flag are registers, and the latency grows from 10 to 11 cycles. Placement and routing reports then called for five more changes, each with its run named in its commit: one read-slot copy per ring slice (5c3dd29, place-15), the current sample with a slot mask and a one-hot winner (7a42f98, place-16), sample prefixes in doubling steps (29bff6c, place-17), the current sample's request select in kept groups (768adeb, place-18) and the M2 stall's lane-map compare registered a cycle ahead (4077e0f, signoff-12). Three more followed from place-19 and route-13: a read-slot copy for every 16 bits of the ring's mux and the load's sample prefix kept step by step (da76cd4, place-19), the merger's 64-slot prefix kept step by step (140a40b, place-19), and the winner's slot and timer point taken in four groups of 16 slots (ba6e15b, route-13), for which an equivalence proof against 140a40b passed. The bench's twelve runs, coverage and the mutant draws pass on each; the bench gained search words for the new logic (e2bb664).
 
 ## Open items
 
@@ -82,7 +82,7 @@ The flow finishes the route stage's database, which ends with a repair on the ro
 - SRAM clock pins: on route-12 u_microcode1's clk0 arrived 0.830 ns before the clk_acq mean at ss (budget 0.5 ns). With e799a78's delay stages route-14 passes the project's clock check (worst 0.162 ns).
 - Placement parasitics understate the merger's and the head load's paths by 1.2 to 1.6 ns against the placement's own global route (place-20: -0.180 ns after the place stage's repair, -1.783 ns on its global route), so the place stage's repair stops short, and the tree and global route stages carry the rest.
 - Synthesis maps prefix reductions into ripples of two-input gates under its delay target; only kept intermediate wires stop it, and a kept chain of or2 gates can be slower than the ripple it replaces (route-13).
-- The global route stage puts a buffer in front of each SRAM input driven from over 100 um away (186 inputs on route-12), and, since abefaa4, beside each SRAM output whose loads lie over 100 um away (45 outputs on route-13). route-12, without the output buffers, has no capacitance miss (worst 23.9 fF against 27.56 fF).
+- The global route stage puts a buffer in front of each SRAM input driven from over 100 um away (186 inputs on route-12), and, since abefaa4, beside each SRAM output whose loads lie over 100 um away (45 outputs on route-13, 33 on route-14). route-12, without the output buffers, has no capacitance miss (worst 23.9 fF against 27.56 fF).
 - The ECO stage (`route_eco`) reads the routed database in a new session, where the router cannot route only the changed nets (DRT-1231 beside kept wires, even with no cell changed: runs/route-repair-1.rst), so it routes every net again; it stays off the way to `finish`.
 - The route stage's repair round repairs no slew: repair_design's buffers, judged on wire-load models, came out slow on long routes in route-repair-1. route-12 has no net over 1.2 ns, and 481 nets over the B stepping's 0.8 ns (499 on route-11, 825 on route-10).
 - Global routing at placement stopped once on GRT-0229 (an edge usage of 65,535) in its third round; the stage now routes again with the rounds before the failing one, so place-12's placement report rests on two rounds.
