@@ -46,6 +46,8 @@ module sdt_event_merge #(
   logic [15:0]   open_samples;
   logic [15:0]   many_samples;
   logic          last_event;
+  logic          sample_load;
+  logic [15:0]   sample_next;
 
   logic [63:0]   current_requests;
   logic          current_many;
@@ -95,13 +97,47 @@ module sdt_event_merge #(
   // The select is formed in four groups of four samples, kept through
   // synthesis, since a single 16-way select was mapped as one chain of
   // AOI gates, about 4 ns at ss.
+
+  // current sample and its copies for the request select, one for each half
+  // of each group of four samples
+  assign sample_load = head_load | (select & ~current_many);
+  assign sample_next = head_load ? load_first_sample : next_sample;
+
+  for (genvar copy = 0; copy < 8; copy++) begin : g_sample
+    logic [3:0] bits;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bits <= 4'd0;
+      end else if (sample_load) begin
+        bits <= sample_next[4*(copy/2) +: 4];
+      end
+    end
+  end
+
+  // Each half of a group's select (slots 0 to 31, lanes 0 to 15, and slots
+  // 32 to 63) takes its four samples from a copy of current_sample of its
+  // own, kept through synthesis, so that no sample bit drives its 64 select
+  // gates through a tree of buffers, and current_sample itself drives only
+  // the winner's sample and levels (signoff-14: all six endpoints that missed
+  // setup at ss start at current_sample).
   for (genvar group = 0; group < 4; group++) begin : g_select
     (* keep *) logic [63:0] requests;
+    logic [3:0] low;
+    logic [3:0] high;
 
-    assign requests = ({64{current_sample[4*group]}} & head_requests[64*(4*group) +: 64]) |
-                      ({64{current_sample[4*group + 1]}} & head_requests[64*(4*group + 1) +: 64]) |
-                      ({64{current_sample[4*group + 2]}} & head_requests[64*(4*group + 2) +: 64]) |
-                      ({64{current_sample[4*group + 3]}} & head_requests[64*(4*group + 3) +: 64]);
+    assign low = g_sample[2*group].bits;
+    assign high = g_sample[2*group + 1].bits;
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic [3:0] sample;
+
+      assign sample = half ? high : low;
+      assign requests[32*half +: 32] = ({32{sample[0]}} & head_requests[64*(4*group) + 32*half +: 32]) |
+                                       ({32{sample[1]}} & head_requests[64*(4*group + 1) + 32*half +: 32]) |
+                                       ({32{sample[2]}} & head_requests[64*(4*group + 2) + 32*half +: 32]) |
+                                       ({32{sample[3]}} & head_requests[64*(4*group + 3) + 32*half +: 32]);
+    end
   end
 
   assign current_requests = (g_select[0].requests | g_select[1].requests | g_select[2].requests | g_select[3].requests) &
@@ -185,12 +221,18 @@ module sdt_event_merge #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_sample <= 16'd0;
+    end else if (sample_load) begin
+      current_sample <= sample_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       current_mask <= 64'd0;
       open_samples <= 16'd0;
       many_samples <= 16'd0;
       last_event <= 1'b0;
     end else if (head_load) begin
-      current_sample <= load_first_sample;
       current_mask <= '1;
       open_samples <= load_open_samples;
       many_samples <= load_many_samples;
@@ -199,7 +241,6 @@ module sdt_event_merge #(
       if (current_many) begin
         current_mask <= current_below;
       end else begin
-        current_sample <= next_sample;
         current_mask <= '1;
         open_samples <= open_samples & ~next_sample;
       end
