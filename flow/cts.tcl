@@ -588,22 +588,23 @@ puts "cts: $cut leaf nets cut after the moves, $added leaf buffers added"
 
 # port registers toward the mean
 # Sign-off holds the registers on port paths to 0.5 ns of the mean arrival of
-# all registers. On place-14 the west capture registers came up to 0.49 ns
-# late at ss, behind branches loaded with the clock gates' wires, and the
-# trigger unit's output registers 0.31 ns early. A free leaf net whose port
-# registers are on average more than port_guard late moves its leaf buffer
-# onto the branch net whose arrival brings them to the mean, with new wire
-# counted at 1 ps/um. An early one gets a clkbuf_8 in front of its leaf
-# buffer, about 0.2 ns at ss, since the branch nets near it all arrive
-# earlier than the leaf nets. Leaf nets are no taps here, since another
-# buffer's wire on them would slow their registers' edges.
-# Each move also speeds up the branch that the buffer leaves. Moving every
-# such leaf at once swung the worst offset between 0.3 and 0.6 ns from round
-# to round, so only the farthest leaf of each branch moves in a round, and
-# the offsets are measured again in each of port_rounds rounds, the last of
-# which only measures. Idle tree buffers go first in each round: removed
-# after the last round, 45 of them left west capture registers 0.63 ns early
-# where the rounds had measured no leaf beyond 0.45 ns.
+# all registers. The port registers leave the leaf nets that they share with
+# other registers and get leaf buffers of their own, cut into pieces of at
+# most piece_registers within piece_span um as above, each at first on the
+# input net of the leaf buffer that drove its first register, so that the
+# tree's arrivals are kept. A port leaf whose registers are on average more
+# than port_guard late then moves its buffer onto the branch net whose
+# arrival brings them to the mean, with new wire counted at 1 ps/um; an early
+# one gets a clkbuf_8 in front of its buffer, about 0.2 ns at ss. The
+# offsets are measured again in each of port_rounds rounds, the last of which
+# only measures, and a branch net takes at most one moved buffer in a round.
+# Since the port leaves drive port registers alone (679 of about 30,000), a
+# move changes no other register's arrival but through the branch it leaves
+# or joins, and barely moves the mean.
+# The tree stage of e799a78 moved whole leaf nets instead, each with its
+# other registers, one per branch in a round; on route-14 its eight rounds
+# ended with leaf nets 0.488 ns off the mean (the west capture registers,
+# u_edge.word_samples, late) and sign-off found 0.545 ns.
 # Scan ports are left out, since sign-off times them only in shift mode,
 # where both clocks run at 40 ns and the allowance is 1.2 ns.
 set port_guard 0.15e-9
@@ -614,14 +615,60 @@ foreach inst [concat \
   [get_fanin -to [get_ports {trg_* fld_* reg_ack reg_rdata* reg_error}] -startpoints_only -only_cells]] {
   dict set port_registers [get_full_name $inst] 1
 }
-set idle 0
+set port_leaves {}
+set port_leaf_count 0
+set port_free 0
+dict for {clock root} $clock_roots {
+  set points {}
+  foreach inst [registers_below $root] {
+    if {![dict exists $port_registers [sta_name $inst]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    set leaf [driver_of [$iterm getNet]]
+    if {$leaf eq "" || ![is_clock_buffer $leaf]} {
+      continue
+    }
+    lappend points [list {*}[location_of $iterm] $iterm $leaf]
+  }
+  incr port_free [llength $points]
+  dict set port_leaves $clock {}
+  if {[llength $points] == 0} {
+    continue
+  }
+  foreach part [pieces $points] {
+    set leaf [lindex $part 0 3]
+    set master [$leaf getMaster]
+    incr port_leaf_count
+    set buffer [odb::dbInst_create $block $master port_leaf_$port_leaf_count]
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    set net [odb::dbNet_create $block port_leaf_${port_leaf_count}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach point $part {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set center_x [expr {[tcl::mathop::+ {*}[lmap point $part {lindex $point 0}]] / double([llength $part])}]
+    set center_y [expr {[tcl::mathop::+ {*}[lmap point $part {lindex $point 1}]] / double([llength $part])}]
+    $buffer setLocation [expr {round($center_x - [$master getWidth] / 2.0)}] \
+      [expr {round($center_y - [$master getHeight] / 2.0)}]
+    $buffer setPlacementStatus PLACED
+    dict lappend port_leaves $clock $buffer
+  }
+}
+puts "cts: $port_free of [dict size $port_registers] port registers on $port_leaf_count leaf buffers of their own\
+ ([expr {[dict size $port_registers] - $port_free}] below clock gates or on no leaf buffer, left in place)"
+
+set idle [remove_idle_buffers [dict values $clock_roots]]
 for {set round 1} {$round <= $port_rounds} {incr round} {
-  incr idle [remove_idle_buffers [dict values $clock_roots]]
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  set farthest {}
   set moves {}
+  set delays {}
   set worst 0.0
+  set worst_leaf 0.0
   dict for {clock root} $clock_roots {
     set below [tree_below $root]
     set mean [mean_arrival [concat [registers_below $root] [gated_registers $root]]]
@@ -635,57 +682,57 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
         lappend taps $tap
       }
     }
-    foreach net [dict keys $leaves] {
-      set driver [driver_of $net]
-      if {$driver eq "" || ![is_clock_buffer $driver]} {
-        continue
-      }
-      set ports {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [dict exists $port_registers [sta_name [$iterm getInst]]]} {
-          lappend ports [$iterm getInst]
+    foreach buffer [dict get $port_leaves $clock] {
+      set times {}
+      foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend times [slow_arrival [pin_name $iterm]]
         }
       }
-      if {[llength $ports] == 0} {
-        continue
+      foreach time $times {
+        set worst [expr {max($worst, abs($time - $mean))}]
       }
-      set offset [expr {[mean_arrival $ports] - $mean}]
-      set worst [expr {max($worst, abs($offset))}]
-      set pin [$driver findITerm A]
-      set parent [$pin getNet]
-      if {abs($offset) > $port_guard && \
-          (![dict exists $farthest $parent] || abs($offset) > abs([lindex [dict get $farthest $parent] 1]))} {
-        dict set farthest $parent [list $pin $offset $taps]
+      set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+      set worst_leaf [expr {max($worst_leaf, abs($offset))}]
+      set pin [$buffer findITerm A]
+      if {$offset > $port_guard} {
+        lappend moves [list $offset $pin $taps [expr {[slow_arrival [pin_name $pin]] - $offset}]]
+      } elseif {$offset < -$port_guard} {
+        lappend delays $pin
       }
-    }
-  }
-  set delays {}
-  dict for {parent record} $farthest {
-    lassign $record pin offset taps
-    if {$offset < 0} {
-      lappend delays $pin
-    } else {
-      lappend moves $pin $taps [expr {[slow_arrival [pin_name $pin]] - $offset}]
     }
   }
   if {[llength $moves] + [llength $delays] == 0 || $round == $port_rounds} {
-    puts [format "cts: port round %d, leaf nets up to %.3f ns off the mean" $round [expr {$worst * 1e9}]]
+    puts [format "cts: port round %d, registers up to %.3f ns off the mean, leaves up to %.3f ns" \
+      $round [expr {$worst * 1e9}] [expr {$worst_leaf * 1e9}]]
     break
   }
-  puts [format "cts: port round %d, leaf nets up to %.3f ns off the mean, %d leaf buffers moved, %d delayed" \
-    $round [expr {$worst * 1e9}] [expr {[llength $moves] / 3}] [llength $delays]]
+  puts [format "cts: port round %d, registers up to %.3f ns off the mean, leaves up to %.3f ns, %d leaf buffers moved, %d delayed" \
+    $round [expr {$worst * 1e9}] [expr {$worst_leaf * 1e9}] [llength $moves] [llength $delays]]
   unset_dont_use $clock_buffers
   foreach pin $delays {
     set leaf [$pin getInst]
     lassign [$leaf getLocation] x y
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [sta::find_pin [pin_name $pin]] \
-      -buffer_name [sta_name $leaf]_delay -net_name [sta_name $leaf]_delay_net \
+      -buffer_name [sta_name $leaf]_delay_$round -net_name [sta_name $leaf]_delay_${round}_net \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
   set_dont_use $clock_buffers
-  foreach {pin taps target} $moves {
-    attach $pin $taps $target 1.0e-12
+  # the latest leaves choose first; a branch net chosen in this round is
+  # offered to no other leaf
+  set taken {}
+  foreach move [lsort -real -decreasing -index 0 $moves] {
+    lassign $move offset pin taps target
+    set free {}
+    foreach tap $taps {
+      if {![dict exists $taken [lindex $tap 0]]} {
+        lappend free $tap
+      }
+    }
+    attach $pin $free $target 1.0e-12
+    dict set taken [$pin getNet] 1
   }
+  incr idle [remove_idle_buffers [dict values $clock_roots]]
 }
 puts "cts: $idle idle tree buffers removed"
 
