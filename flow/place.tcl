@@ -26,21 +26,22 @@ foreach {layer adjustment} $grt_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 # The global router can stop in a round against overflow with an edge usage
-# of 65,535 (GRT-0229, a count below zero; seen in round 3 of 30 on the
-# placement with the configuration macro at the west region's east end). The
-# route is then made again with the rounds that came before the failing one,
-# and the report says so.
+# of 65,535 (a count below zero): GRT-0229 on a vertical edge, seen in round 3
+# of 30 on the placement with the configuration macro at the west region's
+# east end, and GRT-0228 on a horizontal one, seen in round 4 on the
+# placement of faf992b, where the stage failed. The route is then made again
+# with the rounds that came before the failing one, and the report says so.
 set grt_rounds $grt_iterations
 while {[catch {tee -file $reports/place_congestion.txt -quiet \
     [list global_route -congestion_iterations $grt_rounds -congestion_report_file $reports/place_congestion.rpt \
       -allow_congestion -verbose]} message]} {
   set failed {}
-  regexp {Start extra iteration (\d+)/\d+[^\[]*\[ERROR GRT-0229\]} [read [open $reports/place_congestion.txt]] match failed
-  if {![string match *GRT-0229* $message] || $failed eq "" || $failed > $grt_rounds} {
+  regexp {Start extra iteration (\d+)/\d+[^\[]*\[ERROR GRT-022[89]\]} [read [open $reports/place_congestion.txt]] match failed
+  if {![regexp {GRT-022[89]} $message] || $failed eq "" || $failed > $grt_rounds} {
     error $message
   }
   set grt_rounds [expr {$failed - 1}]
-  puts "place: global route stopped on GRT-0229 in round $failed; routed again with $grt_rounds rounds"
+  puts "place: global route stopped on [lindex [regexp -inline {GRT-022[89]} $message] 0] in round $failed; routed again with $grt_rounds rounds"
   file copy -force $reports/place_congestion.txt $reports/place_congestion_failed.txt
 }
 set report [open $reports/place_congestion.txt a]
