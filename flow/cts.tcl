@@ -595,10 +595,14 @@ puts "cts: $cut leaf nets cut after the moves, $added leaf buffers added"
 # tree's arrivals are kept. A port leaf whose registers are on average more
 # than port_guard late then moves its buffer onto the branch net whose
 # arrival brings them to the mean, with new wire counted at 1 ps/um; an early
-# one gets a clkbuf_8 in front of its buffer, about 0.2 ns at ss. The
-# offsets are measured again in each of port_rounds rounds, the last of which
-# only measures, and a branch net takes at most one moved buffer in a round.
-# Since the port leaves drive port registers alone (679 of about 30,000), a
+# one gets clkbuf_8 stages in front of its buffer, about 0.2 ns each at ss,
+# one for each port_stage_delay of its offset and at most port_stages_max in
+# a round. The offsets are measured again in each of port_rounds rounds, the
+# last of which only measures, and a branch net takes at most one moved
+# buffer in a round. The first round's moves overshoot: on the placement of
+# 77a87ee they left leaves up to 1.31 ns early, and with one stage a round
+# the eight rounds ended at 0.170 ns.
+# Since the port leaves drive port registers alone (758 of about 30,000), a
 # move changes no other register's arrival but through the branch it leaves
 # or joins, and barely moves the mean.
 # The tree stage of e799a78 moved whole leaf nets instead, each with its
@@ -609,6 +613,8 @@ puts "cts: $cut leaf nets cut after the moves, $added leaf buffers added"
 # where both clocks run at 40 ns and the allowance is 1.2 ns.
 set port_guard 0.15e-9
 set port_rounds 8
+set port_stage_delay 0.2e-9
+set port_stages_max 4
 set port_registers {}
 foreach inst [concat \
   [get_fanout -from [get_ports {smp_* reg_req reg_write reg_addr* reg_wdata*}] -endpoints_only -only_cells] \
@@ -698,7 +704,7 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
       if {$offset > $port_guard} {
         lappend moves [list $offset $pin $taps [expr {[slow_arrival [pin_name $pin]] - $offset}]]
       } elseif {$offset < -$port_guard} {
-        lappend delays $pin
+        lappend delays $pin [expr {min($port_stages_max, max(1, round(-$offset / $port_stage_delay)))}]
       }
     }
   }
@@ -708,14 +714,16 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
     break
   }
   puts [format "cts: port round %d, registers up to %.3f ns off the mean, leaves up to %.3f ns, %d leaf buffers moved, %d delayed" \
-    $round [expr {$worst * 1e9}] [expr {$worst_leaf * 1e9}] [llength $moves] [llength $delays]]
+    $round [expr {$worst * 1e9}] [expr {$worst_leaf * 1e9}] [llength $moves] [expr {[llength $delays] / 2}]]
   unset_dont_use $clock_buffers
-  foreach pin $delays {
+  foreach {pin stages} $delays {
     set leaf [$pin getInst]
     lassign [$leaf getLocation] x y
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [sta::find_pin [pin_name $pin]] \
-      -buffer_name [sta_name $leaf]_delay_$round -net_name [sta_name $leaf]_delay_${round}_net \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [sta::find_pin [pin_name $pin]] \
+        -buffer_name [sta_name $leaf]_delay_${round}_$stage -net_name [sta_name $leaf]_delay_${round}_${stage}_net \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
   }
   set_dont_use $clock_buffers
   # the latest leaves choose first; a branch net chosen in this round is
