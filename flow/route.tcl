@@ -19,9 +19,6 @@ read_db $out/grouted.odb
 load_layers
 load_dont_use
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(SDT_SDC)
-set_propagated_clock [all_clocks]
 
 set hold_margin $::env(SDT_HOLD_MARGIN)
 set slew_margin $::env(SDT_SLEW_MARGIN)
@@ -95,7 +92,25 @@ proc extract_corners {name} {
   foreach corner $rcx_corners {
     read_spef -corner $corner $out/${name}_$corner.spef
   }
+  # The constraints are read once, on the first extraction: the port budgets
+  # count from the register nearest the mean clock arrival, which the SDC
+  # picks when it is read, and without parasitics it picks on cell delays
+  # alone (eco-b-4, read that way, held a scan input path at +22 ps at ff
+  # that sign-off found at -9 ps). The parasitics are read once more after
+  # it, since a load that the SDC sets after them is not timed until they
+  # are read again.
+  global constraints_read
+  if {!$constraints_read} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDT_SDC)
+    set_propagated_clock [all_clocks]
+    foreach corner $rcx_corners {
+      read_spef -corner $corner $out/${name}_$corner.spef
+    }
+    set constraints_read 1
+  }
 }
+set constraints_read 0
 extract_corners routed_first
 set timing $reports/routed_timing.txt
 file delete $timing
