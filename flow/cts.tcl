@@ -667,6 +667,21 @@ dict for {clock root} $clock_roots {
 puts "cts: $port_free of [dict size $port_registers] port registers on $port_leaf_count leaf buffers of their own\
  ([expr {[dict size $port_registers] - $port_free}] below clock gates or on no leaf buffer, left in place)"
 
+# A net that reaches a macro clock pin is no tap here: the next step puts
+# delay stages in front of an early SRAM clock pin's buffer, which would delay
+# a port leaf on that buffer's net too (the tree stage of da04de0 on the
+# placement of faf992b: port_leaf_37 joined u_engine.u_config's clk0 buffer
+# net in the rounds, which ended at 0.144 ns, and the pin's three delay
+# stages took its registers to 0.717 ns late).
+proc drives_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set idle [remove_idle_buffers [dict values $clock_roots]]
 for {set round 1} {$round <= $port_rounds} {incr round} {
   estimate_parasitics -placement
@@ -684,7 +699,8 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
     }
     set taps {}
     foreach tap [tree_taps $root] {
-      if {![dict exists $leaves [lindex $tap 0]]} {
+      set net [lindex $tap 0]
+      if {![dict exists $leaves $net] && ![drives_macro $net]} {
         lappend taps $tap
       }
     }
@@ -748,9 +764,11 @@ puts "cts: $idle idle tree buffers removed"
 # Where every tap near an SRAM clock pin arrives early, the pin gets clkbuf_8
 # stages in front of its own buffer, about 0.2 ns each at ss, until it lies
 # within macro_guard of the registers' mean (route-12: u_microcode1 clk0 was
-# 0.44 ns early after the tree and 0.83 ns at sign-off, against 0.5 ns).
+# 0.44 ns early after the tree and 0.83 ns at sign-off, against 0.5 ns). On
+# the placement of faf992b four stages left u_engine.u_config's clk0 0.323 ns
+# early, so up to six are put in.
 set macro_guard 0.15e-9
-set macro_stages_max 4
+set macro_stages_max 6
 set macro_delays 0
 estimate_parasitics -placement
 sta::worst_slack_cmd max
