@@ -26,6 +26,16 @@ load_layers
 load_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read, so it is read after the parasitics;
+# they are read once more after it, since a load that the SDC sets after them
+# is not timed until they are read again. Read before the parasitics, the SDC
+# picked another register on eco-b-4, and a scan input path that the stage
+# held at +22 ps at ff missed by 9 ps at sign-off. The clock tree is frozen,
+# so the register stays near the mean through the rounds.
+foreach corner $corners {
+  read_spef -corner $corner $start/routed_$corner.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDT_SDC)
 set_propagated_clock [all_clocks]
@@ -44,6 +54,7 @@ set diode_cell sky130_fd_sc_hd__diode_2
 set route_iterations 12
 set route_attempts 10
 set eco_rounds $::env(SDT_ECO_ROUNDS)
+set setup_iterations 300
 
 proc timing_summary {label} {
   global corners
@@ -548,21 +559,29 @@ proc reroute {} {
   global_route -end_incremental -allow_congestion
   global_connect
   route_again
-  # Jumpers first, since each diode is an instance that the ECO touches:
-  # after the first full route of eco-b-2, diodes alone took 738 cells for
-  # 214 nets.
-  if {[check_antennas] > 0} {
-    repair_antennas $diode_cell -jumper_only -allow_congestion
-    route_again
-  }
-  # Two diode rounds, the second with a margin on the ratio: on eco-b-3 one
-  # round a reroute left 16 nets over the ratio at sign-off.
-  foreach margin {0 20} {
-    if {[check_antennas] == 0} break
+}
+
+# Antenna repair after the last round, by diodes, each pass followed by a
+# route: the first on the nets over the ratio, the later ones on every net
+# within a margin of it. The jumper mode inserted none after any round of
+# eco-b-2 to eco-b-4, and each route after a round's jumper and diode passes
+# was undone by the next round's full reroute. On eco-b-4 the second pass,
+# with a 20% margin, left 5 nets over the ratio at sign-off.
+proc repair_antenna_passes {} {
+  global diode_cell
+  set passes 0
+  foreach margin {0 20 30} {
+    set found [check_antennas]
+    puts "eco: antenna pass [expr {$passes + 1}], $found nets over the ratio"
+    if {$found == 0} {
+      break
+    }
     repair_antennas $diode_cell -iterations 1 -ratio_margin $margin -allow_congestion
     global_connect
     route_again
+    incr passes
   }
+  return $passes
 }
 
 # extraction in a session of its own, as the route stage does it
@@ -574,6 +593,8 @@ proc extract {name} {
   foreach corner $corners {
     read_spef -corner $corner $out/${name}_$corner.spef
   }
+  global last_extraction
+  set last_extraction $name
 }
 
 # rounds
@@ -589,6 +610,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set round_start [snapshot]
   global_route -start_incremental
   set unsized [resize_slow]
+  # Setup by sizes and pin swaps only, before the resized cells are
+  # legalised: on eco-b-4 the rounds' reroutes took setup at ss from A's
+  # -0.299 ns to -0.459 ns on the merger's paths.
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup -sequence "sizeup,swap" -max_iterations $setup_iterations -verbose
+  unset_case_analysis [get_ports {scan_en test_mode}]
   set reverted [place_resized $round_start]
   split_slow [dict merge $unsized [dict filter $reverted script {name net} {expr {[net_slew $net] > $slew_target}}]]
   set heavy [heavy_nets]
@@ -603,6 +630,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract eco_round_$round
   tee -file $timing -append -quiet [list timing_summary "round $round routed"]
   incr rounds
+}
+if {[repair_antenna_passes] > 0} {
+  extract eco_antenna
+  tee -file $timing -append -quiet [list timing_summary "antenna passes routed"]
 }
 check_antennas -report_file $reports/eco_antennas.txt
 
@@ -629,7 +660,7 @@ write_verilog -remove_cells $physical $out/final.v
 save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/final.png
 
 foreach corner $corners {
-  file copy -force $out/eco_round_${rounds}_$corner.spef $out/final_$corner.spef
+  file copy -force $out/${last_extraction}_$corner.spef $out/final_$corner.spef
 }
 tee -file $timing -append -quiet [list timing_summary "B database"]
 lassign [setup_figures] setup_wns setup_tns

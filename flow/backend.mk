@@ -117,11 +117,14 @@ handoff-%: finish
 # its own constraints (60 ps of hold uncertainty, 0.8 ns of transition). Slow
 # nets are repaired to ECO_SLEW_MARGIN percent under the limit, since the
 # routed wires of resized drivers' nets change a little, and hold to
-# ECO_HOLD_MARGIN over the B stepping's uncertainty.
+# ECO_HOLD_MARGIN over the B stepping's uncertainty. Each round routes every
+# net once; the antenna passes follow the last round. eco-b-4 ended its three
+# rounds with 11 nets over the limit (114 pins at sign-off), so a fourth round
+# may run.
 B_OUT ?= $(OUT)_b
 ECO_SLEW_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 0.02
-ECO_ROUNDS ?= 3
+ECO_ROUNDS ?= 4
 B_SDC := eco/sdt_b_func.sdc eco/sdt_b_shift.sdc eco/sdt_b_flow.sdc
 B_SPEF := $(foreach corner,$(CORNER_NAMES),$(B_OUT)/final_$(corner).spef)
 
