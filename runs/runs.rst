@@ -580,3 +580,23 @@ with a 10% derate and are estimates.
      - LVS clean, router checker clean, no antenna net
      - 950,423
      - Fourteenth whole sign-off run: route-14, the winner in four groups
+   * - place-23, route-15, signoff-15
+     - 77a87ee (ba6e15b RTL; tree stage of f7c431f, route stage of 62f74ee)
+     - whole sign-off run from an empty build folder on a new machine, both modes, three corners, seven threads
+     - -0.305 (ss)
+     - sign-off's sum -0.88 over 5 endpoints
+     - +0.271 at ss, +0.109 at tt, +0.047 at ff
+     - 0
+     - DRC clean, LVS clean, router checker clean, no antenna net
+     - 952,975
+     - Fifteenth whole sign-off run: route-15, the tree stage's port leaves
+   * - place-24
+     - faf992b (tree stage of dc856b9)
+     - placement, tree and global route, seven threads, beside route-15; route stage not finished when recorded
+     - -0.276 (ss, global route after repair)
+     - -120.3 (global route after repair, flow constraints)
+     - +0.270 at ss (global route)
+     - 0
+     - not routed
+     - not recorded
+     - Place-24: the merger's sample copies, and the tree stage's port leaves

@@ -2,32 +2,32 @@
 
 `sdt_top` is the serial-bus decode trigger of the Antlion acquisition ASIC: one flat hard block in the sky130 high-density cells (sky130hd) with seven SRAM macros, clocked at 78.125 MHz. It takes 32 logic lanes at 16 samples per clock, turns lane transitions and asynchronous bit sample points into time-ordered events, decodes I2C, SPI, UART, LIN and CAN FD in a microcoded bit engine over 128 contexts at one event per cycle, compares every completed field against a bank of 16 masked comparators, and sends decoded-field and trigger records east. The design is described in the specification and the interface document under `doc/`.
 
-![Routed sdt_top, run route-14 (signoff-14)](runs/signoff-14.png)
+![Routed sdt_top, run route-15 (signoff-15)](runs/signoff-15.png)
 
-The block is not signed off. The last whole sign-off run is signoff-14 (runs/signoff-14.rst) on route-14: the RTL of commit ba6e15b (the winner's slot and timer point in four groups of 16 slots, with da76cd4 and 140a40b before it) and the tree stage of e799a78, built from an empty build folder by `make route`, `make handoff` and `make signoff-run SIGNOFF_ARGS=--record` at seven threads, with each project check run after it; `runs/signoff.csv` holds its figures. Setup at ss misses by 0.129 ns on 6 endpoints (0.38 ns in all), all in the merger from u_merge.current_sample, and the port registers' clock skew at ss is 0.545 ns against 0.5 ns; each stands in `signoff/pending`. 27 checks pass, among them routing, DRC, LVS, antenna, electrical, IR drop and hold at every corner, and so do all eight project checks. signoff-13 (runs/signoff-13.rst) on route-12, commit 092b4d9 with the floorplan's corrected core height, is the run before it: 27 checks pass, setup misses by 0.299 ns and the project's clock check fails on one SRAM clock pin. The figures come from the bench of the RTL (CI) and from the runs named beside them.
+The block is not signed off. The last whole sign-off run is signoff-15 (runs/signoff-15.rst) on route-15: the RTL of commit ba6e15b (as on route-14), the tree stage of f7c431f, which gives the port registers leaf buffers of their own, and the route stage of 62f74ee, which reads its constraints on its first extraction, built from an empty build folder by `make place`, `make route`, `make handoff` and `make signoff-run SIGNOFF_ARGS=--record` at seven threads, with each project check run after it; `runs/signoff.csv` holds its figures. Setup at ss misses by 0.305 ns on 5 endpoints (0.88 ns in all): the merger's paths from u_merge.current_sample and two clock gate enables of the word queue's ring; it stands in `signoff/pending`. The port registers' clock skew at ss is 0.329 ns, within the 0.5 ns allowed (0.545 ns on route-14). 27 checks pass, among them routing, DRC, LVS, antenna, electrical, IR drop and hold at every corner; the clocks check failed only on its pending row, which named a miss that no longer occurs and is removed. All eight project checks pass. signoff-14 (runs/signoff-14.rst) on route-14 is the run before it: setup missed by 0.129 ns and port skew by 0.045 ns. The merger's change of faf992b (copies of current_sample) is placed as place-24 (runs/place-24.rst), whose global route misses by 0.276 ns after its repair; it has not been routed and signed off. The figures come from the bench of the RTL (CI) and from the runs named beside them.
 
 The B stepping is route-12 with the hold and transition ECO of `eco/b_stepping.tcl`. Its last sign-off run is signoff-b-3 (runs/eco-b-4.rst) on eco-b-4, `make eco-gds THREADS=8` in signoff-13's build folder with the stage script of 58cc3c7 (three rounds, a second diode round with a 20% ratio margin): 26 checks pass, among them equivalence with the A netlist (scan included), the frozen ports, logic, clock tree, pins and outline, routing, DRC, LVS, clocks, IR drop and the share of instances touched (2.15% by the sign-off's count). It is not signed off: setup at ss misses by 0.459 ns (0.16 ns more than A), one scan input path misses hold at ff by 9 ps with 60 ps of uncertainty, 114 pins at ss are over 0.8 ns (481 nets on A) and 5 nets break the antenna rule (16 on eco-b-3). signoff-b-2 (runs/eco-b-3.rst) is the run before it, on route-10.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | -0.129 ns routed (6 endpoints in the merger, from current_sample) | signoff-14 |
-| clk_acq setup at tt_025C_1v80 | WNS >= 0 | +3.47 ns | signoff-14 |
-| hold at ss, tt and ff, 40 ps uncertainty | >= 0 | +258 ps at ss, +83 ps at tt, +44 ps at ff | signoff-14 |
-| clk_reg 25 MHz, asynchronous | met | met after routing | signoff-14 |
+| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | -0.305 ns routed (5 endpoints: the merger from current_sample, the word queue's ring gate enables) | signoff-15 |
+| clk_acq setup at tt_025C_1v80 | WNS >= 0 | +3.57 ns | signoff-15 |
+| hold at ss, tt and ff, 40 ps uncertainty | >= 0 | +271 ps at ss, +109 ps at tt, +47 ps at ff | signoff-15 |
+| clk_reg 25 MHz, asynchronous | met | met after routing | signoff-15 |
 | throughput | 1,000 events per kcycle | 1,000 | bench workload |
 | latency, sample word to trigger | at most 12 cycles | 11 | bench workload |
-| utilization | 46% | 45.0% routed (window 44 to 48%) | signoff-14 |
-| outline | about 2:1, long side west to east | 3,470 x 1,654 um (2.10:1) | signoff-14 |
-| global route overflow | 0 | 0 after the repair rounds | route-14 |
-| router violations | 0 | 0 | route-14 |
-| sign-off DRC, LVS | clean | clean; LVS clean | signoff-14 |
-| max transition on signal nets | 1.2 ns | none over (worst 0.996 ns) | signoff-14 |
-| max capacitance | Liberty limits | none over (worst 21.9 fF, u_microcode0 dout0[2], against 27.56 fF) | signoff-14 |
-| antenna | none | none | signoff-14 |
-| port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.545 ns (211 of 679 over), 91 ps (none of 14,771 pins over); route-12: 0.367 ns | signoff-14 |
-| hold buffers | under 8% of cell area | 2.13% | signoff-14 |
-| static IR drop | under 2% per rail | 0.54% (estimate: SRAM power as the requirements assume) | signoff-14 |
-| B-stepping misses on A | under 3% of instances | 459 against 2,370 (459 nets over 0.8 ns, no hold endpoint) | signoff-14 |
+| utilization | 46% | 45.1% routed (window 44 to 48%) | signoff-15 |
+| outline | about 2:1, long side west to east | 3,470 x 1,654 um (2.10:1) | signoff-15 |
+| global route overflow | 0 | 0 after the repair rounds | route-15 |
+| router violations | 0 | 0 | route-15 |
+| sign-off DRC, LVS | clean | clean; LVS clean | signoff-15 |
+| max transition on signal nets | 1.2 ns | none over (worst 1.107 ns) | signoff-15 |
+| max capacitance | Liberty limits | none over (worst 22.65 fF, u_config dout1[0], against 27.56 fF) | signoff-15 |
+| antenna | none | none | signoff-15 |
+| port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.329 ns (none of 678 over), 89 ps (none of 14,771 pins over); route-14: 0.545 ns | signoff-15 |
+| hold buffers | under 8% of cell area | 1.98% | signoff-15 |
+| static IR drop | under 2% per rail | 0.54% (estimate: SRAM power as the requirements assume) | signoff-15 |
+| B-stepping misses on A | under 3% of instances | 541 against 2,377 (541 nets over 0.8 ns, no hold endpoint) | signoff-15 |
 | B: hold at ss, tt and ff, 60 ps uncertainty | >= 0 | +144 ps at ss, +28 ps at tt, -9 ps at ff (one scan input path) | signoff-b-3 |
 | B: max transition on signal nets | 0.8 ns | 114 pins over at ss (worst 1.233 ns), none at tt or ff | signoff-b-3 |
 | B: setup at ss | A's slack kept (WNS and TNS zero) | -0.459 ns, TNS -0.95 ns (A on route-12: -0.299, -0.84) | signoff-b-3 |
@@ -36,7 +36,7 @@ The B stepping is route-12 with the hold and transition ECO of `eco/b_stepping.t
 | B: equivalence with the A netlist, frozen items | proven, unchanged | proven; ports, logic, clock tree, pins, outline unchanged | signoff-b-3 |
 | B: antenna, DRC, LVS | none, clean | 5 nets; DRC clean, LVS clean | signoff-b-3 |
 | B: hold buffers | under 8% of cell area | 1.11% | signoff-b-3 (project check) |
-| cells | about 36,000 (estimate) | 63,562 in the flat netlist | signoff-14 |
+| cells | about 36,000 (estimate) | 59,826 by sign-off's count (buffers and ties aside; 72,000 planned in the locked limits) | signoff-15 |
 
 Figures through the SRAM macros rest on their typical-only Liberty with a 10% derate and are estimates.
 
@@ -50,11 +50,11 @@ Figures through the SRAM macros rest on their typical-only Liberty with a 10% de
 bash .ci/run
 ```
 
-It checks that the committed vectors are what the model writes, runs `signoff run signoff/sdt.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement (`make gplace`: synthesis, floorplan, power grid, scan replacement, global placement, chain stitching and legalization), then `signoff run signoff/sdt.toml --early` and `signoff run signoff/sdt_b.toml --early` on that database and the floorplan check, and ends with a line `N passed, N failed`. A run at three threads on commit 854f375 took about 12 minutes: 407 s to global placement with the function checks beside it, then 105 s and 123 s for the two early runs and 56 s for the floorplan check.
+It checks that the committed vectors are what the model writes, runs `signoff run signoff/sdt.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement (`make gplace`: synthesis, floorplan, power grid, scan replacement, global placement, chain stitching and legalization), then `signoff run signoff/sdt.toml --early` and `signoff run signoff/sdt_b.toml --early` on that database and the floorplan check, and ends with a line `N passed, N failed`. A run at three threads on commit faf992b, on a new machine beside two flow runs, took about 23 minutes: 741 s to global placement with the function checks beside it, then 176 s and 228 s for the two early runs and 174 s for the floorplan check.
 
 ## Building
 
-`make gplace`, `make place`, `make cts`, `make groute`, `make route`, `make route_eco`, `make gds` and `make handoff` build into `build/sdt/` (build/ may be a link to a cache folder). `groute` is the global route with antenna repair and the repair at global route (`GLOBAL_REPAIR=0` leaves the repair out), `route` the detailed route from its database followed by a repair on the routed wires in the router's own session (extraction at ss, tt and ff, setup repair in functional mode by resizing and pin swaps, `POST_SETUP_MOVES` of them, 300 by default, hold repair at all three corners, legalisation of the changed cells beside locked ones and an incremental route, with a second hold round while a hold miss is left; every extraction runs `flow/extract.tcl` in a session of its own, since extraction drops the router's patches from the database it reads), and `route_eco` the repair of the routed database in a new session against the route stage's extraction at all three corners: abutting cells that break npc.2 are parted (pairs and padding from `make npc-pairs`, which writes `flow/npc_padding.tcl` from the cell library's GDS), slew, capacitance, setup and hold are repaired, the changed cells are legalised beside locked ones, and every net is routed again along its guide, with two antenna rounds. `ECO_CLOCK_EDITS=1` adds clock edits before the repair (a clock buffer in front of early port registers and of registers whose data input misses setup, and long register leaf nets cut in pieces); `ECO_REROUTE_ALL=0` routes again only the nets whose pins changed, those of abutting cells and those with extended wires. `route_eco` is not on the way to `finish`, which fills the route stage's database: with the clock edits it made setup and hold worse on signoff-8 (runs/signoff-8.rst), and a new session cannot route only the changed nets (runs/route-eco-4.rst, runs/route-repair-1.rst). Each stage is redone when the content of its inputs, or its command, changes; the thread count is part of the command, so keep `THREADS` fixed. `make signoff` builds the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, constraints), runs the whole sign-off and every project check, and fails if any of them fails. `ROUTE_PASSES` (twelve by default) bounds the detailed router and `ANTENNA_ROUTE_PASSES` (twelve) its round after the last antenna repair, and `SIGNOFF_ARGS=--record` has the sign-off run write its figures to `runs/signoff.csv`. `make eco` runs the B-stepping ECO (`eco/b_stepping.tcl`, described in the specification's B-stepping section) on `build/sdt/final.odb` into `build/sdt_b/` against the B constraints `eco/sdt_b_func.sdc`, `eco/sdt_b_shift.sdc` and `eco/sdt_b_flow.sdc` (the A constraints with 60 ps of hold uncertainty and a 0.8 ns transition limit); `ECO_SLEW_MARGIN` (5%) and `ECO_HOLD_MARGIN` (0.02 ns) set its repair targets and `ECO_ROUNDS` (3) its most rounds, and `build/sdt_b/reports/eco_report.txt` lists the instances added, resized and moved and the hold-buffer share. `make eco-gds` streams its GDS, and `make signoff` also runs `signoff run signoff/sdt_b.toml` and the hold-buffer share of the B database. `make trial-route` routes the globally placed database globally, without repair, to judge floorplan and placement settings in minutes (runs/floorplan-trials.rst). `python3 model/gen_vectors.py --out tb/vectors` regenerates the bench vectors.
+`make gplace`, `make place`, `make cts`, `make groute`, `make route`, `make route_eco`, `make gds` and `make handoff` build into `build/sdt/` (build/ may be a link to a cache folder). `groute` is the global route with antenna repair and the repair at global route (`GLOBAL_REPAIR=0` leaves the repair out), `route` the detailed route from its database followed by a repair on the routed wires in the router's own session (extraction at ss, tt and ff, setup repair in functional mode by resizing and pin swaps, `POST_SETUP_MOVES` of them, 300 by default, hold repair at all three corners, legalisation of the changed cells beside locked ones and an incremental route, with a second hold round while a hold miss is left; every extraction runs `flow/extract.tcl` in a session of its own, since extraction drops the router's patches from the database it reads), and `route_eco` the repair of the routed database in a new session against the route stage's extraction at all three corners: abutting cells that break npc.2 are parted (pairs and padding from `make npc-pairs`, which writes `flow/npc_padding.tcl` from the cell library's GDS), slew, capacitance, setup and hold are repaired, the changed cells are legalised beside locked ones, and every net is routed again along its guide, with two antenna rounds. `ECO_CLOCK_EDITS=1` adds clock edits before the repair (a clock buffer in front of early port registers and of registers whose data input misses setup, and long register leaf nets cut in pieces); `ECO_REROUTE_ALL=0` routes again only the nets whose pins changed, those of abutting cells and those with extended wires. `route_eco` is not on the way to `finish`, which fills the route stage's database: with the clock edits it made setup and hold worse on signoff-8 (runs/signoff-8.rst), and a new session cannot route only the changed nets (runs/route-eco-4.rst, runs/route-repair-1.rst). Each stage is redone when the content of its inputs, or its command, changes; the thread count is part of the command, so keep `THREADS` fixed. `make signoff` builds the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, constraints), runs the whole sign-off and every project check, and fails if any of them fails. `ROUTE_PASSES` (twelve by default) bounds the detailed router and `ANTENNA_ROUTE_PASSES` (twelve) its round after the last antenna repair, and `SIGNOFF_ARGS=--record` has the sign-off run write its figures to `runs/signoff.csv`. `make eco` runs the B-stepping ECO (`eco/b_stepping.tcl`, described in the specification's B-stepping section) on `build/sdt/final.odb` into `build/sdt_b/` against the B constraints `eco/sdt_b_func.sdc`, `eco/sdt_b_shift.sdc` and `eco/sdt_b_flow.sdc` (the A constraints with 60 ps of hold uncertainty and a 0.8 ns transition limit); `ECO_SLEW_MARGIN` (5%) and `ECO_HOLD_MARGIN` (0.02 ns) set its repair targets and `ECO_ROUNDS` (4) its most rounds (each round repairs slew, setup by sizes and pin swaps, and hold, and routes every net once; diode passes against the antenna rule follow the last round), and `build/sdt_b/reports/eco_report.txt` lists the instances added, resized and moved and the hold-buffer share. `make eco-gds` streams its GDS, and `make signoff` also runs `signoff run signoff/sdt_b.toml` and the hold-buffer share of the B database. `make trial-route` routes the globally placed database globally, without repair, to judge floorplan and placement settings in minutes (runs/floorplan-trials.rst). `python3 model/gen_vectors.py --out tb/vectors` regenerates the bench vectors.
 
 | folder | contents |
 |---|---|
@@ -71,22 +71,22 @@ It checks that the committed vectors are what the model writes, runs `signoff ru
 
 ## RTL freeze
 
-The RTL was frozen at commit ef08d6a, with its function complete: the bench's twelve runs passed, and so did coverage (lines 100%, branches 99.7% in signoff-7) and the mutant draws. Every RTL change since states in its commit message the report, review finding or failing test that calls for it. Route-10 missed setup at ss by 1.598 ns in one loop through the merger's search, the pop and the word queue head's gate enables; the merger's pipeline was changed for it after its own review (CH-1 in the design review, commit fd07a01): the head loads only from the ring, the search state and the last-event flag are registers, and the latency grows from 10 to 11 cycles. Placement and routing reports then called for five more changes, each with its run named in its commit: one read-slot copy per ring slice (5c3dd29, place-15), the current sample with a slot mask and a one-hot winner (7a42f98, place-16), sample prefixes in doubling steps (29bff6c, place-17), the current sample's request select in kept groups (768adeb, place-18) and the M2 stall's lane-map compare registered a cycle ahead (4077e0f, signoff-12). Three more followed from place-19 and route-13: a read-slot copy for every 16 bits of the ring's mux and the load's sample prefix kept step by step (da76cd4, place-19), the merger's 64-slot prefix kept step by step (140a40b, place-19), and the winner's slot and timer point taken in four groups of 16 slots (ba6e15b, route-13), for which an equivalence proof against 140a40b passed. The bench's twelve runs, coverage and the mutant draws pass on each; the bench gained search words for the new logic (e2bb664).
+The RTL was frozen at commit ef08d6a, with its function complete: the bench's twelve runs passed, and so did coverage (lines 100%, branches 99.7% in signoff-7) and the mutant draws. Every RTL change since states in its commit message the report, review finding or failing test that calls for it. Route-10 missed setup at ss by 1.598 ns in one loop through the merger's search, the pop and the word queue head's gate enables; the merger's pipeline was changed for it after its own review (CH-1 in the design review, commit fd07a01): the head loads only from the ring, the search state and the last-event flag are registers, and the latency grows from 10 to 11 cycles. Placement and routing reports then called for five more changes, each with its run named in its commit: one read-slot copy per ring slice (5c3dd29, place-15), the current sample with a slot mask and a one-hot winner (7a42f98, place-16), sample prefixes in doubling steps (29bff6c, place-17), the current sample's request select in kept groups (768adeb, place-18) and the M2 stall's lane-map compare registered a cycle ahead (4077e0f, signoff-12). Three more followed from place-19 and route-13: a read-slot copy for every 16 bits of the ring's mux and the load's sample prefix kept step by step (da76cd4, place-19), the merger's 64-slot prefix kept step by step (140a40b, place-19), and the winner's slot and timer point taken in four groups of 16 slots (ba6e15b, route-13), for which an equivalence proof against 140a40b passed. The bench's twelve runs, coverage and the mutant draws pass on each; the bench gained search words for the new logic (e2bb664). signoff-14 then called for copies of the merger's current sample for its request select, one for each half of each group of four samples (faf992b), since all six endpoints that missed setup started at u_merge.current_sample; a Yosys equivalence run proved the merger equal to that of 77a87ee, and the bench, coverage and mutant draws pass.
 
 ## Open items
 
-The flow finishes the route stage's database, which ends with a repair on the routed wires (e092e9b, 1549d3d). Its last whole sign-off run is signoff-14 (runs/signoff-14.rst) on route-14; signoff-13 (runs/signoff-13.rst) on route-12 is the run before it, and the B stepping's ECO was last run on route-12.
+The flow finishes the route stage's database, which ends with a repair on the routed wires (e092e9b, 1549d3d). Its last whole sign-off run is signoff-15 (runs/signoff-15.rst) on route-15; signoff-14 (runs/signoff-14.rst) on route-14 is the run before it, and the B stepping's ECO was last run on route-12.
 
-- Setup at ss: route-14 misses by 0.129 ns on 6 endpoints (0.38 ns in all), all from u_merge.current_sample: the winner's timer point and kind (m1_point, m1_kind) and the loop back into current_sample. route-12 (4077e0f RTL) missed by 0.299 ns on the loop and m1_point, route-13 (140a40b) by 0.771 ns on m1_point alone; ba6e15b's grouped winner took route-14 to -0.129 ns.
-- Port skew at ss on route-14: 0.545 ns against 0.5 ns, 211 of 679 port registers over, the west capture registers (u_edge.word_samples) late; the tree stage's port rounds already ended at 0.488 ns with placement parasitics, where route-12's ended at 0.264 ns.
-- SRAM clock pins: on route-12 u_microcode1's clk0 arrived 0.830 ns before the clk_acq mean at ss (budget 0.5 ns). With e799a78's delay stages route-14 passes the project's clock check (worst 0.162 ns).
+- Setup at ss: route-15 misses by 0.305 ns on 5 endpoints (0.88 ns in all): u_merge.m1_point and m1_kind and the loop into current_sample, each from u_merge.current_sample, and two clock gate enables of the word queue's ring slice 2 from u_edge.word_valid. route-14, with the same RTL, missed by 0.129 ns on the merger alone, route-12 (4077e0f RTL) by 0.299 ns and route-13 (140a40b) by 0.771 ns. faf992b gives the request select copies of current_sample; its placement, place-24, misses by 0.276 ns at global route after repair (u_microcode1 addr0[4], m1_point[4] -0.24 ns, lane timers), against -0.079 ns for route-15's, so no gain has been shown yet.
+- Port skew at ss: route-14 missed by 0.045 ns (0.545 ns, the west capture registers late). Since f7c431f the tree stage gives the port registers leaf buffers of their own and moves them toward the mean in rounds, and route-15 passes at 0.329 ns. The first tree stage of that kind on place-24 (da04de0) put a port leaf on an SRAM clock pin's buffer net, which the SRAM delay stages then delayed by 0.5 ns; dc856b9 keeps such nets out of the rounds (runs/place-24.rst).
+- SRAM clock pins: on route-12 u_microcode1's clk0 arrived 0.830 ns before the clk_acq mean at ss (budget 0.5 ns). With e799a78's delay stages route-14 passes the project's clock check (worst 0.162 ns), and so does route-15 (worst 0.120 ns).
 - Placement parasitics understate the merger's and the head load's paths by 1.2 to 1.6 ns against the placement's own global route (place-20: -0.180 ns after the place stage's repair, -1.783 ns on its global route), so the place stage's repair stops short, and the tree and global route stages carry the rest.
 - Synthesis maps prefix reductions into ripples of two-input gates under its delay target; only kept intermediate wires stop it, and a kept chain of or2 gates can be slower than the ripple it replaces (route-13).
 - The global route stage puts a buffer in front of each SRAM input driven from over 100 um away (186 inputs on route-12), and, since abefaa4, beside each SRAM output whose loads lie over 100 um away (45 outputs on route-13, 33 on route-14). route-12, without the output buffers, has no capacitance miss (worst 23.9 fF against 27.56 fF).
 - The ECO stage (`route_eco`) reads the routed database in a new session, where the router cannot route only the changed nets (DRT-1231 beside kept wires, even with no cell changed: runs/route-repair-1.rst), so it routes every net again; it stays off the way to `finish`.
-- The route stage's repair round repairs no slew: repair_design's buffers, judged on wire-load models, came out slow on long routes in route-repair-1. route-12 has no net over 1.2 ns, and 481 nets over the B stepping's 0.8 ns (499 on route-11, 825 on route-10).
-- Global routing at placement stopped once on GRT-0229 (an edge usage of 65,535) in its third round; the stage now routes again with the rounds before the failing one, so place-12's placement report rests on two rounds.
-- B stepping (signoff-b-3 on eco-b-4, on route-12): 114 pins stay over 0.8 ns at ss where the stage's own extraction counted 11 nets, 5 nets break the antenna rule, one scan input path misses hold at ff by 9 ps, and setup lost 0.16 ns to the rounds' reroutes. A new session cannot route only the nets that the ECO changed (runs/eco-b-1.rst), so every net is routed again along its guide in each round, which breaks the antenna rule on 33 to 97 nets each time; the antenna repair's jumper mode inserted none after detailed routing, and the second diode round with a 20% margin put in 1,274 diodes in its first round. A check of the slow nets on a final extraction after the last reroute, buffers along a long net's routed path, and hold repair against the sign-off constraints' input paths are the next steps.
+- The route stage's repair round repairs no slew: repair_design's buffers, judged on wire-load models, came out slow on long routes in route-repair-1. route-15 has no net over 1.2 ns, and 541 nets over the B stepping's 0.8 ns (459 on route-14, 481 on route-12, 825 on route-10).
+- Global routing at placement stopped on GRT-0229 (a vertical edge usage of 65,535) in its third round on place-12, and on GRT-0228 (a horizontal one) in its fourth on place-24, where the stage failed; since 4e457e6 the stage routes again with the rounds before the failing one on either error, so those placement reports rest on two and three rounds.
+- B stepping (signoff-b-3 on eco-b-4, on route-12): 114 pins stay over 0.8 ns at ss where the stage's own extraction counted 11 nets (the stage counts nets, sign-off pins; not compared net by net), 5 nets break the antenna rule, one scan input path misses hold at ff by 9 ps, and setup lost 0.16 ns to the rounds' reroutes. A new session cannot route only the nets that the ECO changed (runs/eco-b-1.rst), so every net is routed again along its guide in each round, which breaks the antenna rule on 33 to 97 nets each time; the antenna repair's jumper mode inserted none after detailed routing. e4cffa5 changes the stage for each of these: the constraints are read after the parasitics, so that the port budgets count from a register at the mean arrival with wire delay, setup is repaired by sizes and pin swaps in each round, the diode passes (0, 20 and 30% margins) follow the last round, and up to four rounds run. That stage script has not been run; the B stepping has not been built on route-15.
 - Two mutants survive the draws: flops without reset whose reset value reaches no output (`u_reg_if.in_flight`, `u_comparators.hit_op_write`).
 - test_mode bypasses the two reset synchronizers only, not the synchronous-reset synchronizer or the register interface's toggle-clear synchronizer (see the specification).
 - The locked limit plans 72,000 cells where the requirements estimate about 36,000. The project keeps the locked figure and lists the difference in `signoff/pending`.
