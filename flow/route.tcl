@@ -208,8 +208,16 @@ proc repair_routed {round setup_moves} {
   return $changed
 }
 
-# A second round repairs hold alone where the first round's route left a
-# miss (route-7: one endpoint at -17 ps at ff after the first round).
+# Further rounds run while setup at the slow corner in functional mode or
+# hold at any corner is missed on the last extraction, at most three rounds
+# in all. A round repairs setup only where setup is missed; one that repairs
+# hold alone follows a hold miss left by the last route (route-7: one
+# endpoint at -17 ps at ff after the first round). Setup rounds were added
+# after route-15: its first round reached -0.182 ns before the round's
+# reroute and -0.305 ns after it, and the B-stepping ECO's sizing on that
+# database's own extraction took the same paths from -0.177 ns to +0.005 ns
+# with ten cell changes. A round that leaves setup no better than the round
+# before it ends the rounds, unless hold is missed.
 proc hold_missed {} {
   global corners
   foreach corner $corners {
@@ -219,14 +227,30 @@ proc hold_missed {} {
   }
   return 0
 }
+proc functional_setup {} {
+  global slow_corner
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set slack [sta::worst_slack_scene [sta::find_scene $slow_corner] max]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  return $slack
+}
+set max_repair_rounds 3
 set repair_rounds 1
 repair_routed 1 $post_setup_moves
 extract_corners routed
-if {[hold_missed]} {
-  tee -file $timing -append -quiet [list timing_summary "round 1 routed"]
-  repair_routed 2 0
+set setup_slack [functional_setup]
+puts "route: after round 1, functional setup at $slow_corner [sta::format_time $setup_slack 3] ns"
+while {$repair_rounds < $max_repair_rounds && ($setup_slack < 0.0 || [hold_missed])} {
+  tee -file $timing -append -quiet [list timing_summary "round $repair_rounds routed"]
   incr repair_rounds
+  repair_routed $repair_rounds [expr {$setup_slack < 0.0 ? $post_setup_moves : 0}]
   extract_corners routed
+  set last_slack $setup_slack
+  set setup_slack [functional_setup]
+  puts "route: after round $repair_rounds, functional setup at $slow_corner [sta::format_time $setup_slack 3] ns"
+  if {$setup_slack < 0.0 && $setup_slack <= $last_slack && ![hold_missed]} {
+    break
+  }
 }
 check_antennas -report_file $reports/route_antennas.txt
 tee -file $timing -append -quiet [list timing_summary "routed, after repair"]
