@@ -600,3 +600,13 @@ with a 10% derate and are estimates.
      - not routed
      - not recorded
      - Place-24: the merger's sample copies, and the tree stage's port leaves
+   * - route-16, signoff-16
+     - 1aca38e (faf992b RTL, tree stage of dc856b9, route stage of 1aca38e)
+     - route stage with three repair rounds on place-24, handoff and whole sign-off run, both modes, three corners, seven threads, beside the B ECO on route-15
+     - -0.029 (ss)
+     - sign-off's sum -0.029 over 1 endpoint
+     - +0.309 at ss, +0.078 at tt, +0.019 at ff
+     - 0
+     - DRC clean, LVS clean, router checker clean, no antenna net
+     - 968,659
+     - Sixteenth whole sign-off run: route-16, three repair rounds

@@ -2,32 +2,32 @@
 
 `sdt_top` is the serial-bus decode trigger of the Antlion acquisition ASIC: one flat hard block in the sky130 high-density cells (sky130hd) with seven SRAM macros, clocked at 78.125 MHz. It takes 32 logic lanes at 16 samples per clock, turns lane transitions and asynchronous bit sample points into time-ordered events, decodes I2C, SPI, UART, LIN and CAN FD in a microcoded bit engine over 128 contexts at one event per cycle, compares every completed field against a bank of 16 masked comparators, and sends decoded-field and trigger records east. The design is described in the specification and the interface document under `doc/`.
 
-![Routed sdt_top, run route-15 (signoff-15)](runs/signoff-15.png)
+![Routed sdt_top, run route-16 (signoff-16)](runs/signoff-16.png)
 
-The block is not signed off. The last whole sign-off run is signoff-15 (runs/signoff-15.rst) on route-15: the RTL of commit ba6e15b (as on route-14), the tree stage of f7c431f, which gives the port registers leaf buffers of their own, and the route stage of 62f74ee, which reads its constraints on its first extraction, built from an empty build folder by `make place`, `make route`, `make handoff` and `make signoff-run SIGNOFF_ARGS=--record` at seven threads, with each project check run after it; `runs/signoff.csv` holds its figures. Setup at ss misses by 0.305 ns on 5 endpoints (0.88 ns in all): the merger's paths from u_merge.current_sample and two clock gate enables of the word queue's ring; it stands in `signoff/pending`. The port registers' clock skew at ss is 0.329 ns, within the 0.5 ns allowed (0.545 ns on route-14). 27 checks pass, among them routing, DRC, LVS, antenna, electrical, IR drop and hold at every corner; the clocks check failed only on its pending row, which named a miss that no longer occurs and is removed. All eight project checks pass. signoff-14 (runs/signoff-14.rst) on route-14 is the run before it: setup missed by 0.129 ns and port skew by 0.045 ns. The merger's change of faf992b (copies of current_sample) is placed as place-24 (runs/place-24.rst), whose global route misses by 0.276 ns after its repair; it has not been routed and signed off. The figures come from the bench of the RTL (CI) and from the runs named beside them.
+The block is not signed off. The last whole sign-off run is signoff-16 (runs/signoff-16.rst) on route-16: the RTL of faf992b (copies of u_merge.current_sample for the request select), the tree stage of dc856b9 and the route stage of 1aca38e, which runs up to three repair rounds on the routed wires with setup sizing in each, built by `make route`, `make handoff` and `make signoff-run SIGNOFF_ARGS=--record` at seven threads on place-24, with each project check run after it; `runs/signoff.csv` holds its figures. Setup at ss misses by 0.029 ns on 1 of 30,109 endpoints (a lane timer's data_point[0] from u_reg_if.request_addr[12]); two nets made slow by the global route stage's repair break the 1.2 ns transition and the capacitance limits (20 pins, worst 2.049 ns); both stand in `signoff/pending`. 26 checks pass, among them routing, DRC, LVS, antenna, IR drop and hold at every corner; the clocks check failed only on a pending row (sdt:clocks) that the run's working tree still held and that the repository no longer has. All eight project checks pass. signoff-15 (runs/signoff-15.rst) on route-15 is the run before it: setup missed by 0.305 ns on the merger and the word queue's clock gate enables, none of which fails on route-16. The figures come from the bench of the RTL (CI) and from the runs named beside them.
 
 The B stepping is route-12 with the hold and transition ECO of `eco/b_stepping.tcl`. Its last sign-off run is signoff-b-3 (runs/eco-b-4.rst) on eco-b-4, `make eco-gds THREADS=8` in signoff-13's build folder with the stage script of 58cc3c7 (three rounds, a second diode round with a 20% ratio margin): 26 checks pass, among them equivalence with the A netlist (scan included), the frozen ports, logic, clock tree, pins and outline, routing, DRC, LVS, clocks, IR drop and the share of instances touched (2.15% by the sign-off's count). It is not signed off: setup at ss misses by 0.459 ns (0.16 ns more than A), one scan input path misses hold at ff by 9 ps with 60 ps of uncertainty, 114 pins at ss are over 0.8 ns (481 nets on A) and 5 nets break the antenna rule (16 on eco-b-3). signoff-b-2 (runs/eco-b-3.rst) is the run before it, on route-10.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | -0.305 ns routed (5 endpoints: the merger from current_sample, the word queue's ring gate enables) | signoff-15 |
-| clk_acq setup at tt_025C_1v80 | WNS >= 0 | +3.57 ns | signoff-15 |
-| hold at ss, tt and ff, 40 ps uncertainty | >= 0 | +271 ps at ss, +109 ps at tt, +47 ps at ff | signoff-15 |
-| clk_reg 25 MHz, asynchronous | met | met after routing | signoff-15 |
+| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | -0.029 ns routed (1 endpoint: u_edge.g_lane[28].u_timer.data_point[0]) | signoff-16 |
+| clk_acq setup at tt_025C_1v80 | WNS >= 0 | +3.47 ns | signoff-16 |
+| hold at ss, tt and ff, 40 ps uncertainty | >= 0 | +309 ps at ss, +78 ps at tt, +19 ps at ff | signoff-16 |
+| clk_reg 25 MHz, asynchronous | met | met after routing | signoff-16 |
 | throughput | 1,000 events per kcycle | 1,000 | bench workload |
 | latency, sample word to trigger | at most 12 cycles | 11 | bench workload |
-| utilization | 46% | 45.1% routed (window 44 to 48%) | signoff-15 |
-| outline | about 2:1, long side west to east | 3,470 x 1,654 um (2.10:1) | signoff-15 |
-| global route overflow | 0 | 0 after the repair rounds | route-15 |
-| router violations | 0 | 0 | route-15 |
-| sign-off DRC, LVS | clean | clean; LVS clean | signoff-15 |
-| max transition on signal nets | 1.2 ns | none over (worst 1.107 ns) | signoff-15 |
-| max capacitance | Liberty limits | none over (worst 22.65 fF, u_config dout1[0], against 27.56 fF) | signoff-15 |
-| antenna | none | none | signoff-15 |
-| port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.329 ns (none of 678 over), 89 ps (none of 14,771 pins over); route-14: 0.545 ns | signoff-15 |
-| hold buffers | under 8% of cell area | 1.98% | signoff-15 |
-| static IR drop | under 2% per rail | 0.54% (estimate: SRAM power as the requirements assume) | signoff-15 |
-| B-stepping misses on A | under 3% of instances | 541 against 2,377 (541 nets over 0.8 ns, no hold endpoint) | signoff-15 |
+| utilization | 46% | 45.3% routed (window 44 to 48%) | signoff-16 |
+| outline | about 2:1, long side west to east | 3,470 x 1,654 um (2.10:1) | signoff-16 |
+| global route overflow | 0 | 0 after the repair rounds | route-16 |
+| router violations | 0 | 0 | route-16 |
+| sign-off DRC, LVS | clean | clean; LVS clean | signoff-16 |
+| max transition on signal nets | 1.2 ns | 20 pins over on two nets (worst 2.049 ns, _87918_/A1); route-15: none | signoff-16 |
+| max capacitance | Liberty limits | 2 pins over (_87645_/X 268.7 fF against 198.7 fF, _88679_/Y 166.7 fF against 149.2 fF); route-15: none | signoff-16 |
+| antenna | none | none | signoff-16 |
+| port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.480 ns (none of 679 over; u_trigger.op_done_rdata[31] late), 92 ps (none of 14,787 pins over); route-15: 0.329 ns | signoff-16 |
+| hold buffers | under 8% of cell area | 3.68% | signoff-16 |
+| static IR drop | under 2% per rail | 0.54% (estimate: SRAM power as the requirements assume) | signoff-16 |
+| B-stepping misses on A | under 3% of instances | 527 against 2,426 (526 nets over 0.8 ns, 1 hold endpoint) | signoff-16 |
 | B: hold at ss, tt and ff, 60 ps uncertainty | >= 0 | +144 ps at ss, +28 ps at tt, -9 ps at ff (one scan input path) | signoff-b-3 |
 | B: max transition on signal nets | 0.8 ns | 114 pins over at ss (worst 1.233 ns), none at tt or ff | signoff-b-3 |
 | B: setup at ss | A's slack kept (WNS and TNS zero) | -0.459 ns, TNS -0.95 ns (A on route-12: -0.299, -0.84) | signoff-b-3 |
@@ -36,7 +36,7 @@ The B stepping is route-12 with the hold and transition ECO of `eco/b_stepping.t
 | B: equivalence with the A netlist, frozen items | proven, unchanged | proven; ports, logic, clock tree, pins, outline unchanged | signoff-b-3 |
 | B: antenna, DRC, LVS | none, clean | 5 nets; DRC clean, LVS clean | signoff-b-3 |
 | B: hold buffers | under 8% of cell area | 1.11% | signoff-b-3 (project check) |
-| cells | about 36,000 (estimate) | 59,826 by sign-off's count (buffers and ties aside; 72,000 planned in the locked limits) | signoff-15 |
+| cells | about 36,000 (estimate) | 60,154 by sign-off's count (buffers and ties aside; 72,000 planned in the locked limits) | signoff-16 |
 
 Figures through the SRAM macros rest on their typical-only Liberty with a 10% derate and are estimates.
 
@@ -75,16 +75,16 @@ The RTL was frozen at commit ef08d6a, with its function complete: the bench's tw
 
 ## Open items
 
-The flow finishes the route stage's database, which ends with a repair on the routed wires (e092e9b, 1549d3d). Its last whole sign-off run is signoff-15 (runs/signoff-15.rst) on route-15; signoff-14 (runs/signoff-14.rst) on route-14 is the run before it, and the B stepping's ECO was last run on route-12.
+The flow finishes the route stage's database, which ends with a repair on the routed wires (e092e9b, 1549d3d). Its last whole sign-off run is signoff-16 (runs/signoff-16.rst) on route-16; signoff-15 (runs/signoff-15.rst) on route-15 is the run before it, and the B stepping's ECO was last run to sign-off on route-12.
 
-- Setup at ss: route-15 misses by 0.305 ns on 5 endpoints (0.88 ns in all): u_merge.m1_point and m1_kind and the loop into current_sample, each from u_merge.current_sample, and two clock gate enables of the word queue's ring slice 2 from u_edge.word_valid. route-14, with the same RTL, missed by 0.129 ns on the merger alone, route-12 (4077e0f RTL) by 0.299 ns and route-13 (140a40b) by 0.771 ns. faf992b gives the request select copies of current_sample; its placement, place-24, misses by 0.276 ns at global route after repair (u_microcode1 addr0[4], m1_point[4] -0.24 ns, lane timers), against -0.079 ns for route-15's, so no gain has been shown yet.
+- Setup at ss: route-16 misses by 0.029 ns on one endpoint, u_edge.g_lane[28].u_timer.data_point[0] from u_reg_if.request_addr[12]. Its route stage's three repair rounds (1aca38e) took functional setup from -0.338 ns after round 1 to -0.071 and -0.029 ns; each round's reroute lost 0.04 to 0.09 ns, and round 3's sizing stopped at +0.01 ns before its reroute, since it repairs to zero slack. route-15 (the RTL before faf992b, one round) missed by 0.305 ns on u_merge.m1_point and m1_kind from current_sample and on two clock gate enables of the word queue from u_edge.word_valid; none of those fails on route-16. On route-15 u_edge.word_valid reaches its 308 sinks through up to 12 buffers, seven of them from synthesis (ABC's buffering, which the place stage keeps); a probe of the place stage's repair_design without those buffers did not finish in this session.
 - Port skew at ss: route-14 missed by 0.045 ns (0.545 ns, the west capture registers late). Since f7c431f the tree stage gives the port registers leaf buffers of their own and moves them toward the mean in rounds, and route-15 passes at 0.329 ns. The first tree stage of that kind on place-24 (da04de0) put a port leaf on an SRAM clock pin's buffer net, which the SRAM delay stages then delayed by 0.5 ns; dc856b9 keeps such nets out of the rounds (runs/place-24.rst).
 - SRAM clock pins: on route-12 u_microcode1's clk0 arrived 0.830 ns before the clk_acq mean at ss (budget 0.5 ns). With e799a78's delay stages route-14 passes the project's clock check (worst 0.162 ns), and so does route-15 (worst 0.120 ns).
 - Placement parasitics understate the merger's and the head load's paths by 1.2 to 1.6 ns against the placement's own global route (place-20: -0.180 ns after the place stage's repair, -1.783 ns on its global route), so the place stage's repair stops short, and the tree and global route stages carry the rest.
 - Synthesis maps prefix reductions into ripples of two-input gates under its delay target; only kept intermediate wires stop it, and a kept chain of or2 gates can be slower than the ripple it replaces (route-13).
 - The global route stage puts a buffer in front of each SRAM input driven from over 100 um away (186 inputs on route-12), and, since abefaa4, beside each SRAM output whose loads lie over 100 um away (45 outputs on route-13, 33 on route-14). route-12, without the output buffers, has no capacitance miss (worst 23.9 fF against 27.56 fF).
 - The ECO stage (`route_eco`) reads the routed database in a new session, where the router cannot route only the changed nets (DRT-1231 beside kept wires, even with no cell changed: runs/route-repair-1.rst), so it routes every net again; it stays off the way to `finish`.
-- The route stage's repair round repairs no slew: repair_design's buffers, judged on wire-load models, came out slow on long routes in route-repair-1. route-15 has no net over 1.2 ns, and 541 nets over the B stepping's 0.8 ns (459 on route-14, 481 on route-12, 825 on route-10).
+- Slew at 1.2 ns: route-16 breaks it on two nets (20 pins, worst 2.049 ns at ss, and their drivers' capacitance limits), which the global route stage's repair made slow: it sized up their sinks and routed them again incrementally, with no slew repair after it. The route stage's repair round repairs no slew: repair_design's buffers, judged on wire-load models, came out slow on long routes in route-repair-1. route-15 had no net over 1.2 ns; route-16 has 526 nets over the B stepping's 0.8 ns and route-15 541 (459 on route-14, 481 on route-12, 825 on route-10).
 - Global routing at placement stopped on GRT-0229 (a vertical edge usage of 65,535) in its third round on place-12, and on GRT-0228 (a horizontal one) in its fourth on place-24, where the stage failed; since 4e457e6 the stage routes again with the rounds before the failing one on either error, so those placement reports rest on two and three rounds.
 - B stepping (signoff-b-3 on eco-b-4, on route-12): 114 pins stay over 0.8 ns at ss where the stage's own extraction counted 11 nets (the stage counts nets, sign-off pins; not compared net by net), 5 nets break the antenna rule, one scan input path misses hold at ff by 9 ps, and setup lost 0.16 ns to the rounds' reroutes. A new session cannot route only the nets that the ECO changed (runs/eco-b-1.rst), so every net is routed again along its guide in each round, which breaks the antenna rule on 33 to 97 nets each time; the antenna repair's jumper mode inserted none after detailed routing. e4cffa5 changes the stage for each of these: the constraints are read after the parasitics, so that the port budgets count from a register at the mean arrival with wire delay, setup is repaired by sizes and pin swaps in each round, the diode passes (0, 20 and 30% margins) follow the last round, and up to four rounds run. That stage script has not been run; the B stepping has not been built on route-15.
 - Two mutants survive the draws: flops without reset whose reset value reaches no output (`u_reg_if.in_flight`, `u_comparators.hit_op_write`).
