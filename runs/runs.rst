@@ -610,3 +610,13 @@ with a 10% derate and are estimates.
      - DRC clean, LVS clean, router checker clean, no antenna net
      - 968,659
      - Sixteenth whole sign-off run: route-16, three repair rounds
+   * - eco-b-5, signoff-b-4
+     - e4cffa5 stage script on route-15 (77a87ee, tree of f7c431f, route of 62f74ee)
+     - B-stepping ECO on route-15 (four rounds, three diode passes) and its sign-off run, both modes, three corners, seven threads
+     - -0.137 (ss)
+     - sign-off's sum -0.137 over 1 endpoint
+     - passes with 60 ps at every corner in both modes (+0.020 ns worst)
+     - none
+     - sign-off DRC clean, LVS clean, router checker clean, 26 antenna nets; frozen clock tree fails (4 buffers moved)
+     - 969,637
+     - B-stepping ECO on route-15 and its sign-off run

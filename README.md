@@ -6,7 +6,7 @@
 
 The block is not signed off. The last whole sign-off run is signoff-16 (runs/signoff-16.rst) on route-16: the RTL of faf992b (copies of u_merge.current_sample for the request select), the tree stage of dc856b9 and the route stage of 1aca38e, which runs up to three repair rounds on the routed wires with setup sizing in each, built by `make route`, `make handoff` and `make signoff-run SIGNOFF_ARGS=--record` at seven threads on place-24, with each project check run after it; `runs/signoff.csv` holds its figures. Setup at ss misses by 0.029 ns on 1 of 30,109 endpoints (a lane timer's data_point[0] from u_reg_if.request_addr[12]); two nets made slow by the global route stage's repair break the 1.2 ns transition and the capacitance limits (20 pins, worst 2.049 ns); both stand in `signoff/pending`. 26 checks pass, among them routing, DRC, LVS, antenna, IR drop and hold at every corner; the clocks check failed only on a pending row (sdt:clocks) that the run's working tree still held and that the repository no longer has. All eight project checks pass. signoff-15 (runs/signoff-15.rst) on route-15 is the run before it: setup missed by 0.305 ns on the merger and the word queue's clock gate enables, none of which fails on route-16. The figures come from the bench of the RTL (CI) and from the runs named beside them.
 
-The B stepping is route-12 with the hold and transition ECO of `eco/b_stepping.tcl`. Its last sign-off run is signoff-b-3 (runs/eco-b-4.rst) on eco-b-4, `make eco-gds THREADS=8` in signoff-13's build folder with the stage script of 58cc3c7 (three rounds, a second diode round with a 20% ratio margin): 26 checks pass, among them equivalence with the A netlist (scan included), the frozen ports, logic, clock tree, pins and outline, routing, DRC, LVS, clocks, IR drop and the share of instances touched (2.15% by the sign-off's count). It is not signed off: setup at ss misses by 0.459 ns (0.16 ns more than A), one scan input path misses hold at ff by 9 ps with 60 ps of uncertainty, 114 pins at ss are over 0.8 ns (481 nets on A) and 5 nets break the antenna rule (16 on eco-b-3). signoff-b-2 (runs/eco-b-3.rst) is the run before it, on route-10.
+The B stepping is route-15 with the hold and transition ECO of `eco/b_stepping.tcl`. Its last sign-off run is signoff-b-4 (runs/eco-b-5.rst) on eco-b-5, `make eco-gds THREADS=7` in signoff-15's build folder with the stage script of e4cffa5 (four rounds with setup sizing, three diode passes after them): 26 checks pass, among them equivalence with the A netlist, routing, DRC, LVS, clocks, IR drop, hold at every corner with 60 ps and the share of instances touched (2.51% by the sign-off's count). It is not signed off: setup at ss misses by 0.137 ns on one merger endpoint (A on route-15: 0.305 ns), 59 pins at ss are over 0.8 ns (the worst on clock leaf nets), 26 nets break the antenna rule and four clock buffers moved, which fails the frozen clock tree. signoff-b-3 (runs/eco-b-4.rst) on route-12 is the run before it. The B stepping has not been built on route-16.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
@@ -28,14 +28,14 @@ The B stepping is route-12 with the hold and transition ECO of `eco/b_stepping.t
 | hold buffers | under 8% of cell area | 3.68% | signoff-16 |
 | static IR drop | under 2% per rail | 0.54% (estimate: SRAM power as the requirements assume) | signoff-16 |
 | B-stepping misses on A | under 3% of instances | 527 against 2,426 (526 nets over 0.8 ns, 1 hold endpoint) | signoff-16 |
-| B: hold at ss, tt and ff, 60 ps uncertainty | >= 0 | +144 ps at ss, +28 ps at tt, -9 ps at ff (one scan input path) | signoff-b-3 |
-| B: max transition on signal nets | 0.8 ns | 114 pins over at ss (worst 1.233 ns), none at tt or ff | signoff-b-3 |
-| B: setup at ss | A's slack kept (WNS and TNS zero) | -0.459 ns, TNS -0.95 ns (A on route-12: -0.299, -0.84) | signoff-b-3 |
-| B: instances touched | at most 3% | 2.15% by the sign-off's count (359 added without diodes, 884 resized, 437 moved); 4.17% by the stage's count with the 1,937 diodes | signoff-b-3, eco-b-4 |
-| B: cell moves | at most 10 um | 9.66 um | eco-b-4 |
-| B: equivalence with the A netlist, frozen items | proven, unchanged | proven; ports, logic, clock tree, pins, outline unchanged | signoff-b-3 |
-| B: antenna, DRC, LVS | none, clean | 5 nets; DRC clean, LVS clean | signoff-b-3 |
-| B: hold buffers | under 8% of cell area | 1.11% | signoff-b-3 (project check) |
+| B: hold at ss, tt and ff, 60 ps uncertainty | >= 0 | +297 ps at ss, +97 ps at tt, +20 ps at ff | signoff-b-4 |
+| B: max transition on signal nets | 0.8 ns | 59 pins over at ss (worst 1.017 ns, a clock leaf net), none at tt or ff | signoff-b-4 |
+| B: setup at ss | A's slack kept (WNS and TNS zero) | -0.137 ns, TNS -0.137 ns (A on route-15: -0.305, -0.88) | signoff-b-4 |
+| B: instances touched | at most 3% | 2.51% by the sign-off's count (344 added without diodes, 951 resized, 761 moved); 4.69% by the stage's count with the 2,149 diodes | signoff-b-4, eco-b-5 |
+| B: cell moves | at most 10 um | 9.91 um | eco-b-5 |
+| B: equivalence with the A netlist, frozen items | proven, unchanged | proven; 4 clock buffers moved (frozen clock tree fails), ports, logic, pins, outline unchanged | signoff-b-4 |
+| B: antenna, DRC, LVS | none, clean | 26 nets; DRC clean, LVS clean | signoff-b-4 |
+| B: hold buffers | under 8% of cell area | 1.95% | signoff-b-4 (project check) |
 | cells | about 36,000 (estimate) | 60,154 by sign-off's count (buffers and ties aside; 72,000 planned in the locked limits) | signoff-16 |
 
 Figures through the SRAM macros rest on their typical-only Liberty with a 10% derate and are estimates.
@@ -86,7 +86,7 @@ The flow finishes the route stage's database, which ends with a repair on the ro
 - The ECO stage (`route_eco`) reads the routed database in a new session, where the router cannot route only the changed nets (DRT-1231 beside kept wires, even with no cell changed: runs/route-repair-1.rst), so it routes every net again; it stays off the way to `finish`.
 - Slew at 1.2 ns: route-16 breaks it on two nets (20 pins, worst 2.049 ns at ss, and their drivers' capacitance limits), which the global route stage's repair made slow: it sized up their sinks and routed them again incrementally, with no slew repair after it. The route stage's repair round repairs no slew: repair_design's buffers, judged on wire-load models, came out slow on long routes in route-repair-1. route-15 had no net over 1.2 ns; route-16 has 526 nets over the B stepping's 0.8 ns and route-15 541 (459 on route-14, 481 on route-12, 825 on route-10).
 - Global routing at placement stopped on GRT-0229 (a vertical edge usage of 65,535) in its third round on place-12, and on GRT-0228 (a horizontal one) in its fourth on place-24, where the stage failed; since 4e457e6 the stage routes again with the rounds before the failing one on either error, so those placement reports rest on two and three rounds.
-- B stepping (signoff-b-3 on eco-b-4, on route-12): 114 pins stay over 0.8 ns at ss where the stage's own extraction counted 11 nets (the stage counts nets, sign-off pins; not compared net by net), 5 nets break the antenna rule, one scan input path misses hold at ff by 9 ps, and setup lost 0.16 ns to the rounds' reroutes. A new session cannot route only the nets that the ECO changed (runs/eco-b-1.rst), so every net is routed again along its guide in each round, which breaks the antenna rule on 33 to 97 nets each time; the antenna repair's jumper mode inserted none after detailed routing. e4cffa5 changes the stage for each of these: the constraints are read after the parasitics, so that the port budgets count from a register at the mean arrival with wire delay, setup is repaired by sizes and pin swaps in each round, the diode passes (0, 20 and 30% margins) follow the last round, and up to four rounds run. That stage script has not been run; the B stepping has not been built on route-15.
+- B stepping (signoff-b-3 on eco-b-4, on route-12): 114 pins stay over 0.8 ns at ss where the stage's own extraction counted 11 nets (the stage counts nets, sign-off pins; not compared net by net), 5 nets break the antenna rule, one scan input path misses hold at ff by 9 ps, and setup lost 0.16 ns to the rounds' reroutes. A new session cannot route only the nets that the ECO changed (runs/eco-b-1.rst), so every net is routed again along its guide in each round, which breaks the antenna rule on 33 to 97 nets each time; the antenna repair's jumper mode inserted none after detailed routing. e4cffa5 changes the stage for each of these: the constraints are read after the parasitics, so that the port budgets count from a register at the mean arrival with wire delay, setup is repaired by sizes and pin swaps in each round, the diode passes (0, 20 and 30% margins) follow the last round, and up to four rounds run. That stage script ran as eco-b-5 on route-15 (runs/eco-b-5.rst; sign-off run signoff-b-4, whose figures are the sdt_b rows of `runs/signoff.csv`): setup -0.137 ns on one merger endpoint (A: -0.305 ns), hold passes with 60 ps at every corner, 59 pins over 0.8 ns, all the worst on clock leaf nets that the stage does not repair, 26 antenna nets after the third diode pass's route, and 4 clock buffers moved by its legaliser, which fails the frozen clock tree; 2.51% of instances touched (goal 3%). The B stepping has not been built on route-16.
 - Two mutants survive the draws: flops without reset whose reset value reaches no output (`u_reg_if.in_flight`, `u_comparators.hit_op_write`).
 - test_mode bypasses the two reset synchronizers only, not the synchronous-reset synchronizer or the register interface's toggle-clear synchronizer (see the specification).
 - The locked limit plans 72,000 cells where the requirements estimate about 36,000. The project keeps the locked figure and lists the difference in `signoff/pending`.
