@@ -13,8 +13,8 @@ REPAIR := SDT_HOLD_MARGIN=$(HOLD_MARGIN) SDT_SLEW_MARGIN=$(SLEW_MARGIN)
 
 # route effort: antenna repair rounds, setup moves and whether the global
 # route's repair runs at all (groute stage), router passes before and after
-# the last antenna repair, and setup moves of the repair on the routed wires
-# (route stage)
+# the last antenna repair, and setup moves and setup margin of the repair on
+# the routed wires (route stage)
 # A congested layout's first pass can set them low to reach sign-off sooner.
 # Twelve router passes bound the stage's time on a layout whose global route
 # is nearly clean; the passes left unused cost nothing.
@@ -24,10 +24,12 @@ SETUP_MOVES ?= 3000
 GLOBAL_REPAIR ?= 1
 ANTENNA_ROUTE_PASSES ?= 12
 POST_SETUP_MOVES ?= 300
+SETUP_MARGIN ?= 0.1
 GROUTE_EFFORT := SDT_ANTENNA_ITERATIONS=$(ANTENNA_ITERATIONS) SDT_SETUP_MOVES=$(SETUP_MOVES) \
   SDT_GLOBAL_REPAIR=$(GLOBAL_REPAIR)
 ROUTE_EFFORT := SDT_ROUTE_PASSES=$(ROUTE_PASSES) SDT_ANTENNA_ITERATIONS=$(ANTENNA_ITERATIONS) \
-  SDT_ANTENNA_ROUTE_PASSES=$(ANTENNA_ROUTE_PASSES) SDT_POST_SETUP_MOVES=$(POST_SETUP_MOVES)
+  SDT_ANTENNA_ROUTE_PASSES=$(ANTENNA_ROUTE_PASSES) SDT_POST_SETUP_MOVES=$(POST_SETUP_MOVES) \
+  SDT_SETUP_MARGIN=$(SETUP_MARGIN)
 
 PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef

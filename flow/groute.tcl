@@ -207,6 +207,17 @@ if {$global_repair} {
   global_connect
   check_placement -verbose
   estimate_parasitics -global_routing
+
+  # The setup and hold repair sizes sinks up, which can overload their
+  # drivers on the rerouted wires (route-16: a buf_2 driving 268.7 fF, 2.05 ns
+  # at its sinks), so slew and capacitance are repaired once more.
+  repair_design -slew_margin $slew_margin
+  global_route -start_incremental
+  detailed_placement -max_displacement {1000 300}
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair2.rpt
+  global_connect
+  check_placement -verbose
+  estimate_parasitics -global_routing
   tee -file $timing -append -quiet [list timing_summary "global route, after repair"]
 }
 check_antennas -report_file $reports/route_antennas_global.txt

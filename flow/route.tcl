@@ -145,8 +145,11 @@ foreach pair $npc_pairs {
   dict set pad_right $left 1
   dict set pad_left $right 1
 }
+# Setup is sized to a margin, since each reroute after a round lost 0.04 to
+# 0.09 ns on route-16 and the sizing stops once the estimate reaches it.
+set setup_margin [effort SDT_SETUP_MARGIN 0.0]
 proc repair_routed {round setup_moves} {
-  global block hold_margin pad_left pad_right route_log route_args antenna_route_args diode_cell timing
+  global block hold_margin setup_margin pad_left pad_right route_log route_args antenna_route_args diode_cell timing
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -154,7 +157,7 @@ proc repair_routed {round setup_moves} {
   global_route -start_incremental
   if {$setup_moves > 0} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-    repair_timing -setup -sequence "sizeup,swap" -max_iterations $setup_moves -verbose
+    repair_timing -setup -sequence "sizeup,swap" -setup_margin $setup_margin -max_iterations $setup_moves -verbose
     unset_case_analysis [get_ports {scan_en test_mode}]
   }
   repair_timing -hold -hold_margin $hold_margin -verbose
