@@ -37,6 +37,7 @@
       "+test=i2c",
       "+test=spi",
       "+test=uart",
+      "+test=uartedge",
       "+test=lin",
       "+test=canfd",
       "+test=regsweep",

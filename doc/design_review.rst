@@ -23,7 +23,8 @@ record of the flow.
        unknown and lane 2 read inverted for the rest of the word.
      - high
      - The queue entry keeps the edges apart from one timer point per lane,
-       and an edge issues before a timer point of the same lane and sample.
+       and an edge on the sample of a timer point of its lane blocks that
+       point.
      - uart, canfd
    * - DR-2
      - With SPI at 20 MHz an event of the same context follows the last bit of

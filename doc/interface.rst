@@ -207,7 +207,7 @@ East ports
 Both record types are registered at one clk_acq edge (F2), six cycles after
 the issue of their event, and are valid for one cycle. There is no
 backpressure, and at most one record of each type appears per cycle. With no
-events queued, a record appears at the tenth clk_acq edge after the edge that
+events queued, a record appears at the eleventh clk_acq edge after the edge that
 captured its word. The delay from issue is constant, so a backlog delays a
 record by exactly the cycles that its event waited before issue.
 
@@ -435,8 +435,8 @@ either are ignored.
        writing 1
    * - 1
      - arm_late
-     - A phase-switch arm arrived after its target point. Sticky, cleared by
-       writing 1
+     - A phase-switch arm arrived when its target was one of the last 32
+       points generated on its lane. Sticky, cleared by writing 1
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -729,7 +729,8 @@ length from the minimum up and at every point of a transfer.
      - Ignored
    * - reg_req is high when the clk_reg side leaves its reset, including a
        request raised in the first clk_reg cycle after rst_reg_n rises
-     - Taken as a new access 5 or 6 clk_reg edges after the rise, and
+     - Registered (r1) at the third clk_reg edge after the rise, or the
+       fourth when the reset synchronizer's first flop goes metastable, and
        completed normally
 
 A refused access has no effect, with one exception. A write already in the

@@ -204,15 +204,15 @@ Issue order and stalls
 ~~~~~~~~~~~~~~~~~~~~~~
 
 All events of a word issue before those of the next word. Within a word they
-issue by sample index, then by lane number, and an edge issues before a timer
-point of the same lane and sample, so the timer point sees the level after the
-edge. At most one event issues per cycle. The merger selects the first pending
-event of the head word at M1 and pops the head in the cycle in which its last
-event leaves M1.
+issue by sample index, then by lane number, because a lane never has an edge
+and a timer point on the same sample (see `Timer state and point generation`_).
+At most one event issues per cycle. The merger selects the first pending event
+of the head word at M1 and pops the head at the edge at which its last event is
+registered at M1.
 
-An event is held for one cycle at M2, and a bubble is issued in its place, when
+An event waits at M1 for one cycle, and a bubble is issued in its place, when
 its context is that of the event issued in the previous slot. A register read
-of a context word is held the same way after an event of that context, and the
+of a context word waits the same way after an event of that context, and the
 event behind it waits as well. These are the only stalls. A register operation
 that reaches the merger takes the next slot in place of an event, which waits.
 One register operation is in flight at a time.
@@ -260,14 +260,15 @@ both ``enable`` and ``timer enable`` set, every valid word is processed at X2
 as follows.
 
 1. A point due at sample N of this word is generated when the timer is running
-   and no edge of the lane lies before N in this word. Every transition counts
-   here, selected or not. A point at the same sample as an edge is generated
-   and issues after the edge.
+   and no edge of the lane lies at or before N in this word. Every transition
+   counts here, selected or not, so an edge at N blocks the point and step 4
+   starts the next series from the edge.
 2. A generated point takes the value of the point counter, which then
    increments. The idle count increments when the level of the lane at N
-   equals ``LANE_CTRL.idle level`` and restarts at 0 otherwise. When it
-   reaches a nonzero ``LANE_CTRL.idle bits``, the timer stops, returns to the
-   nominal phase and clears the idle count.
+   equals ``LANE_CTRL.idle level`` and restarts at 0 otherwise. When the
+   count equals a nonzero ``LANE_CTRL.idle bits`` (a count above a lowered
+   limit counts on and wraps at 32), the timer stops, returns to the nominal
+   phase and clears the idle count.
 3. When the number of a generated point equals the target of the armed switch,
    the switch is applied (see `Phase switch`_) and the arm is used up. An
    idle stop at the same point wins, and the phase becomes nominal.
@@ -293,11 +294,12 @@ phase is applied at the target point only if the level of the lane there is 1
 to the nominal phase is unconditional. Either way the next point is N plus the
 period of the new phase.
 
-An arm replaces any pending arm of its lane. It is late when its target point
-has already been generated, that is when the point counter of the lane minus
-the target, modulo 64, lies in 1 to 32, counting a point generated at the edge
-at which the arm arrives. A late arm is dropped, leaves the lane with no
-pending arm, and sets the sticky ``STATUS.arm_late`` bit, so software can see
+An arm replaces any pending arm of its lane. It is late when the point counter
+of the lane minus the target, modulo 64, lies in 1 to 32, counting a point
+generated at the edge at which the arm arrives. Otherwise it is pending, also
+for a target generated over 32 points earlier, which only a backlog that drops
+words can cause. A late arm is dropped, leaves the lane with no pending arm,
+and sets the sticky ``STATUS.arm_late`` bit, so software can see
 that a frame was sampled at the wrong rate.
 
 The arm is registered at E4 and reaches the lane timers one cycle later, at
@@ -504,8 +506,9 @@ Microword format
      - Dynamic bit stuffing applies to this bit (CAN FD)
    * - 31
      - run_init
-     - Start a run, ``run length := 1`` and ``run level := d``, with no stuff
-       check
+     - Start a run, ``run length := 1`` and ``run level := d``. Step 1 of
+       `Order of operations in one step`_ comes first, so a step that also
+       sets stuff can be a stuff bit
    * - 33:32
      - limsel
      - Limit of LAST: 1 ``cfg0.word length``, otherwise imm
@@ -744,8 +747,8 @@ The LIN checksum uses ``crc21[7:0]`` as its accumulator, cleared by sum_init.
 Bit stuffing
 ~~~~~~~~~~~~
 
-A CAN FD program sets stuff on every bit of the dynamically stuffed part of the
-frame and run_init on its first bit. The run length counts equal bits, and
+A CAN FD program sets run_init, with stuff clear, on SOF and stuff on every
+later bit of the dynamically stuffed part. The run length counts equal bits, and
 after five of them the next bit is a stuff bit, handled by step 1 of `Order of
 operations in one step`_ without any microcode. A stuff bit uses up its timer
 point and leaves the state unchanged, so the program never sees it.

@@ -190,7 +190,7 @@ class Run:
             raise VectorError(f"{self.name}: ambiguous timing {result.ambiguities[:6]}")
         stray = [c for c in result.coincidences if c not in self.allowed_coincidences]
         if stray:
-            raise VectorError(f"{self.name}: edge and timer point on one lane and sample {stray[:6]}")
+            raise VectorError(f"{self.name}: edge on the sample of a timer point of its lane {stray[:6]}")
         missing = self.allowed_coincidences - set(result.coincidences)
         if missing:
             raise VectorError(f"{self.name}: expected coincidences did not happen {sorted(missing)}")
@@ -524,11 +524,11 @@ def search_requirements():
             for name, cases in wanted.items()]
 
 
-def sample_point_section(run, first_context, line, spacing=97):
-    # Every lane runs a UART of its own whose edges fall on its sample points. The sample point equals the
-    # period, so a point follows every period whether or not an edge comes with it, and the period of a
-    # little over six words lets the queue drain between two points.
-    profile = run.profile(spacing, spacing)
+def sample_point_section(run, first_context, line, spacing=96):
+    # Every lane runs a UART of its own that samples in the middle of its bit. The two lanes of an aligned
+    # pair send one character each, half a bit apart, so every edge of one lane falls on a point of the
+    # other, and the period of six words lets the queue drain between two points.
+    profile = run.profile(spacing, spacing // 2)
     control = lane_ctrl_word(timer=1, nominal=profile, idle_level=1, idle_bits=2)
 
     def configure(context, lane):
@@ -536,42 +536,46 @@ def sample_point_section(run, first_context, line, spacing=97):
                     cfg0_word(clock_lane=lane, data_lane=lane, aux_lane=lane, asynchronous=1,
                               idle_state=UART.state("IDLE"), word_length=8))
 
-    def start(lanes, time):
-        # a rise starts the timers, and the first point samples the start bit
-        if any(run.wave.lane(lane).level for lane in lanes):
-            for lane in lanes:
-                run.wave.lane(lane).set(time, 0)
-            time += 8
-        for lane in lanes:
-            run.wave.lane(lane).set(time, 1)
-        return time
-
-    def points(lane, time, levels):
+    def character(lane, time, levels):
         wire = run.wave.lane(lane)
         for level in levels:
+            wire.set(time, level)
             time += spacing
-            if level != wire.level:
-                wire.set(time, level)
-                run.allowed_coincidences.add((time // 16, lane, time % 16))
         data = levels[1:9]
         run.wave.expect(first_context + lane, "DATA", sum(bit << index for index, bit in enumerate(data)))
         return time
 
     time = map_lanes(run, first_context, line, control, configure) * 16 + 128
 
-    # Aligned pairs of lanes in step. The first lane's edge meets the second's point at the second point,
-    # and the reverse at the fourth. No lane is high at two points in a row before its stop bit, which
-    # would stop its timer.
+    # A rise on a low lane starts its timer, which stops at the second point. No lane is high at two points
+    # in a row before its stop bit, which would stop its timer.
     for node in range(LANES // 2):
         lanes = (2 * node, 2 * node + 1)
-        time = start(lanes, time)
-        points(lanes[0], time, [0, 1, 0, 0, 1, 0, 1, 0, 1, 1])
-        time = points(lanes[1], time, [0, 0, 1, 0, 1, 0, 1, 0, 1, 1]) + 48
+        low = [lane for lane in lanes if not run.wave.lane(lane).level]
+        for lane in low:
+            run.wave.lane(lane).set(time, 1)
+        if low:
+            time += 3 * spacing
+        character(lanes[0], time, [0, 1, 0, 0, 1, 0, 1, 0, 1, 1])
+        time = character(lanes[1], time + spacing // 2, [0, 0, 1, 0, 1, 0, 1, 0, 1, 1]) + spacing // 2
 
-    run.requirements.append(("an edge and a point beside a point of the neighbouring lane, on either side",
-                             lambda result: {(2, node, first) for node in range(LANES // 2) for first in (1, 2)}
-                             <= search_cases(result)["three"]))
+    run.requirements.append(("an edge alone on one sample with a point of the neighbouring lane, on either side",
+                             lambda result: {(node, side) for node in range(LANES // 2) for side in (0, 1)}
+                             <= edge_beside_point(result)))
     return time // 16
+
+
+def edge_beside_point(result):
+    # aligned pairs of lanes whose only events on a sample are an edge of one lane and a point of the other
+    samples = {}
+    for event in result.issues.values():
+        samples.setdefault((event.line, event.sample), []).append(event)
+    cases = set()
+    for events in samples.values():
+        if len(events) == 2 and events[0].lane ^ events[1].lane == 1 and events[0].kind != events[1].kind:
+            edge = events[0] if events[0].kind == 0 else events[1]
+            cases.add((edge.lane // 2, edge.lane % 2))
+    return cases
 
 
 def run_uart():
@@ -582,9 +586,10 @@ def run_uart():
     time = 1024
     for value in (0x55, 0x00, 0xFF, 0xA5):
         time = plain.character(time, value) + 21
-    # bit 3 lasts half a bit, so the edge to bit 4 falls on the sample point of bit 3
+    # bit 3 lasts half a bit, so the edge to bit 4 falls on the sample point of bit 3 and blocks it, and the
+    # points restart in the middle of bit 4 and read the stop bit as bit 7
     start = time + 37
-    shortened = plain.character(start, 0x0D, lengths={4: 32}, expect=0x05)
+    shortened = plain.character(start, 0x0D, lengths={4: 32}, expect=0x85)
     coincidence = start + 4 * 64 + 32
     run.allowed_coincidences.add((coincidence // 16, 6, coincidence % 16))
     time = plain.character(shortened + 90, 0x3C, stop_error=1)
@@ -615,6 +620,36 @@ def run_uart():
     run.comparator(1, 0x2A, 0x7F, context=21, any_type=1)
     run.trigger(0, 0b01, context=20)
     run.trigger(1, 0b10, context=21)
+    return run
+
+
+def run_uartedge():
+    # The start edge of the second character falls on the sample of the third idle point after the first
+    # character's stop bit. The edge blocks that point, so the character is sampled from its start edge as
+    # at any other sample.
+    run = Run("uartedge", 400)
+    context = 9
+    lane = 6
+    period = 100
+    point = 50
+    run.writes.append((ADDR_PROFILE + 2, point << 16 | period))
+    run.context(context, UART.state("IDLE"),
+                cfg0_word(clock_lane=lane, data_lane=lane, aux_lane=lane, asynchronous=1,
+                          idle_state=UART.state("IDLE"), word_length=8), cfg1_word())
+    run.lane(lane, context, rising=0, timer=1, nominal=2, data=2, idle_level=1, idle_bits=14)
+    bus = UARTBus(run.wave, context, lane, period, rise=100)
+    first = 2003
+    bus.character(first, 0x5A)
+    stop_point = first + point + 9 * period
+    second = stop_point + 3 * period
+    bus.character(second, 0xC3)
+    run.allowed_coincidences.add((second // 16, lane, second % 16))
+
+    # the stop-bit points follow from the start edges and the profile alone
+    wanted = [(FIELD_TYPES["DATA"], 0x5A, stop_point), (FIELD_TYPES["DATA"], 0xC3, second + point + 9 * period)]
+    run.requirements.append(("DATA 0x5A and DATA 0xC3 stamped at their stop-bit points",
+                             lambda result: [(r.ftype, r.data, r.time) for r in result.fields
+                                             if r.context == context] == wanted))
     return run
 
 
@@ -1045,7 +1080,7 @@ def run_overflow():
     return run
 
 
-RUNS = [run_workload, run_i2c, run_spi, run_uart, run_lin, canfd_with_backlog, run_regsweep, remap_clear,
+RUNS = [run_workload, run_i2c, run_spi, run_uart, run_uartedge, run_lin, canfd_with_backlog, run_regsweep, remap_clear,
         run_triggers, run_overflow]
 
 

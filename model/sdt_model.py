@@ -321,8 +321,11 @@ class Model:
                 continue
             if timer.running and base <= timer.next_point < base + SAMPLES:
                 sample = timer.next_point - base
+                # a transition at or before the point's sample blocks the point
                 first_edge = lowest_bit(edges) if edges else SAMPLES
-                if first_edge >= sample:
+                if first_edge == sample:
+                    results.coincidences.append((line, lane, sample))
+                if first_edge > sample:
                     number = timer.counter
                     timer.counter = (timer.counter + 1) & 63
                     level = (word >> sample) & 1
@@ -341,8 +344,6 @@ class Model:
                         timer.idle = 0
                     timer.next_point = base + sample + self.period(lane, timer.phase)
                     events.append(Event(1, lane, sample, point=number, line=line))
-                    if (edges >> sample) & 1:
-                        results.coincidences.append((line, lane, sample))
             if edges:
                 last_edge = edges.bit_length() - 1
                 timer.running = True

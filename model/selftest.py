@@ -129,16 +129,19 @@ def test_canfd():
 
 # front end and engine rules
 
-def test_edge_before_point():
+def test_edge_blocks_point():
     run = Run("coincidence", 700)
     bus = run.uart(1, lane=0, period=64, rise=100)
     start = 1024
-    bus.character(start, 0x0D, lengths={4: 32}, expect=0x05)
+    bus.character(start, 0x0D, lengths={4: 32}, expect=0x85)
     point = start + 4 * 64 + 32
     run.allowed_coincidences.add((point // 16, 0, point % 16))
     result = build(run)
     at = [event for event in result.issues.values() if (event.line, event.sample) == (point // 16, point % 16)]
-    assert [event.kind for event in at] == [0, 1] and all(event.levels & 1 == 0 for event in at)
+    assert [event.kind for event in at] == [0], "an edge on the sample of a point blocks the point"
+    later = [16 * event.line + event.sample for event in result.issues.values()
+             if event.kind == 1 and 16 * event.line + event.sample > point]
+    assert min(later) == point + 32, "the points restart from the edge"
 
 
 def test_stall_and_overflow():

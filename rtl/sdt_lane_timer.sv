@@ -176,7 +176,8 @@ module sdt_lane_timer (
   // point in this word
   // the next point lies position + 16 * count samples after the start of the previous word, and count drops by one word a cycle
   assign in_word = running & (position[4] ? (count == 12'd0) : (count == 12'd1));
-  assign earlier = (16'd1 << position[3:0]) - 16'd1;
+  // a transition at or before the point's sample blocks the point, and the series restarts from the transition
+  assign earlier = (16'd2 << position[3:0]) - 16'd1;
   assign blocked = |(transitions & earlier);
   assign point = timer_on & in_word & ~blocked;
   assign level = samples[position[3:0]];

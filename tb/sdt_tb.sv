@@ -1865,7 +1865,9 @@ module sdt_tb;
         point = -1;
         if (lanes_running[l] && lanes_next[l] >= position && lanes_next[l] < position + 16) begin
           point = int'(lanes_next[l] - position);
-          if ((moves & ((16'h1 << point) - 16'h1)) == 0) begin
+          // a transition at or before the point's sample blocks the point
+          if (moves[point]) lanes_coincidences++;
+          if ((moves & ((16'h2 << point) - 16'h1)) == 0) begin
             generated = 1'b1;
             keys.push_back(64 * point + 2 * l + 1);
             if ((moves >> (point + 1)) != 0) lanes_picked[l][point] = 1'b1;
@@ -1917,7 +1919,6 @@ module sdt_tb;
       else if (lane == lanes_aux_lane[context_number]) event_class = data[16 * lane + sample] ? 6 : 7;
       else event_class = 5;
       lanes_expected_type.push_back(4'(event_class));
-      if (e > 0 && keys[e] == keys[e - 1] + 1 && keys[e][0]) lanes_coincidences++;
       lanes_expected_context.push_back(context_number);
       lanes_expected_key.push_back(keys[e]);
       lanes_expected_data.push_back(lanes_sr[context_number]);
@@ -2023,8 +2024,8 @@ module sdt_tb;
     end
 
     // The bursts of a phase follow each other 60 words apart, so that about one lane at a time has its timer running
-    // and the queue never overflows. The first burst of a lane ends on one of its own timer points, so that an edge and
-    // a point meet on one sample.
+    // and the queue never overflows. The first burst of a lane ends with an edge on the sample of one of its own timer
+    // points, which blocks that point.
     slot = 0;
     for (int burst = 0; burst < 2; burst++) begin
       for (int l = 0; l < lane_count; l++) begin
@@ -2102,10 +2103,9 @@ module sdt_tb;
 
   // One lane at a time: an edge on each of 17 timer points in a row, whose samples step by one with S = 65, then 16 lone
   // points, then 16 edges 37 samples apart, whose samples step by five and which restart the timer before its point, then
-  // 16 lone points again. Every lane so meets every sample position with an edge and a point together and with each
+  // 16 lone points again. Every lane so meets every sample position with an edge that blocks a point and with each
   // alone. The second row of edges starts at sample 1, so the samples that see rising edges in the first row see falling
-  // ones in the second. Points 65 samples apart keep the queue from filling, because an edge and a point of one context
-  // on one sample take three slots.
+  // ones in the second.
   function automatic void lanes_make_sweep(int first_lane);
     logic [511:0] data;
     logic [15:0] mask;
@@ -3029,7 +3029,7 @@ module sdt_tb;
                        fired));
       if (phase >= FIRST_REWRITE_PHASE) check_rewrites(phase - FIRST_REWRITE_PHASE);
     end
-    $display("lanes: %0d registers swept, %0d events of all 32 lanes checked (%0d edges and points on one sample), %0d trigger records",
+    $display("lanes: %0d registers swept, %0d events of all 32 lanes checked (%0d points blocked by an edge on their sample), %0d trigger records",
              176, lanes_events, lanes_coincidences, lanes_seen_fired.size());
     $display("lanes: %0d arms, %0d of them late and %0d waiting in the queue, %0d phase switches", lanes_arms, lanes_late_arms,
              lanes_queued_arms, lanes_switches);
