@@ -915,19 +915,33 @@ context 0), the lane control registers (every lane disabled), the profiles,
 STATUS, the lane timers, the word queue, the pipeline, the bypass, the
 comparators, the triggers with their sticky hits, the east output registers and
 the cycle counter. The contents of the context, configuration and microcode
-macros survive. The flip-flops that drive macro pins (address, chip select,
-write enable and data) take a fully synchronous reset from a two-flop
-synchronizer of rst_acq_n instead of an asynchronous one, so an asserting reset
-never changes a macro pin between clock edges and cannot corrupt a write in
-progress. A register operation in flight is lost and its access completes with
+macros survive. The east output registers clear as soon as rst_acq_n falls.
+Every other clk_acq register is cleared through a two-flop synchronizer of
+rst_acq_n, just after the second clk_acq edge after the fall, or the third when
+the synchronizer's first flop goes metastable. Until then the block runs on
+normally behind east outputs that are already 0. The flip-flops that drive
+macro pins (address, chip select, write enable and data) take a fully
+synchronous reset from the same synchronizer, which acts at the next edge.
+The clear therefore starts after a clock edge and ends before the next one,
+like any clocked signal, so no register ever loads from one in mid-clear, an
+asserting reset never changes a macro pin between clock edges, and a write in
+progress is either completed or never started. A register operation in flight
+when the clear takes effect is lost and its access completes with
 reg_error. A write lost in this way may or may not have reached its macro, but
 a macro word is always either wholly old or wholly new. Because every lane is
 disabled after the reset and a context may have been left in the middle of a
 frame, software rewrites the contexts of a bus before it enables the lanes of
 the bus again.
 
-rst_reg_n clears the clk_reg side of the register interface, whose outputs
-fall at once. The decode is not disturbed. An operation that the clk_acq side
+rst_reg_n clears the clk_reg side of the register interface. Its outputs fall
+at once, and its other registers clear through a two-flop synchronizer of
+rst_reg_n, two or three clk_reg edges after the fall, so the held request and
+its toggle never load from a register in mid-clear. A request registered in
+that window could be taken by the clk_acq side no earlier than 65.6 ns after
+the fall (one clk_reg cycle to its toggle, then the request synchronizer and
+one edge), and that side follows the reset (below) from 51.2 ns at the latest,
+so the request is answered there and never performed. The decode is not
+disturbed. An operation that the clk_acq side
 has already taken completes there and its answer is discarded, and a request
 that it has not taken is dropped.
 
@@ -984,12 +998,13 @@ at the third when the first flop goes metastable.
 
 For rst_acq_n, the synchronous reset must reach the flip-flops that drive the
 macro pins and the follow logic of the register interface, which act on it at
-the next edge, 4 clk_acq edges in all. The reset should also outlast a request
-that the clk_reg side had already registered when it asserted, so that the
-follow logic answers it inside the reset. Its toggle takes one clk_reg cycle
-(40 ns), the request synchronizer 3 clk_acq cycles (38.4 ns), and the answer
-one more edge, 91.2 ns in all or 8 clk_acq cycles. The minimum length is set at
-32 clk_acq cycles (409.6 ns), four times that.
+the next edge, 4 clk_acq edges in all. The asynchronous clear of the other
+clk_acq registers comes from the same synchronizer and needs no more. The reset
+should also outlast a request that the clk_reg side had already registered when
+it asserted, so that the follow logic answers it inside the reset. Its toggle
+takes one clk_reg cycle (40 ns), the request synchronizer 3 clk_acq cycles
+(38.4 ns), and the answer one more edge, 91.2 ns in all or 8 clk_acq cycles.
+The minimum length is set at 32 clk_acq cycles (409.6 ns), four times that.
 
 For rst_reg_n, the clk_acq side must still be following when the cleared
 request toggle arrives. Otherwise it would take the change for a new request
@@ -1023,11 +1038,12 @@ cycles). The testbench applies both resets at these minimum lengths.
 test_mode
 ~~~~~~~~~
 
-With test_mode set, the two reset synchronizers (``sdt_reset_sync``) are
-bypassed and the raw reset ports drive the asynchronous resets directly, so
-the tester controls them during scan. The synchronous reset of the macro pin
-flip-flops and the reset synchronizers inside the register interface are not
-bypassed, and their flip-flops are in the scan chains. test_mode is 0 in
+With test_mode set, the raw reset ports drive every asynchronous reset
+directly, in place of the two reset synchronizers (``sdt_reset_sync``) and of
+the two-flop synchronizers that time the clear of the other registers, so the
+tester controls them during scan. The synchronous reset of the macro pin
+flip-flops and the follow logic of the register interface still come from
+their synchronizers, whose flip-flops are in the scan chains. test_mode is 0 in
 functional operation.
 
 Clocks, clock gates and scan

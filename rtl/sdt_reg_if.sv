@@ -2,6 +2,7 @@ module sdt_reg_if (
   input  logic        clk_reg,
   input  logic        reg_rst_n,
   input  logic        rst_reg_n,
+  input  logic        test_mode,
   input  logic        clk_acq,
   input  logic        acq_rst_n,
   input  logic        acq_sync_rst_n,
@@ -26,6 +27,8 @@ module sdt_reg_if (
   logic [15:0] addr_sample;
   logic [31:0] wdata_sample;
   logic        toggle_clear_n;
+  logic        side_rst_n;
+  logic        answered;
   logic        ack_toggle_sync;
   logic        waiting;
   logic        request_start;
@@ -47,8 +50,12 @@ module sdt_reg_if (
   logic        held_error;
 
   // clk_reg port registers
-  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
+  // Only the port outputs (reg_ack, reg_rdata, reg_error) clear as soon as
+  // rst_reg_n falls. The registers from which the held request and its toggle
+  // load clear through the two-flop synchronizer of the reset, so they never
+  // load from a register in mid-clear.
+  always_ff @(posedge clk_reg or negedge side_rst_n) begin
+    if (!side_rst_n) begin
       req_sample <= 1'b0;
       write_sample <= 1'b0;
       addr_sample <= 16'd0;
@@ -68,13 +75,16 @@ module sdt_reg_if (
     .q(toggle_clear_n)
   );
 
+  // scan test drives the reset straight from the port
+  assign side_rst_n = test_mode ? rst_reg_n : toggle_clear_n;
+
   sdt_sync u_ack_sync (
     .clk(clk_reg),
     .d(ack_toggle),
     .q(ack_toggle_sync)
   );
 
-  assign request_start = req_sample && !waiting && !reg_ack;
+  assign request_start = req_sample && !waiting && !answered;
   assign response_ready = waiting && (ack_toggle_sync == req_toggle);
 
   // request toggle and held request
@@ -98,13 +108,25 @@ module sdt_reg_if (
   end
 
   // four-phase answer
-  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
+  // answered follows reg_ack but clears only with the other clk_reg side
+  // registers, so that a request never starts from a reg_ack in mid-clear.
+  always_ff @(posedge clk_reg or negedge side_rst_n) begin
+    if (!side_rst_n) begin
       waiting <= 1'b0;
     end else if (request_start) begin
       waiting <= 1'b1;
     end else if (response_ready) begin
       waiting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_reg or negedge side_rst_n) begin
+    if (!side_rst_n) begin
+      answered <= 1'b0;
+    end else if (response_ready) begin
+      answered <= 1'b1;
+    end else if (!req_sample) begin
+      answered <= 1'b0;
     end
   end
 

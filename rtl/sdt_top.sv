@@ -34,6 +34,7 @@ module sdt_top #(
   output logic [7:0]   scan_out
 );
 
+  logic                   east_rst_n;
   logic                   acq_rst_n;
   logic                   acq_sync_rst_n;
   logic                   reg_rst_n;
@@ -111,11 +112,15 @@ module sdt_top #(
   logic [31:0]            op_done_rdata;
 
   // resets
+  // Only the east output registers clear at once. Every other clk_acq register
+  // is cleared through the two-flop synchronizer, at the same edge as the
+  // synchronous reset of the macro pin flip-flops, so no register loads from one
+  // that is in mid-clear and no macro pin or held answer takes a torn value.
   sdt_reset_sync u_acq_reset (
     .clk(clk_acq),
     .rst_in_n(rst_acq_n),
     .test_mode(test_mode),
-    .rst_out_n(acq_rst_n)
+    .rst_out_n(east_rst_n)
   );
 
   sdt_sync u_acq_sync_reset (
@@ -123,6 +128,9 @@ module sdt_top #(
     .d(rst_acq_n),
     .q(acq_sync_rst_n)
   );
+
+  // scan test drives the reset straight from the port
+  assign acq_rst_n = test_mode ? rst_acq_n : acq_sync_rst_n;
 
   sdt_reset_sync u_reg_reset (
     .clk(clk_reg),
@@ -276,6 +284,7 @@ module sdt_top #(
   ) u_trigger (
     .clk(clk_acq),
     .rst_n(acq_rst_n),
+    .east_rst_n(east_rst_n),
     .hit(hit),
     .hit_field_valid(hit_field_valid),
     .hit_field_type(hit_field_type),
@@ -307,6 +316,7 @@ module sdt_top #(
     .clk_reg(clk_reg),
     .reg_rst_n(reg_rst_n),
     .rst_reg_n(rst_reg_n),
+    .test_mode(test_mode),
     .clk_acq(clk_acq),
     .acq_rst_n(acq_rst_n),
     .acq_sync_rst_n(acq_sync_rst_n),

@@ -3,6 +3,7 @@ module sdt_trigger #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   east_rst_n,
   input  logic [COMPARATORS-1:0] hit,
   input  logic                   hit_field_valid,
   input  logic [3:0]             hit_field_type,
@@ -103,8 +104,9 @@ module sdt_trigger #(
   end
 
   // f2 output registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The east outputs clear as soon as rst_acq_n falls, on a reset of their own.
+  always_ff @(posedge clk or negedge east_rst_n) begin
+    if (!east_rst_n) begin
       trg_valid <= 1'b0;
       trg_fired <= 4'd0;
       trg_comparator <= 20'd0;
@@ -119,8 +121,8 @@ module sdt_trigger #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge east_rst_n) begin
+    if (!east_rst_n) begin
       fld_valid <= 1'b0;
       fld_data <= 64'd0;
       fld_context <= 7'd0;

@@ -77,7 +77,7 @@ reason = "raw clk_reg reset into clk_acq, where it makes the acknowledge toggle 
 scheme = "synchroniser"
 from = ["rst_acq_n", "rst_reg_n"]
 to = ["u_acq_sync_reset.*", "u_reg_if.u_toggle_clear_sync.*"]
-reason = "fully synchronous copies of the raw resets in their own clocks, for the flops that drive macro pins and for the request toggle clear"
+reason = "two-flop copies of the raw resets in their own clocks: the synchronous reset of the flops that drive macro pins, the request toggle clear, and the timed asynchronous clear of every register but the port outputs"
 
 [[crossing]]
 scheme = "reset"
