@@ -37,7 +37,6 @@
       "+test=i2c",
       "+test=spi",
       "+test=uart",
-      "+test=uartedge",
       "+test=lin",
       "+test=canfd",
       "+test=regsweep",

@@ -7,7 +7,8 @@ SIGNOFF_ARGS ?=
 CHECK_ODB ?= $(OUT)/final.odb
 CHECK_NETLIST ?= $(OUT)/final.v
 SCAN_CHAINS ?= $(OUT)/reports/scan_chains.txt
-CHECK_RULES := check-floorplan check-fourstate check-scan check-utilization check-holdshare \
+SPREAD_PATCH ?=
+CHECK_RULES := check-floorplan check-fourstate check-spread check-scan check-utilization check-holdshare \
   check-clocks check-clock-slew check-eco-misses
 
 # signoff/ is a folder, so the rule must be phony or make finds it up to date.
@@ -33,6 +34,11 @@ check-floorplan:
 check-fourstate:
 	$(call inputs,$(CHECK_NETLIST))
 	@set -o pipefail; SDT_CHECKS=$(CHECKS) scripts/check_fourstate.sh $(CHECK_NETLIST) 2>&1 | tee $(check_log)
+
+# SPREAD_PATCH, if set, is applied to a copy of the RTL before it is built.
+check-spread:
+	$(call inputs,tb/spread_tb.sv tb/sdt_tb.sv $(SPREAD_PATCH))
+	@set -o pipefail; SDT_CHECKS=$(CHECKS) scripts/check_spread.sh $(SPREAD_PATCH) 2>&1 | tee $(check_log)
 
 check-scan:
 	$(call inputs,$(CHECK_NETLIST) $(SCAN_CHAINS))

@@ -611,7 +611,8 @@ def run_uart():
     wide = run.uart(22, lane=18, period=100, data_bits=9, parity="odd", stop_bits=2, rise=time - 1400)
     for value in (0x1FF, 0x100, 0x0AA):
         time = wide.character(time, value) + 55
-    wide.character(time, 0x155, stop_error=2)
+    time = wide.character(time, 0x155, stop_error=2) + 2000
+    start_on_idle_point(run, 9, 7, time // 16 * 16 + 3)
     run.line_count = max(run.line_count, sample_point_section(run, 64, run.wave.end() // 16 + 200) + 64)
 
     run.requirements.append(("a UART sample point in a word where another lane has an edge",
@@ -623,22 +624,18 @@ def run_uart():
     return run
 
 
-def run_uartedge():
+def start_on_idle_point(run, context, lane, first):
     # The start edge of the second character falls on the sample of the third idle point after the first
     # character's stop bit. The edge blocks that point, so the character is sampled from its start edge as
     # at any other sample.
-    run = Run("uartedge", 400)
-    context = 9
-    lane = 6
     period = 100
     point = 50
-    run.writes.append((ADDR_PROFILE + 2, point << 16 | period))
+    profile = run.profile(period, point)
     run.context(context, UART.state("IDLE"),
                 cfg0_word(clock_lane=lane, data_lane=lane, aux_lane=lane, asynchronous=1,
                           idle_state=UART.state("IDLE"), word_length=8), cfg1_word())
-    run.lane(lane, context, rising=0, timer=1, nominal=2, data=2, idle_level=1, idle_bits=14)
-    bus = UARTBus(run.wave, context, lane, period, rise=100)
-    first = 2003
+    run.lane(lane, context, rising=0, timer=1, nominal=profile, data=profile, idle_level=1, idle_bits=14)
+    bus = UARTBus(run.wave, context, lane, period, rise=first - 1903)
     bus.character(first, 0x5A)
     stop_point = first + point + 9 * period
     second = stop_point + 3 * period
@@ -650,7 +647,6 @@ def run_uartedge():
     run.requirements.append(("DATA 0x5A and DATA 0xC3 stamped at their stop-bit points",
                              lambda result: [(r.ftype, r.data, r.time) for r in result.fields
                                              if r.context == context] == wanted))
-    return run
 
 
 def run_lin():
@@ -1080,8 +1076,8 @@ def run_overflow():
     return run
 
 
-RUNS = [run_workload, run_i2c, run_spi, run_uart, run_uartedge, run_lin, canfd_with_backlog, run_regsweep, remap_clear,
-        run_triggers, run_overflow]
+RUNS = [run_workload, run_i2c, run_spi, run_uart, run_lin, canfd_with_backlog, run_regsweep, remap_clear, run_triggers,
+        run_overflow]
 
 
 def main():

@@ -14,8 +14,9 @@ its figures are not results of the design.
 
 The database cases are Tcl scripts in ``tests/cases/`` that write a mutated
 copy of the placed database. The netlist, scan report and constraint cases
-are small files in the same folder. Every check was run through its make
-rule or, for the simulations, through its script with the database named.
+are small files in the same folder, and the RTL case is a patch that
+check-spread applies to a copy of the RTL. Every check was run through its
+make rule or, for the simulations, through its script with the database named.
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +47,16 @@ rule or, for the simulations, through its script with the database named.
      - RTL: ``PASS fourstate rtl: 0 unknown control outputs in 10140
        samples after reset, 12 register accesses``. The placed and the
        globally placed netlists fail (see below).
+   * - check-spread
+     - ``reset_at_once.patch``, an sdt_top, sdt_reg_if and sdt_trigger wired
+       so that every register clears as soon as its domain's reset asserts
+     - ``FAIL spread cases_reset_at_once: 4 of 4 seeds failed, first seed 1,
+       spread trial 4, read of 08e4 at stage answer: answered 07a41497
+       without reg_error, expected 07a41597 (41 errors)``. Seeds 3 and 4
+       fail on a context write in E3, for example ``030e holds 93896b7c,
+       expected d743752b or 938d6bfc``
+     - RTL: ``PASS spread rtl: 4 of 4 seeds, 768 trials, 53 bits cleared
+       ahead of the edge``
    * - check-scan
      - ``scan_chains_wrong_clock.txt``, a report whose chain 7 is on
        clk_acq, and the placed report with one flop taken off chain 3

@@ -3081,9 +3081,10 @@ module sdt_tb;
     end
   end
 
+  // spread_tb runs +test=spread through the tasks of this bench
   initial begin
     wait (settings_done);
-    if (test_name != "" && test_name != "resets" && test_name != "lanes") begin
+    if (test_name != "" && test_name != "resets" && test_name != "lanes" && test_name != "spread") begin
       run_vectors(test_name);
       finish_run();
     end
