@@ -1044,7 +1044,10 @@ the two-flop synchronizers that time the clear of the other registers, so the
 tester controls them during scan. The synchronous reset of the macro pin
 flip-flops and the follow logic of the register interface still come from
 their synchronizers, whose flip-flops are in the scan chains. test_mode is 0 in
-functional operation.
+functional operation, and the rules of Antlion-SDT interface, section Resets
+and transfers, hold only then: with test_mode set, the clk_reg side leaves
+its reset before its request toggle clear, and a request held through the
+release of rst_reg_n can be answered without being performed.
 
 Clocks, clock gates and scan
 ----------------------------

@@ -1572,6 +1572,59 @@ module sdt_tb;
                                      "offered and withdrawn during"));
   endtask
 
+  // In test_mode the ports clear the registers directly, while the request toggle clear, the follow logic and the
+  // macro pins still release through their synchronizers, so each access here starts four clk_reg cycles after a release.
+  task automatic test_mode_resets();
+    logic [31:0] lane_map;
+    logic [31:0] lane_ctrl;
+    @(negedge clk_reg);
+    test_mode = 1'b1;
+    lane_map = 32'($urandom_range(2, 127));
+    lane_ctrl = $urandom & 32'h0000_fffe;
+    write_register(ADDRESS_LANE_MAP, lane_map);
+    write_register(ADDRESS_LANE_CTRL, lane_ctrl);
+    for (int t = 0; t < TARGETS; t++) begin
+      shadow[t] = $urandom & target_mask[t];
+      shadow_uncertain[t] = 1'b0;
+      write_register(target_address[t], shadow[t]);
+    end
+    expect_register(ADDRESS_LANE_MAP, lane_map, "LANE_MAP[0] in test_mode");
+    expect_register(ADDRESS_LANE_CTRL, lane_ctrl, "LANE_CTRL[0] in test_mode");
+    for (int t = 0; t < TARGETS; t++) check_target(t, "test_mode");
+
+    // rst_acq_n
+    #(real'(nudge(now_ps() + 1000) - now_ps()) / 1000.0);
+    pulse_reset(RESET_ACQ, 32, 12);
+    repeat (4) @(posedge clk_reg);
+    expect_register(ADDRESS_LANE_MAP, 32'h0, "LANE_MAP[0] after rst_acq_n in test_mode");
+    expect_register(ADDRESS_LANE_CTRL, 32'h0, "LANE_CTRL[0] after rst_acq_n in test_mode");
+    expect_register(ADDRESS_STATUS, 32'h0, "STATUS after rst_acq_n in test_mode");
+    for (int t = 0; t < TARGETS; t++) begin
+      if (target_flop[t]) shadow[t] = 32'h0;
+      check_target(t, "after rst_acq_n in test_mode");
+    end
+    write_register(ADDRESS_LANE_MAP, lane_map);
+    write_register(ADDRESS_LANE_CTRL, lane_ctrl);
+    write_register(target_address[5], ~shadow[5]);
+    shadow[5] = ~shadow[5];
+
+    // rst_reg_n, asserted while reg_rdata holds a nonzero answer
+    expect_register(ADDRESS_ID, ID_VALUE, "ID in test_mode");
+    #(real'(nudge(now_ps() + 1000) - now_ps()) / 1000.0);
+    pulse_reset(RESET_REG, 32, 12);
+    repeat (4) @(posedge clk_reg);
+    expect_register(ADDRESS_LANE_MAP, lane_map, "LANE_MAP[0] after rst_reg_n in test_mode");
+    expect_register(ADDRESS_LANE_CTRL, lane_ctrl, "LANE_CTRL[0] after rst_reg_n in test_mode");
+    for (int t = 0; t < TARGETS; t++) check_target(t, "after rst_reg_n in test_mode");
+
+    // back to functional operation
+    @(negedge clk_reg);
+    test_mode = 1'b0;
+    write_register(ADDRESS_LANE_MAP, 32'd1);
+    expect_register(ADDRESS_LANE_MAP, 32'd1, "LANE_MAP[0] after test_mode");
+    check_target(5, "after test_mode");
+  endtask
+
   task automatic run_resets();
     longint transfer_ps;
     int iteration;
@@ -1635,6 +1688,7 @@ module sdt_tb;
     expect_register(ADDRESS_CONTEXT + 16'd6, own_sr_low(1), "context 1 word 2 kept through the resets");
     read_register(ADDRESS_STATUS, status);
     if (status != 0) fail($sformatf("STATUS is %h after the reset traffic, expected 0", status));
+    test_mode_resets();
     $display("resets: %0d iterations, %0d accesses refused with reg_error, %0d abandoned by rst_reg_n, %0d records checked",
              iteration, refused_count, abandoned_count, traffic_records);
     figure_lines.push_back($sformatf("FIGURE cycles %0d", acq_edge));
