@@ -620,3 +620,13 @@ with a 10% derate and are estimates.
      - sign-off DRC clean, LVS clean, router checker clean, 26 antenna nets; frozen clock tree fails (4 buffers moved)
      - 969,637
      - B-stepping ECO on route-15 and its sign-off run
+   * - route-17, signoff-17
+     - a600567 (lane timer and reset mends; flow of 87f6082)
+     - new layout from synthesis, route stage with two repair rounds, handoff and whole sign-off run, both modes, three corners, ten threads (sign-off twelve)
+     - +0.042 (ss)
+     - 0
+     - +0.306 at ss, +0.099 at tt, +0.043 at ff
+     - 143 in the first global route, none left to the router (0 violations)
+     - DRC clean, LVS clean, router checker clean, no antenna net; port skew 0.674 ns and 2 data pins at 1.245 ns under one late branch of the clock tree
+     - 966,414
+     - Seventeenth whole sign-off run: route-17, the RTL with the lane timer and reset mends
