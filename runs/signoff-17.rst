@@ -96,6 +96,9 @@ rounds to reach -0.029 ns.
 gate-level simulation, coverage (lines and branches 100%), mutants (28 of 30
 and 19 of 20), IR drop and power. Slack failed only on the pending row
 sdt:slack, which the run found with nothing under it; the row is removed.
+With the row removed and the rows sdt:clocks and project-clocks added,
+``signoff run signoff/sdt.toml --only slack,clocks,electrical`` on the same
+database passes slack (45 of 45) and leaves clocks and electrical open.
 Clocks fails on port skew and electrical is open on the two context2 data
 pins. Of the nine project checks, eight pass (floorplan, four-state, reset
 spread, scan, utilization, hold share, clock-path slew with no clock-path
