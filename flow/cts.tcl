@@ -225,7 +225,7 @@ proc remove_idle_buffers {roots} {
 # Sign-off allows port registers 3% of the period or 0.5 ns off the mean, the
 # larger, on a die with macros.
 proc clock_report {label} {
-  global clock_roots slow_corner fast_corner port_registers macro_clock
+  global clock_roots slow_corner fast_corner port_registers macro_clock clock_slew_target
   puts "== clock tree, $label"
   dict for {clock root} $clock_roots {
     lassign [::clock_arrival::measure $clock] name pins means
@@ -289,6 +289,19 @@ proc clock_report {label} {
       puts [format "  worst register clock pin slew %.3f ns, %d pins over 0.150 ns" $worst_slew $slow_pins]
     }
   }
+  set worst 0.0
+  set over 0
+  dict for {clock root} $clock_roots {
+    foreach net [tree_nets $root] {
+      set driver [driver_of $net]
+      if {$driver ne "" && [is_clock_buffer $driver]} {
+        set slew [clock_net_slew $net]
+        set worst [expr {max($worst, $slew)}]
+        incr over [expr {$slew > $clock_slew_target}]
+      }
+    }
+  }
+  puts [format "clock nets driven by tree buffers: worst slew %.3f ns, %d over %.2f ns" $worst $over $clock_slew_target]
   report_clock_skew
 }
 
@@ -309,6 +322,131 @@ proc timing_summary {label} {
   report_checks -scenes $fast_corner -path_delay min -format full_clock_expanded \
     -fields {slew cap input_pin fanout} -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# clock net slew
+# Every clock net is held under clock_slew_target at ss on placement
+# estimates. The B stepping keeps this tree and checks every pin against
+# 0.8 ns, and route-17's tree had 103 clock pins over that at ss, on branch
+# nets that the leaf cuts, the gate moves and the port rounds had loaded with
+# up to 36 pins (0.87 ns estimated here, 0.99 ns routed). Routed slews came
+# out up to 15% over these estimates. A slow net's driver is sized up first;
+# a clkbuf_16 that is still slow gets a copy on its own input net, each
+# taking half the loads split across the longer side, so that the loads keep
+# their number of stages. A net with one load gets a clkbuf_16 halfway along.
+set clock_slew_target 0.5
+set clock_split_count 0
+
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [sta::find_pin [pin_name $iterm]] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc tree_nets {root} {
+  set below [tree_below $root]
+  set nets [dict get $below nets]
+  foreach gate [dict get $below gates] {
+    lappend nets {*}[dict get [tree_below [[$gate findITerm GCLK] getNet]] nets]
+  }
+  return $nets
+}
+
+proc halves {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $points] / 2}]
+  list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]
+}
+
+proc place_at_center {inst points} {
+  set master [$inst getMaster]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc repair_clock_slew {label} {
+  global block clock_roots clock_buffers clock_slew_target clock_split_count dbu
+  set resized 0
+  set split 0
+  set repeated 0
+  set passes 8
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set slow {}
+    set worst 0.0
+    dict for {clock root} $clock_roots {
+      foreach net [tree_nets $root] {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_clock_buffer $driver]} {
+          continue
+        }
+        set slew [clock_net_slew $net]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $clock_slew_target} {
+          lappend slow $net
+        }
+      }
+    }
+    if {[llength $slow] == 0 || $pass == $passes} {
+      break
+    }
+    unset_dont_use $clock_buffers
+    foreach net $slow {
+      set driver [driver_of $net]
+      set index [lsearch $clock_buffers [[$driver getMaster] getName]]
+      if {$index >= 0 && $index < [llength $clock_buffers] - 1} {
+        replace_cell [$driver getName] [lindex $clock_buffers [expr {$index + 1}]]
+        incr resized
+        continue
+      }
+      set points {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend points [list {*}[location_of $iterm] $iterm]
+        }
+      }
+      if {[llength $points] == 1} {
+        lassign [location_of [$driver findITerm X]] driver_x driver_y
+        lassign [lindex $points 0] load_x load_y iterm
+        incr clock_split_count
+        set name clock_repeater_$clock_split_count
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [sta::find_pin [pin_name $iterm]] \
+          -buffer_name $name -net_name ${name}_net \
+          -location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
+        incr repeated
+        continue
+      }
+      lassign [halves $points] first second
+      incr clock_split_count
+      set copy [odb::dbInst_create $block [$driver getMaster] clock_split_$clock_split_count]
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      set copy_net [odb::dbNet_create $block clock_split_${clock_split_count}_net]
+      $copy_net setSigType CLOCK
+      [$copy findITerm X] connect $copy_net
+      foreach point $second {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      place_at_center $driver $first
+      place_at_center $copy $second
+      incr split
+    }
+    set_dont_use $clock_buffers
+  }
+  puts [format "cts: clock slew, %s: %d passes, %d buffers sized up, %d nets split, %d repeaters, worst %.3f ns, %d nets over %.2f ns" \
+    $label $pass $resized $split $repeated $worst [llength $slow] $clock_slew_target]
 }
 
 # SRAM clock pins off the clock nets
@@ -504,7 +642,7 @@ dict for {clock root} $clock_roots {
 }
 set_dont_use $clock_buffers
 detailed_placement -max_displacement {1000 300}
-estimate_parasitics -placement
+repair_clock_slew "built tree"
 
 # clock gates against the free branches
 # The tree builder gives the gates a short tree of their own, so gated
@@ -585,6 +723,7 @@ puts "cts: $gates clock gates and [expr {[llength $attached] / 5 - $gates}] macr
 # arrival.
 lassign [cut_leaf_nets [all_leaf_nets]] moved cut added
 puts "cts: $cut leaf nets cut after the moves, $added leaf buffers added"
+repair_clock_slew "gates and SRAM pins moved"
 
 # port registers toward the mean
 # Sign-off holds the registers on port paths to 0.5 ns of the mean arrival of
@@ -757,16 +896,21 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
     dict set taken [$pin getNet] 1
   }
   incr idle [remove_idle_buffers [dict values $clock_roots]]
+  repair_clock_slew "port round $round"
 }
 puts "cts: $idle idle tree buffers removed"
 
-# early SRAM clock pins
-# Where every tap near an SRAM clock pin arrives early, the pin gets clkbuf_8
-# stages in front of its own buffer, about 0.2 ns each at ss, until it lies
-# within macro_guard of the registers' mean (route-12: u_microcode1 clk0 was
-# 0.44 ns early after the tree and 0.83 ns at sign-off, against 0.5 ns). On
-# the placement of faf992b four stages left u_engine.u_config's clk0 0.323 ns
-# early, so up to six are put in.
+# SRAM clock pins toward the mean
+# A pin more than macro_guard late moves its buffer onto the tap whose
+# arrival brings it to the mean, with new wire counted at 1 ps/um (route-17:
+# u_context2's clk0 stayed 0.635 ns late here on a branch that the port
+# rounds had loaded, and arrived 0.750 ns late at sign-off). Where every tap
+# near a pin arrives early, the pin gets clkbuf_8 stages in front of its own
+# buffer, about 0.2 ns each at ss, until it lies within macro_guard of the
+# registers' mean (route-12: u_microcode1 clk0 was 0.44 ns early after the
+# tree and 0.83 ns at sign-off, against 0.5 ns). On the placement of faf992b
+# four stages left u_engine.u_config's clk0 0.323 ns early, so up to six are
+# put in.
 set macro_guard 0.15e-9
 set macro_stages_max 6
 set macro_delays 0
@@ -775,6 +919,30 @@ sta::worst_slack_cmd max
 set clock_mean {}
 dict for {clock root} $clock_roots {
   dict set clock_mean $clock [mean_arrival [concat [registers_below $root] [gated_registers $root]]]
+}
+set late_moves {}
+dict for {pin clock} $macro_clock {
+  set offset [expr {[slow_arrival $pin] - [dict get $clock_mean $clock]}]
+  if {$offset <= $macro_guard} {
+    continue
+  }
+  set buffer [driver_of [[$block findITerm $pin] getNet]]
+  set input [$buffer findITerm A]
+  set taps {}
+  foreach tap [tree_taps [dict get $clock_roots $clock]] {
+    if {[lindex $tap 0] ni [list [$input getNet] [[$buffer findITerm X] getNet]]} {
+      lappend taps $tap
+    }
+  }
+  lappend late_moves $pin $input $taps [expr {[slow_arrival [pin_name $input]] - $offset}] $offset
+}
+foreach {pin input taps target offset} $late_moves {
+  attach $input $taps $target 1.0e-12
+  puts [format "cts: %s %.3f ns late, its buffer moved to another tap" $pin [expr {$offset * 1e9}]]
+}
+if {[llength $late_moves] > 0} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
 }
 unset_dont_use $clock_buffers
 dict for {pin clock} $macro_clock {
@@ -799,6 +967,7 @@ dict for {pin clock} $macro_clock {
 }
 set_dont_use $clock_buffers
 puts "cts: $macro_delays delay stages in front of early SRAM clock pins"
+repair_clock_slew "SRAM delay stages"
 
 detailed_placement -max_displacement {1000 300}
 
