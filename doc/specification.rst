@@ -1075,7 +1075,9 @@ synchronizers and the request and answer data are held stable from the toggle
 until the far side has taken them. The raw rst_reg_n enters clk_acq through a
 third two-flop synchronizer. The clk_acq tree places the SRAM clock pins near
 the mean flip-flop arrival, because the half-period macro read paths and the
-bypass loop end at macro pins.
+bypass loop end at macro pins. Every clock net of both trees is built to
+0.5 ns of slew at ss on placement estimates, because the B stepping keeps the
+tree and holds every pin, clock pins included, to 0.8 ns.
 
 Clock gates (``sdt_clock_gate``, a ``sky130_fd_sc_hd__sdlclkp_2`` whose test
 enable is scan_en) gate the word queue entries, the lane control and profile
@@ -1287,13 +1289,14 @@ at ss, tt and ff, in this order:
    driver and the group's centre. Clock nets are left as they are.
 4. Hold is repaired at all three corners with the B stepping's uncertainty, in
    functional and shift paths alike, and the new cells are legalised.
-5. Every net is routed again along its guide, antenna violations are
-   repaired by jumpers first and diodes after them, and the layout is
-   extracted again. Up to two more rounds repair what the routed wires of
-   the round before still miss.
+5. Every net is routed again along its guide, and the layout is extracted
+   again. Up to three more rounds repair what the routed wires of the round
+   before still miss.
+6. Antenna violations are repaired by diodes, in up to four passes, each
+   followed by a route. Every other cell is locked while the diodes go in.
 
-The transition target is 5% under the limit, since the routes of resized
-drivers' nets change a little, and the hold repair adds 20 ps of margin. The B
+The transition target is 10% under the limit, since the routes of resized
+drivers' nets change, and the hold repair adds 20 ps of margin. The B
 stepping's constraints are the A stepping's with the aging rule's hold
 uncertainty and transition limit. Its sign-off configuration has the A
 stepping's limits, compares the B netlist with the A netlist for equivalence,

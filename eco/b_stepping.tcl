@@ -376,8 +376,11 @@ proc take_off {nets} {
   return $count
 }
 
+# Returns the cells that the legaliser could not place within the
+# displacement (DPL-0036 names them; on route-17 a resized flop among the
+# west capture registers).
 proc legalise_some {movable displacement} {
-  global block pad_left pad_right
+  global block pad_left pad_right reports
   set locked {}
   set padded {}
   foreach inst [$block getInsts] {
@@ -396,13 +399,25 @@ proc legalise_some {movable displacement} {
       lappend padded $inst
     }
   }
-  detailed_placement -max_displacement $displacement
+  set log $reports/eco_legalise.txt
+  set failed {}
+  if {[catch {tee -file $log -quiet [list detailed_placement -max_displacement $displacement]} message]} {
+    set text [open $log]
+    foreach {match name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} [read $text]] {
+      lappend failed $name
+    }
+    close $text
+    if {[llength $failed] == 0} {
+      error "detailed_placement failed and named no cell: $message"
+    }
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   foreach inst $padded {
     dpl::set_padding_inst $inst 0 0
   }
+  return $failed
 }
 
 # Resized cells are legalised first, while the round has no new cell. One
@@ -447,10 +462,21 @@ proc place_resized {round_start} {
       $inst setOrient $orient
       $inst setLocation {*}$location
     }
-    legalise_some $pending {50 20}
     set failed {}
+    set unplaced [legalise_some $pending {50 20}]
+    foreach name $unplaced {
+      foreach candidate [list $name [string map {\\ {}} $name]] {
+        if {[dict exists $pending $candidate]} {
+          lappend failed $candidate
+          break
+        }
+      }
+    }
+    if {[llength $unplaced] > 0 && [llength $failed] == 0} {
+      error "the legaliser names cells that are not being placed: $unplaced"
+    }
     dict for {name flag} $pending {
-      if {[dict exists $before $name] && \
+      if {$name ni $failed && [dict exists $before $name] && \
           [distance_from [$block findInst $name] [dict get $before $name]] > $move_limit} {
         lappend failed $name
       }
@@ -480,7 +506,10 @@ proc place_resized {round_start} {
 proc place_added {round_start} {
   global block move_limit before
   lassign [cells_since $round_start] added
-  legalise_some $added {200 50}
+  set failed [legalise_some $added {200 50}]
+  if {[llength $failed] > 0} {
+    error "new cells find no room: $failed"
+  }
   check_placement -verbose
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -562,21 +591,38 @@ proc reroute {} {
 }
 
 # Antenna repair after the last round, by diodes, each pass followed by a
-# route: the first on the nets over the ratio, the later ones on every net
-# within a margin of it. The jumper mode inserted none after any round of
-# eco-b-2 to eco-b-4, and each route after a round's jumper and diode passes
-# was undone by the next round's full reroute. On eco-b-4 the second pass,
-# with a 20% margin, left 5 nets over the ratio at sign-off.
+# route, on every net within a margin of the ratio. The repair legalises the
+# whole block around its diodes, and on eco-b-5 it moved four clock buffers
+# and enough other cells that the third pass's route broke the rule on 22
+# nets where the second had left 2. Every cell of the block is therefore
+# locked while the repair runs, and the new diodes are legalised alone after
+# it. The jumper mode inserted none after any round of eco-b-2 to eco-b-4.
 proc repair_antenna_passes {} {
-  global diode_cell
+  global block diode_cell
   set passes 0
-  foreach margin {0 20 30} {
+  foreach margin {10 20 20 20} {
     set found [check_antennas]
     puts "eco: antenna pass [expr {$passes + 1}], $found nets over the ratio"
     if {$found == 0} {
       break
     }
+    set start [snapshot]
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
     repair_antennas $diode_cell -iterations 1 -ratio_margin $margin -allow_congestion
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    lassign [cells_since $start] added
+    set failed [legalise_some $added {50 20}]
+    if {[llength $failed] > 0} {
+      error "diodes find no room: $failed"
+    }
     global_connect
     route_again
     incr passes
@@ -602,8 +648,17 @@ proc extract {name} {
 # routed wires of the first round's buffers and resized drivers.
 set before [snapshot]
 set rounds 0
+# Clock nets are frozen, so only signal nets count toward another round.
+proc signal_nets {nets} {
+  global block
+  dict filter $nets script {name slew} {
+    set net [$block findNet $name]
+    set driver [driver_of $net]
+    expr {[$net getSigType] ne "CLOCK" && ($driver eq "" || ![clock_cell $driver])}
+  }
+}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  set slow [slow_nets $slew_limit]
+  set slow [signal_nets [slow_nets $slew_limit]]
   if {$round > 1 && [dict size $slow] == 0 && [hold_figure] >= 0.0} {
     break
   }
@@ -708,9 +763,14 @@ foreach inst [$block getInsts] {
   }
 }
 set macros_moved 0
+set clock_cells_changed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [lindex [dict get $before [$inst getName]] 1] ne [$inst getLocation]} {
     incr macros_moved
+  }
+  if {[clock_cell $inst] && [dict exists $before [$inst getName]] && \
+      [dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    incr clock_cells_changed
   }
 }
 set touched [dict size $added]
@@ -724,7 +784,7 @@ puts $report "B-stepping ECO on [file normalize $start/final.odb]"
 puts $report [format "instances in the A database %d (fill, decap and taps left out)" $start_count]
 puts $report [format "instances added %d, resized %d, moved %d (farthest %.2f um), touched %d (%.2f%%, limit 3%%)" \
   [dict size $added] [dict size $resized] [dict size $moved] $farthest $touched [expr {100.0 * $touched / $start_count}]]
-puts $report "macros moved $macros_moved, repair rounds $rounds"
+puts $report "macros moved $macros_moved, clock cells moved or resized $clock_cells_changed, repair rounds $rounds"
 set by_master {}
 dict for {name master} $added {
   dict incr by_master $master

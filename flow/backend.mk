@@ -118,13 +118,13 @@ handoff-%: finish
 # The ECO of eco/b_stepping.tcl on the A stepping's final database, against
 # its own constraints (60 ps of hold uncertainty, 0.8 ns of transition). Slow
 # nets are repaired to ECO_SLEW_MARGIN percent under the limit, since the
-# routed wires of resized drivers' nets change a little, and hold to
-# ECO_HOLD_MARGIN over the B stepping's uncertainty. Each round routes every
-# net once; the antenna passes follow the last round. eco-b-4 ended its three
-# rounds with 11 nets over the limit (114 pins at sign-off), so a fourth round
-# may run.
+# routed wires of resized drivers' nets change, and hold to ECO_HOLD_MARGIN
+# over the B stepping's uncertainty. Each round routes every net once; the
+# antenna passes follow the last round. At a 5% margin the rounds of eco-b-5
+# left 199, 20, 15 and 10 nets for buffers and 7 nets over the limit after
+# the fourth, each reroute pushing a few repaired nets back over it.
 B_OUT ?= $(OUT)_b
-ECO_SLEW_MARGIN ?= 5
+ECO_SLEW_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 0.02
 ECO_ROUNDS ?= 4
 B_SDC := eco/sdt_b_func.sdc eco/sdt_b_shift.sdc eco/sdt_b_flow.sdc
