@@ -597,6 +597,28 @@ proc reroute {} {
 # nets where the second had left 2. Every cell of the block is therefore
 # locked while the repair runs, and the new diodes are legalised alone after
 # it. The jumper mode inserted none after any round of eco-b-2 to eco-b-4.
+# The resizer's buffer insertion legalises the whole block now and then
+# (eco b17 on route-17: 25 full detailed placements during split_slow and the
+# hold repair, which moved the A inverter _45099_ 10.88 um). While buffers go
+# in, every placed cell is therefore locked, so that such a legalisation can
+# move only the cells that are new since the lock.
+proc lock_placed {} {
+  global block
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+proc release {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 proc repair_antenna_passes {} {
   global block diode_cell
   set passes 0
@@ -607,17 +629,9 @@ proc repair_antenna_passes {} {
       break
     }
     set start [snapshot]
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
+    set locked [lock_placed]
     repair_antennas $diode_cell -iterations 1 -ratio_margin $margin -allow_congestion
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
+    release $locked
     lassign [cells_since $start] added
     set failed [legalise_some $added {50 20}]
     if {[llength $failed] > 0} {
@@ -672,6 +686,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_timing -setup -sequence "sizeup,swap" -max_iterations $setup_iterations -verbose
   unset_case_analysis [get_ports {scan_en test_mode}]
   set reverted [place_resized $round_start]
+  set locked [lock_placed]
   split_slow [dict merge $unsized [dict filter $reverted script {name net} {expr {[net_slew $net] > $slew_target}}]]
   set heavy [heavy_nets]
   split_slow $heavy $heavy
@@ -679,6 +694,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # uncertainty, in both modes, since the flow constraints leave scan_en
   # free.
   repair_timing -hold -hold_margin $hold_margin -verbose
+  release $locked
   tee -file $timing -append -quiet [list timing_summary "round $round repaired, not yet routed"]
   place_added $round_start
   reroute
