@@ -1288,7 +1288,10 @@ at ss, tt and ff, in this order:
    wider than 250 um, and each group's buffer stands halfway between the
    driver and the group's centre. Clock nets are left as they are.
 4. Hold is repaired at all three corners with the B stepping's uncertainty, in
-   functional and shift paths alike, and the new cells are legalised.
+   functional and shift paths alike, and the new cells are legalised. From
+   the legalisation of step 2 to the end of the hold repair every placed cell
+   is locked, since the resizer's buffer insertion may legalise the whole
+   block, and only the new cells may move.
 5. Every net is routed again along its guide, and the layout is extracted
    again. Up to three more rounds repair what the routed wires of the round
    before still miss.

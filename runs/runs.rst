@@ -630,3 +630,13 @@ with a 10% derate and are estimates.
      - DRC clean, LVS clean, router checker clean, no antenna net; port skew 0.674 ns and 2 data pins at 1.245 ns under one late branch of the clock tree
      - 966,414
      - Seventeenth whole sign-off run: route-17, the RTL with the lane timer and reset mends
+   * - route-18, signoff-18
+     - a600567 (flow of 8e7d142: tree stage of 7b146ef with clock-net slew under 0.5 ns)
+     - tree, global route, route with two repair rounds, handoff and whole sign-off run on route-17's placement, both modes, three corners, ten threads (sign-off twelve)
+     - +0.053 (ss)
+     - 0
+     - +0.172 at ss, +0.059 at tt, +0.004 at ff
+     - 210 in the first global route, none left to the router (0 violations)
+     - DRC clean, LVS clean, router checker clean, no antenna net; port skew 0.308 ns, slew worst 1.169 ns, every SRAM clock pin within budget
+     - 971,425
+     - Eighteenth whole sign-off run: route-18, the clock tree with bounded net slew

@@ -2,32 +2,32 @@
 
 `sdt_top` is the serial-bus decode trigger of the Antlion acquisition ASIC: one flat hard block in the sky130 high-density cells (sky130hd) with seven SRAM macros, clocked at 78.125 MHz. It takes 32 logic lanes at 16 samples per clock, turns lane transitions and asynchronous bit sample points into time-ordered events, decodes I2C, SPI, UART, LIN and CAN FD in a microcoded bit engine over 128 contexts at one event per cycle, compares every completed field against a bank of 16 masked comparators, and sends decoded-field and trigger records east. The design is described in the specification and the interface document under `doc/`.
 
-![Routed sdt_top, run route-17 (signoff-17)](runs/signoff-17.png)
+![Routed sdt_top, run route-18 (signoff-18)](runs/signoff-18.png)
 
-The block is not signed off. The last whole sign-off run is signoff-17 (runs/signoff-17.rst) on route-17, a new layout of the RTL of a600567, which mends two faults of the RTL under route-16: a lane timer point on the sample of an edge of its own lane was generated, so the bit that began at the edge had two points (a UART whose start edge fell on an idle point decoded one bit early), and at the first edge after a reset asserted, the flip-flops that drive macro pins and hold the register answer loaded from sources that the same reset was clearing asynchronously (specification, sections Timer state and point generation and Resets). It was built with the flow of 87f6082 by `make route` and `make handoff` at ten threads from an empty build folder and `make signoff-run SIGNOFF_ARGS=--record` at twelve, with each project check run beside it; `runs/signoff.csv` holds its figures. Setup and hold pass at every corner in both modes (setup +0.042 ns at ss). Three items stay open, all under one late branch of the register clock tree near the context2 macro: port skew 0.674 ns at ss (u_reg_if.request_wdata[29]; limit 0.5 ns), the project's SRAM clock check (u_context2 clk0 0.750 ns after the mean; budget 0.5 ns), and two context2 data pins at 1.245 and 1.241 ns (limit 1.2 ns); they stand in `signoff/pending`. 26 checks pass, among them routing, DRC, LVS, antenna, equivalence, gate-level simulation, IR drop and hold at every corner; the slack check failed only on the pending row sdt:slack, which had nothing left under it and is removed. Eight of the nine project checks pass. No ECO or metal change of route-16 carries over: route-17 was laid out from synthesis. The figures come from the bench of the RTL (CI) and from the runs named beside them.
+The A stepping of `sdt_top` passes the whole sign-off on route-18 (runs/signoff-18.rst), the layout of the RTL of a600567, which mends two faults of the RTL under route-16: a lane timer point on the sample of an edge of its own lane was generated, so the bit that began at the edge had two points (a UART whose start edge fell on an idle point decoded one bit early), and at the first edge after a reset asserted, the flip-flops that drive macro pins and hold the register answer loaded from sources that the same reset was clearing asynchronously (specification, sections Timer state and point generation and Resets). route-18 keeps route-17's synthesis and placement and builds the clock tree again with the tree stage of 7b146ef, which holds every clock net that a tree buffer drives under 0.5 ns of slew at ss; it was built with the flow of 8e7d142 by `make route` and `make handoff` at ten threads. The first sign-off run on it (`make signoff-run SIGNOFF_ARGS=--record` at twelve threads, each project check beside it) passed 27 checks and failed clocks and electrical only on their pending rows, which it found with nothing under them; with those rows removed, `signoff run signoff/sdt.toml --only clocks,electrical` on the same database passed both, and all nine project checks pass. A second whole run on the same database with those rows removed (`make signoff-run THREADS=8 SIGNOFF_ARGS=--record`) ends SIGNOFF PASS: 29 checks pass, and frozen, rebuilt, levels, faults and record do not apply to the A configuration. Setup and hold pass at every corner in both modes (setup +0.053 ns at ss, hold +4 ps at ff on the input port smp_data[2]); port skew is 0.308 ns, the slowest signal pin 1.169 ns, and every SRAM clock pin within 0.5 ns of the register mean. `runs/signoff.csv` holds the run's figures. The figures come from the bench of the RTL (CI) and from the runs named beside them.
 
 The B stepping has not been built on route-17, so there is no B stepping of the current RTL. `eco/b_stepping.tcl` is the stage that makes it (`make eco` on route-17's database, at commit a600567 or later); its last run, eco-b-5 on route-15 (the RTL before both mends, stage script of e4cffa5), is recorded in runs/eco-b-5.rst with its sign-off run signoff-b-4: 26 checks passed, setup at ss missed by 0.137 ns on one merger endpoint, 59 pins at ss were over 0.8 ns (the worst on clock leaf nets), 26 nets broke the antenna rule and four clock buffers moved, which failed the frozen clock tree. The B rows of the table below are that run's and describe no layout of the current RTL.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | +0.042 ns routed | signoff-17 |
-| clk_acq setup at tt_025C_1v80 | WNS >= 0 | +3.28 ns | signoff-17 |
-| hold at ss, tt and ff, 40 ps uncertainty | >= 0 | +306 ps at ss, +99 ps at tt, +43 ps at ff | signoff-17 |
-| clk_reg 25 MHz, asynchronous | met | met after routing | signoff-17 |
+| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | +0.053 ns routed | signoff-18 |
+| clk_acq setup at tt_025C_1v80 | WNS >= 0 | +3.54 ns | signoff-18 |
+| hold at ss, tt and ff, 40 ps uncertainty | >= 0 | +172 ps at ss, +59 ps at tt, +4 ps at ff (input port smp_data[2]) | signoff-18 |
+| clk_reg 25 MHz, asynchronous | met | met after routing | signoff-18 |
 | throughput | 1,000 events per kcycle | 1,000 | bench workload |
 | latency, sample word to trigger | at most 12 cycles | 11 | bench workload |
-| utilization | 46% | 45.3% routed (window 44 to 48%) | signoff-17 |
-| outline | about 2:1, long side west to east | 3,470 x 1,654 um (2.10:1) | signoff-17 |
-| global route overflow | 0 | 143 in the first global route, cleared by the detailed router (0 violations) | route-17 |
-| router violations | 0 | 0 | route-17 |
-| sign-off DRC, LVS | clean | clean; LVS clean | signoff-17 |
-| max transition on signal nets | 1.2 ns | 2 pins over (u_engine.u_context2.u_macro/din0[13] 1.245 ns, din0[19] 1.241 ns); route-16: 20 pins, worst 2.049 ns | signoff-17 |
-| max capacitance | Liberty limits | none over; route-16: 2 pins | signoff-17 |
-| antenna | none | none | signoff-17 |
-| port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.674 ns (1 of 678 over: u_reg_if.request_wdata[29] late), 92 ps; route-16: 0.480 ns | signoff-17 |
-| hold buffers | under 8% of cell area | 2.82% | signoff-17 |
-| static IR drop | under 2% per rail | 0.54% (estimate: SRAM power as the requirements assume) | signoff-17 |
-| B-stepping misses on A | under 3% of instances | 495 against 2,437 (495 nets over 0.8 ns, no hold endpoint) | signoff-17 |
+| utilization | 46% | 45.4% routed (window 44 to 48%) | signoff-18 |
+| outline | about 2:1, long side west to east | 3,470 x 1,654 um (2.10:1) | signoff-18 |
+| global route overflow | 0 | 210 in the first global route, cleared by the detailed router (0 violations) | route-18 |
+| router violations | 0 | 0 | route-18 |
+| sign-off DRC, LVS | clean | clean; LVS clean | signoff-18 |
+| max transition on signal nets | 1.2 ns | none over, worst u_engine.u_context2.u_macro/din0[19] 1.169 ns; route-17: 2 pins over, worst 1.245 ns | signoff-18 |
+| max capacitance | Liberty limits | none over | signoff-18 |
+| antenna | none | none | signoff-18 |
+| port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.308 ns (0 of 678 over), 107 ps; route-17: 0.674 ns | signoff-18 |
+| hold buffers | under 8% of cell area | 2.58% | signoff-18 (project check) |
+| static IR drop | under 2% per rail | 0.54% (estimate: SRAM power as the requirements assume) | signoff-18 |
+| B-stepping misses on A | under 3% of instances | 491 against 2,442 (490 nets over 0.8 ns, 1 hold endpoint) | signoff-18 (project check) |
 | B: hold at ss, tt and ff, 60 ps uncertainty | >= 0 | +297 ps at ss, +97 ps at tt, +20 ps at ff | signoff-b-4 |
 | B: max transition on signal nets | 0.8 ns | 59 pins over at ss (worst 1.017 ns, a clock leaf net), none at tt or ff | signoff-b-4 |
 | B: setup at ss | A's slack kept (WNS and TNS zero) | -0.137 ns, TNS -0.137 ns (A on route-15: -0.305, -0.88) | signoff-b-4 |
@@ -36,7 +36,7 @@ The B stepping has not been built on route-17, so there is no B stepping of the 
 | B: equivalence with the A netlist, frozen items | proven, unchanged | proven; 4 clock buffers moved (frozen clock tree fails), ports, logic, pins, outline unchanged | signoff-b-4 |
 | B: antenna, DRC, LVS | none, clean | 26 nets; DRC clean, LVS clean | signoff-b-4 |
 | B: hold buffers | under 8% of cell area | 1.95% | signoff-b-4 (project check) |
-| cells | about 36,000 (estimate) | 60,063 by sign-off's count (buffers and ties aside; 72,000 planned in the locked limits) | signoff-17 |
+| cells | about 36,000 (estimate) | 60,063 by sign-off's count (buffers and ties aside; 72,000 planned in the locked limits) | signoff-18 |
 
 Figures through the SRAM macros rest on their typical-only Liberty with a 10% derate and are estimates.
 
@@ -54,7 +54,7 @@ It checks that the committed vectors are what the model writes, runs `signoff ru
 
 ## Building
 
-`make gplace`, `make place`, `make cts`, `make groute`, `make route`, `make route_eco`, `make gds` and `make handoff` build into `build/sdt/` (build/ may be a link to a cache folder). `groute` is the global route with antenna repair and the repair at global route (`GLOBAL_REPAIR=0` leaves the repair out), `route` the detailed route from its database followed by a repair on the routed wires in the router's own session (extraction at ss, tt and ff, setup repair in functional mode by resizing and pin swaps, `POST_SETUP_MOVES` of them, 300 by default, hold repair at all three corners, legalisation of the changed cells beside locked ones and an incremental route, with a second hold round while a hold miss is left; every extraction runs `flow/extract.tcl` in a session of its own, since extraction drops the router's patches from the database it reads), and `route_eco` the repair of the routed database in a new session against the route stage's extraction at all three corners: abutting cells that break npc.2 are parted (pairs and padding from `make npc-pairs`, which writes `flow/npc_padding.tcl` from the cell library's GDS), slew, capacitance, setup and hold are repaired, the changed cells are legalised beside locked ones, and every net is routed again along its guide, with two antenna rounds. `ECO_CLOCK_EDITS=1` adds clock edits before the repair (a clock buffer in front of early port registers and of registers whose data input misses setup, and long register leaf nets cut in pieces); `ECO_REROUTE_ALL=0` routes again only the nets whose pins changed, those of abutting cells and those with extended wires. `route_eco` is not on the way to `finish`, which fills the route stage's database: with the clock edits it made setup and hold worse on signoff-8 (runs/signoff-8.rst), and a new session cannot route only the changed nets (runs/route-eco-4.rst, runs/route-repair-1.rst). Each stage is redone when the content of its inputs, or its command, changes; the thread count is part of the command, so keep `THREADS` fixed. `make signoff` builds the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, constraints), runs the whole sign-off and every project check, among them `check-spread` (the reset spread bench of `tb/README` on the RTL, which CI also runs), and fails if any of them fails. `ROUTE_PASSES` (twelve by default) bounds the detailed router and `ANTENNA_ROUTE_PASSES` (twelve) its round after the last antenna repair, and `SIGNOFF_ARGS=--record` has the sign-off run write its figures to `runs/signoff.csv`. `make eco` runs the B-stepping ECO (`eco/b_stepping.tcl`, described in the specification's B-stepping section) on `build/sdt/final.odb` into `build/sdt_b/` against the B constraints `eco/sdt_b_func.sdc`, `eco/sdt_b_shift.sdc` and `eco/sdt_b_flow.sdc` (the A constraints with 60 ps of hold uncertainty and a 0.8 ns transition limit); `ECO_SLEW_MARGIN` (5%) and `ECO_HOLD_MARGIN` (0.02 ns) set its repair targets and `ECO_ROUNDS` (4) its most rounds (each round repairs slew, setup by sizes and pin swaps, and hold, and routes every net once; diode passes against the antenna rule follow the last round), and `build/sdt_b/reports/eco_report.txt` lists the instances added, resized and moved and the hold-buffer share. `make eco-gds` streams its GDS, and `make signoff` also runs `signoff run signoff/sdt_b.toml` and the hold-buffer share of the B database. `make trial-route` routes the globally placed database globally, without repair, to judge floorplan and placement settings in minutes (runs/floorplan-trials.rst). `python3 model/gen_vectors.py --out tb/vectors` regenerates the bench vectors.
+`make gplace`, `make place`, `make cts`, `make groute`, `make route`, `make route_eco`, `make gds` and `make handoff` build into `build/sdt/` (build/ may be a link to a cache folder). `groute` is the global route with antenna repair and the repair at global route (`GLOBAL_REPAIR=0` leaves the repair out), `route` the detailed route from its database followed by a repair on the routed wires in the router's own session (extraction at ss, tt and ff, setup repair in functional mode by resizing and pin swaps, `POST_SETUP_MOVES` of them, 300 by default, hold repair at all three corners, legalisation of the changed cells beside locked ones and an incremental route, with a second hold round while a hold miss is left; every extraction runs `flow/extract.tcl` in a session of its own, since extraction drops the router's patches from the database it reads), and `route_eco` the repair of the routed database in a new session against the route stage's extraction at all three corners: abutting cells that break npc.2 are parted (pairs and padding from `make npc-pairs`, which writes `flow/npc_padding.tcl` from the cell library's GDS), slew, capacitance, setup and hold are repaired, the changed cells are legalised beside locked ones, and every net is routed again along its guide, with two antenna rounds. `ECO_CLOCK_EDITS=1` adds clock edits before the repair (a clock buffer in front of early port registers and of registers whose data input misses setup, and long register leaf nets cut in pieces); `ECO_REROUTE_ALL=0` routes again only the nets whose pins changed, those of abutting cells and those with extended wires. `route_eco` is not on the way to `finish`, which fills the route stage's database: with the clock edits it made setup and hold worse on signoff-8 (runs/signoff-8.rst), and a new session cannot route only the changed nets (runs/route-eco-4.rst, runs/route-repair-1.rst). Each stage is redone when the content of its inputs, or its command, changes; the thread count is part of the command, so keep `THREADS` fixed. `make signoff` builds the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, constraints), runs the whole sign-off and every project check, among them `check-spread` (the reset spread bench of `tb/README` on the RTL, which CI also runs), and fails if any of them fails. `ROUTE_PASSES` (twelve by default) bounds the detailed router and `ANTENNA_ROUTE_PASSES` (twelve) its round after the last antenna repair, and `SIGNOFF_ARGS=--record` has the sign-off run write its figures to `runs/signoff.csv`. `make eco` runs the B-stepping ECO (`eco/b_stepping.tcl`, described in the specification's B-stepping section) on `build/sdt/final.odb` into `build/sdt_b/` against the B constraints `eco/sdt_b_func.sdc`, `eco/sdt_b_shift.sdc` and `eco/sdt_b_flow.sdc` (the A constraints with 60 ps of hold uncertainty and a 0.8 ns transition limit); `ECO_SLEW_MARGIN` (10%) and `ECO_HOLD_MARGIN` (0.02 ns) set its repair targets and `ECO_ROUNDS` (4) its most rounds (each round repairs slew, setup by sizes and pin swaps, and hold, and routes every net once; diode passes against the antenna rule follow the last round), and `build/sdt_b/reports/eco_report.txt` lists the instances added, resized and moved and the hold-buffer share. `make eco-gds` streams its GDS, and `make signoff` also runs `signoff run signoff/sdt_b.toml` and the hold-buffer share of the B database. `make trial-route` routes the globally placed database globally, without repair, to judge floorplan and placement settings in minutes (runs/floorplan-trials.rst). `python3 model/gen_vectors.py --out tb/vectors` regenerates the bench vectors.
 
 | folder | contents |
 |---|---|
@@ -75,19 +75,19 @@ The RTL was frozen at commit ef08d6a, with its function complete: the bench's tw
 
 ## Open items
 
-The flow finishes the route stage's database, which ends with a repair on the routed wires (e092e9b, 1549d3d). Its last whole sign-off run is signoff-17 (runs/signoff-17.rst) on route-17, the first layout of the RTL with the lane timer and reset mends; signoff-16 (runs/signoff-16.rst) on route-16 is the run before it, on the RTL before them, and the B stepping's ECO was last run to sign-off on route-15.
+The flow finishes the route stage's database, which ends with a repair on the routed wires (e092e9b, 1549d3d). Its last whole sign-off run is signoff-18 (runs/signoff-18.rst) on route-18, route-17's placement of the RTL with the lane timer and reset mends under a new clock tree; signoff-17 (runs/signoff-17.rst) on route-17 is the run before it.
 
-- Setup at ss passes on route-17 (+0.042 ns): the route stage now sizes setup to a 0.1 ns margin (87f6082), and its second round ended above zero after the reroute. route-16, with sizing to zero slack, ended its three rounds at -0.029 ns, each reroute losing 0.04 to 0.09 ns.
-- Clock tree: on route-17 one branch of the register tree (clkbuf_2_1_0, clkbuf_3_2_0 and clkbuf_5_11_0 of clk_acq_regs, with 13, 13 and 25 loads and up to 0.73 ns of slew at ss) delivers about 1 ns late. Under it u_reg_if.request_wdata[29] breaks the port skew limit (0.674 ns against 0.5 ns), u_context2's clk0 breaks the project's SRAM clock budget (+0.750 ns against 0.5 ns), and two data pins of that macro reach 1.245 ns. The tree stage's estimates had every port register within 0.162 ns and that clock pin at +0.635 ns; its port rounds and SRAM pin attachment add loads to branch nets without bounding them, and its delay stages correct only early SRAM pins. Earlier: route-14 missed port skew by 0.045 ns; since f7c431f the port registers get leaf buffers of their own moved toward the mean in rounds (route-15 0.329 ns, route-16 0.480 ns).
-- SRAM clock pins: on route-12 u_microcode1's clk0 arrived 0.830 ns before the clk_acq mean at ss (budget 0.5 ns). With e799a78's delay stages route-14, route-15 and route-16 pass the project's clock check; route-17 fails it on a late pin (above).
+- Setup at ss passes on route-18 (+0.053 ns) and route-17 (+0.042 ns): the route stage sizes setup to a 0.1 ns margin (87f6082), and its second round ends above zero after the reroute (route-18's first round lost 0.09 ns in its reroute, -0.099 to -0.186 ns). route-16, with sizing to zero slack, ended its three rounds at -0.029 ns.
+- Clock tree: route-18 passes port skew (0.308 ns), the slew limit (worst 1.169 ns) and the project's SRAM clock check (worst u_config clk1 -0.497 ns against 0.5 ns, a small margin). Its tree stage (7b146ef) holds each tree-driven clock net under 0.5 ns of slew on estimates, by upsizing, a clkbuf_16 clone for half the loads, or a repeater, and moves a late SRAM clock pin's buffer to an earlier tap; the clones cost 3.8 mW of clock power (31.7 against 27.9 mW on route-17) and widen the clk_acq spread on estimates from 1.734 to 2.045 ns. Before it, on route-17, one branch of the register tree (clkbuf_2_1_0, clkbuf_3_2_0 and clkbuf_5_11_0 of clk_acq_regs, with 13, 13 and 25 loads and up to 0.73 ns of slew at ss) delivers about 1 ns late. Under it u_reg_if.request_wdata[29] breaks the port skew limit (0.674 ns against 0.5 ns), u_context2's clk0 breaks the project's SRAM clock budget (+0.750 ns against 0.5 ns), and two data pins of that macro reach 1.245 ns. The tree stage's estimates had every port register within 0.162 ns and that clock pin at +0.635 ns; its port rounds and SRAM pin attachment add loads to branch nets without bounding them, and its delay stages correct only early SRAM pins. Earlier: route-14 missed port skew by 0.045 ns; since f7c431f the port registers get leaf buffers of their own moved toward the mean in rounds (route-15 0.329 ns, route-16 0.480 ns).
+- SRAM clock pins: on route-12 u_microcode1's clk0 arrived 0.830 ns before the clk_acq mean at ss (budget 0.5 ns). With e799a78's delay stages route-14, route-15 and route-16 pass the project's clock check; route-17 failed it on a late pin (above) and route-18 passes it.
 - Placement parasitics understate the merger's and the head load's paths by 1.2 to 1.6 ns against the placement's own global route (place-20: -0.180 ns after the place stage's repair, -1.783 ns on its global route), so the place stage's repair stops short, and the tree and global route stages carry the rest.
 - Synthesis maps prefix reductions into ripples of two-input gates under its delay target; only kept intermediate wires stop it, and a kept chain of or2 gates can be slower than the ripple it replaces (route-13).
 - The global route stage puts a buffer in front of each SRAM input driven from over 100 um away (186 inputs on route-12), and, since abefaa4, beside each SRAM output whose loads lie over 100 um away (45 outputs on route-13, 33 on route-14). route-12, without the output buffers, has no capacitance miss (worst 23.9 fF against 27.56 fF).
 - The ECO stage (`route_eco`) reads the routed database in a new session, where the router cannot route only the changed nets (DRT-1231 beside kept wires, even with no cell changed: runs/route-repair-1.rst), so it routes every net again; it stays off the way to `finish`.
-- Slew at 1.2 ns: route-16 broke it on two nets that the global route stage's setup and hold repair made slow (sinks sized up, incremental route, no slew repair after it). Since 87f6082 that stage repairs slew and capacitance once more after its repair, and route-17 has no such net; its two pins over 1.2 ns are context2 data pins under the late clock branch above. route-17 has 495 nets over the B stepping's 0.8 ns (route-16: 526).
+- Slew at 1.2 ns: route-16 broke it on two nets that the global route stage's setup and hold repair made slow (sinks sized up, incremental route, no slew repair after it). Since 87f6082 that stage repairs slew and capacitance once more after its repair, and route-17 has no such net; its two pins over 1.2 ns were context2 data pins under the late clock branch above, and route-18 has none (worst din0[19] of context2, 1.169 ns). route-18 has 490 nets over the B stepping's 0.8 ns (route-17: 495).
 - Global routing at placement stopped on GRT-0229 (a vertical edge usage of 65,535) in its third round on place-12, and on GRT-0228 (a horizontal one) in its fourth on place-24, where the stage failed; since 4e457e6 the stage routes again with the rounds before the failing one on either error, so those placement reports rest on two and three rounds.
 - B stepping: not built on route-17. Its last run, eco-b-5 on route-15 (runs/eco-b-5.rst), left setup at -0.137 ns, 59 pins over 0.8 ns on clock leaf nets that the stage does not repair, 26 antenna nets after its third diode pass's route, and four clock buffers moved by its legaliser, which fails the frozen clock tree. The stage needs its clock cells held in place while it legalises and its diode passes stopped at the pass with fewest nets; on this machine its four rounds take about six hours beside an A run. A new session cannot route only the nets that the ECO changed (runs/eco-b-1.rst), so each round routes every net again along its guide.
-- Three mutants survive the draws of signoff-17: flops without reset whose reset value reaches no output (`u_reg_if.in_flight`, `u_comparators.hit_op_write`), and `u_acq_reset.first` without reset, which only lets the east output registers leave reset one edge early while their inputs are still held clear by the synchronized reset, so no port shows it.
+- Three mutants survive the draws of signoff-17 and signoff-18: flops without reset whose reset value reaches no output (`u_reg_if.in_flight`, `u_comparators.hit_op_write`), and `u_acq_reset.first` without reset, which only lets the east output registers leave reset one edge early while their inputs are still held clear by the synchronized reset, so no port shows it.
 - test_mode bypasses the reset synchronizers and the two-flop synchronizers that time the asynchronous clear, not the synchronous reset of the macro pin flip-flops or the register interface's follow logic (see the specification, section test_mode).
 - The locked limit plans 72,000 cells where the requirements estimate about 36,000. The project keeps the locked figure and lists the difference in `signoff/pending`.
 - This is one flat level, so flat timing across a hierarchy does not apply.
