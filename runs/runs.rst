@@ -640,3 +640,13 @@ with a 10% derate and are estimates.
      - DRC clean, LVS clean, router checker clean, no antenna net; port skew 0.308 ns, slew worst 1.169 ns, every SRAM clock pin within budget
      - 971,425
      - Eighteenth whole sign-off run: route-18, the clock tree with bounded net slew
+   * - eco-b-6, signoff-b-5
+     - a600567 (stage script of 7a0383d)
+     - B-stepping ECO on route-18 (four rounds, four diode passes) and its sign-off run, both modes, three corners, ten threads (sign-off twelve)
+     - -0.012 (ss)
+     - sign-off's sum -0.012 over 1 endpoint
+     - passes with 60 ps at every corner in both modes (+0.009 ns worst, at ff)
+     - none
+     - sign-off DRC clean, LVS clean, router checker clean, 2 antenna nets, 28 pins over 0.8 ns at ss; frozen items unchanged; instances touched 3.17% against 3%
+     - 992,406
+     - B-stepping ECO on route-18 and its sign-off run

@@ -6,7 +6,7 @@
 
 The A stepping of `sdt_top` passes the whole sign-off on route-18 (runs/signoff-18.rst), the layout of the RTL of a600567, which mends two faults of the RTL under route-16: a lane timer point on the sample of an edge of its own lane was generated, so the bit that began at the edge had two points (a UART whose start edge fell on an idle point decoded one bit early), and at the first edge after a reset asserted, the flip-flops that drive macro pins and hold the register answer loaded from sources that the same reset was clearing asynchronously (specification, sections Timer state and point generation and Resets). route-18 keeps route-17's synthesis and placement and builds the clock tree again with the tree stage of 7b146ef, which holds every clock net that a tree buffer drives under 0.5 ns of slew at ss; it was built with the flow of 8e7d142 by `make route` and `make handoff` at ten threads. The first sign-off run on it (`make signoff-run SIGNOFF_ARGS=--record` at twelve threads, each project check beside it) passed 27 checks and failed clocks and electrical only on their pending rows, which it found with nothing under them; with those rows removed, `signoff run signoff/sdt.toml --only clocks,electrical` on the same database passed both, and all nine project checks pass. A second whole run on the same database with those rows removed (`make signoff-run THREADS=8 SIGNOFF_ARGS=--record`) ends SIGNOFF PASS: 29 checks pass, and frozen, rebuilt, levels, faults and record do not apply to the A configuration. Setup and hold pass at every corner in both modes (setup +0.053 ns at ss, hold +4 ps at ff on the input port smp_data[2]); port skew is 0.308 ns, the slowest signal pin 1.169 ns, and every SRAM clock pin within 0.5 ns of the register mean. `runs/signoff.csv` holds the run's figures. The figures come from the bench of the RTL (CI) and from the runs named beside them.
 
-The B stepping has not been built on route-17, so there is no B stepping of the current RTL. `eco/b_stepping.tcl` is the stage that makes it (`make eco` on route-17's database, at commit a600567 or later); its last run, eco-b-5 on route-15 (the RTL before both mends, stage script of e4cffa5), is recorded in runs/eco-b-5.rst with its sign-off run signoff-b-4: 26 checks passed, setup at ss missed by 0.137 ns on one merger endpoint, 59 pins at ss were over 0.8 ns (the worst on clock leaf nets), 26 nets broke the antenna rule and four clock buffers moved, which failed the frozen clock tree. The B rows of the table below are that run's and describe no layout of the current RTL.
+The B stepping of the current RTL is eco-b-6 (runs/eco-b-6.rst): `make eco` and `make eco-gds` at ten threads on route-18's database, with the stage script of 7a0383d, and its sign-off run signoff-b-5 (`make signoff-run-b THREADS=12 SIGNOFF_ARGS=--record`). It is not signed off. Of its checks 25 pass, among them equivalence with the A netlist, routing, DRC, LVS, clocks, IR drop and hold with 60 ps at every corner in both modes (+9 ps at ff); the frozen check failed only on its pending row, which had nothing under it (clock tree, ports, logic, pins and outline match A) and is removed, and the goals check fails on the instances touched, 3.17% against at most 3%, now under a pending row. Three more items stay open under their pending rows: setup at ss misses by 0.012 ns on one merger endpoint (A: +0.053 ns), 28 pins at ss exceed 0.8 ns (worst u_context2 din0[21] at 1.099 ns; 22 of them antenna diode pins, none on a clock net), and 2 nets break the antenna rule after four diode passes. The frozen clock tree now passes: the stage locks every placed cell while buffers and diodes go in, and moved or resized no clock cell.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
@@ -28,14 +28,14 @@ The B stepping has not been built on route-17, so there is no B stepping of the 
 | hold buffers | under 8% of cell area | 2.58% | signoff-18 (project check) |
 | static IR drop | under 2% per rail | 0.54% (estimate: SRAM power as the requirements assume) | signoff-18 |
 | B-stepping misses on A | under 3% of instances | 491 against 2,442 (490 nets over 0.8 ns, 1 hold endpoint) | signoff-18 (project check) |
-| B: hold at ss, tt and ff, 60 ps uncertainty | >= 0 | +297 ps at ss, +97 ps at tt, +20 ps at ff | signoff-b-4 |
-| B: max transition on signal nets | 0.8 ns | 59 pins over at ss (worst 1.017 ns, a clock leaf net), none at tt or ff | signoff-b-4 |
-| B: setup at ss | A's slack kept (WNS and TNS zero) | -0.137 ns, TNS -0.137 ns (A on route-15: -0.305, -0.88) | signoff-b-4 |
-| B: instances touched | at most 3% | 2.51% by the sign-off's count (344 added without diodes, 951 resized, 761 moved); 4.69% by the stage's count with the 2,149 diodes | signoff-b-4, eco-b-5 |
-| B: cell moves | at most 10 um | 9.91 um | eco-b-5 |
-| B: equivalence with the A netlist, frozen items | proven, unchanged | proven; 4 clock buffers moved (frozen clock tree fails), ports, logic, pins, outline unchanged | signoff-b-4 |
-| B: antenna, DRC, LVS | none, clean | 26 nets; DRC clean, LVS clean | signoff-b-4 |
-| B: hold buffers | under 8% of cell area | 1.95% | signoff-b-4 (project check) |
+| B: hold at ss, tt and ff, 60 ps uncertainty | >= 0 | +200 ps at ss, +17 ps at tt, +9 ps at ff | signoff-b-5 |
+| B: max transition on signal nets | 0.8 ns | 28 pins over at ss (worst u_engine.u_context2.u_macro/din0[21] 1.099 ns; 22 antenna diode pins, none on a clock net), none at tt or ff | signoff-b-5 |
+| B: setup at ss | A's slack kept (WNS and TNS zero) | -0.012 ns, TNS -0.012 ns on 1 endpoint (A on route-18: +0.053, 0) | signoff-b-5 |
+| B: instances touched | at most 3% | 3.17% by the sign-off's count (fails the goal); 4.10% by the stage's count with the 1,446 diodes (1,959 added, 1,382 resized, 731 moved) | signoff-b-5, eco-b-6 |
+| B: cell moves | at most 10 um | 9.85 um | eco-b-6 |
+| B: equivalence with the A netlist, frozen items | proven, unchanged | proven; clock tree, ports, logic, pins and outline unchanged | signoff-b-5 |
+| B: antenna, DRC, LVS | none, clean | 2 nets; DRC clean, LVS clean | signoff-b-5 |
+| B: hold buffers | under 8% of cell area | 2.56% | signoff-b-5 (project check) |
 | cells | about 36,000 (estimate) | 60,063 by sign-off's count (buffers and ties aside; 72,000 planned in the locked limits) | signoff-18 |
 
 Figures through the SRAM macros rest on their typical-only Liberty with a 10% derate and are estimates.
@@ -50,7 +50,7 @@ Figures through the SRAM macros rest on their typical-only Liberty with a 10% de
 bash .ci/run
 ```
 
-It checks that the committed vectors are what the model writes, runs `signoff run signoff/sdt.toml --only lock,design,bench,coverage,mutants` and the reset spread check (`make check-spread`) beside the flow through global placement (`make gplace`: synthesis, floorplan, power grid, scan replacement, global placement, chain stitching and legalization), then `signoff run signoff/sdt.toml --early` and `signoff run signoff/sdt_b.toml --early` on that database and the floorplan check, and ends with a line `N passed, N failed`. A run at three threads on commit dd35401, with empty HOME, beside a flow run at ten threads, passed 8 of 8 in about 20 minutes: 610 s to global placement with the function checks and the spread check beside it, then 165 s and 190 s for the two early runs and 124 s for the floorplan check.
+It checks that the committed vectors are what the model writes, runs `signoff run signoff/sdt.toml --only lock,design,bench,coverage,mutants` and the reset spread check (`make check-spread`) beside the flow through global placement (`make gplace`: synthesis, floorplan, power grid, scan replacement, global placement, chain stitching and legalization), then `signoff run signoff/sdt.toml --early` and `signoff run signoff/sdt_b.toml --early` on that database and the floorplan check, and ends with a line `N passed, N failed`. A run at three threads on commit 2382b09, with an empty HOME, beside a B-stepping run at ten threads, passed 8 of 8 in about 21 minutes: 778 s to global placement with the function checks and the spread check beside it, then 171 s and 157 s for the two early runs and 119 s for the floorplan check.
 
 ## Building
 
@@ -86,7 +86,7 @@ The flow finishes the route stage's database, which ends with a repair on the ro
 - The ECO stage (`route_eco`) reads the routed database in a new session, where the router cannot route only the changed nets (DRT-1231 beside kept wires, even with no cell changed: runs/route-repair-1.rst), so it routes every net again; it stays off the way to `finish`.
 - Slew at 1.2 ns: route-16 broke it on two nets that the global route stage's setup and hold repair made slow (sinks sized up, incremental route, no slew repair after it). Since 87f6082 that stage repairs slew and capacitance once more after its repair, and route-17 has no such net; its two pins over 1.2 ns were context2 data pins under the late clock branch above, and route-18 has none (worst din0[19] of context2, 1.169 ns). route-18 has 490 nets over the B stepping's 0.8 ns (route-17: 495).
 - Global routing at placement stopped on GRT-0229 (a vertical edge usage of 65,535) in its third round on place-12, and on GRT-0228 (a horizontal one) in its fourth on place-24, where the stage failed; since 4e457e6 the stage routes again with the rounds before the failing one on either error, so those placement reports rest on two and three rounds.
-- B stepping: not built on route-17. Its last run, eco-b-5 on route-15 (runs/eco-b-5.rst), left setup at -0.137 ns, 59 pins over 0.8 ns on clock leaf nets that the stage does not repair, 26 antenna nets after its third diode pass's route, and four clock buffers moved by its legaliser, which fails the frozen clock tree. The stage needs its clock cells held in place while it legalises and its diode passes stopped at the pass with fewest nets; on this machine its four rounds take about six hours beside an A run. A new session cannot route only the nets that the ECO changed (runs/eco-b-1.rst), so each round routes every net again along its guide.
+- B stepping: eco-b-6 on route-18 (runs/eco-b-6.rst) is the first B run on the mended RTL. The lock of 7a0383d cleared the frozen clock tree (eco-b-5 moved four clock buffers), and route-18's tree leaves no clock net among the pins over 0.8 ns (eco-b-5: 59 pins, the worst on clock leaf nets). Open: setup -0.012 ns on one merger endpoint, since the round's sizing does not hold A's slack through its reroute; 28 pins over 0.8 ns at ss by sign-off's extraction against 4 nets by the stage's; 2 antenna nets after the fourth diode pass (95, 15, 15 and 3 nets found). The four rounds and four diode passes took 19,001 s at ten threads. A new session cannot route only the nets that the ECO changed (runs/eco-b-1.rst), so each round routes every net again along its guide.
 - Three mutants survive the draws of signoff-17 and signoff-18: flops without reset whose reset value reaches no output (`u_reg_if.in_flight`, `u_comparators.hit_op_write`), and `u_acq_reset.first` without reset, which only lets the east output registers leave reset one edge early while their inputs are still held clear by the synchronized reset, so no port shows it.
 - test_mode bypasses the reset synchronizers and the two-flop synchronizers that time the asynchronous clear, not the synchronous reset of the macro pin flip-flops or the register interface's follow logic (see the specification, section test_mode).
 - The locked limit plans 72,000 cells where the requirements estimate about 36,000. The project keeps the locked figure and lists the difference in `signoff/pending`.
