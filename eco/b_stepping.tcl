@@ -7,9 +7,11 @@ source flow/npc_padding.tcl
 # pins stay as they are. Drivers of slow nets are resized first, since a
 # resized cell keeps its nets and their extracted parasitics; only the nets
 # that the largest size of their driver cannot bring under the target get a
-# buffer. Hold is repaired after that, at all three corners. Unchanged cells
-# stay locked while the new and resized ones are legalised within 10 um, and
-# every net is routed again along its guide.
+# buffer. Hold is repaired after that, at all three corners, and setup by
+# sizes. Unchanged cells stay locked while the new and resized ones are
+# legalised within 10 um. The first round routes every net again along its
+# guide, later rounds the nets of changed cells; a closing round after the
+# antenna diodes repairs what they leave.
 
 set typical_corner tt_025C_1v80
 define_scene $typical_corner -mode [sta::cmd_mode_name] \
@@ -54,6 +56,7 @@ set diode_cell sky130_fd_sc_hd__diode_2
 set route_iterations 12
 set route_attempts 10
 set eco_rounds $::env(SDT_ECO_ROUNDS)
+set setup_margin $::env(SDT_ECO_SETUP_MARGIN)
 set setup_iterations 300
 
 proc timing_summary {label} {
@@ -427,6 +430,11 @@ proc legalise_some {movable displacement} {
 # cell's box). The nets of the cells put back are cut by
 # buffers instead. New cells go in last, as far as they must, since a
 # buffer's place is only a target (it may fall on a macro).
+# With in_place set, a slew driver that the legaliser moves is put back as
+# well, in every attempt but the last two: a cell that is resized and moved
+# counts twice against the 3% of instances that the B stepping may touch
+# (signoff-b-5 counted 1,382 resized and 731 moved, every moved cell a
+# resized one), and a buffer on its net counts once.
 proc cells_since {round_start} {
   global block
   set added {}
@@ -449,11 +457,12 @@ proc distance_from {inst record} {
   expr {hypot($x - $old_x, $y - $old_y) / $dbu}
 }
 
-set place_attempts 6
-proc place_resized {round_start} {
+set place_attempts 8
+proc place_resized {round_start {in_place 0}} {
   global block move_limit before place_attempts
   lassign [cells_since $round_start] added pending
   set reverted {}
+  set moved_back 0
   set nets {}
   for {set attempt 1} {$attempt <= $place_attempts} {incr attempt} {
     dict for {name flag} $pending {
@@ -476,13 +485,26 @@ proc place_resized {round_start} {
       error "the legaliser names cells that are not being placed: $unplaced"
     }
     dict for {name flag} $pending {
-      if {$name ni $failed && [dict exists $before $name] && \
-          [distance_from [$block findInst $name] [dict get $before $name]] > $move_limit} {
+      if {$name in $failed} {
+        continue
+      }
+      set inst [$block findInst $name]
+      if {$in_place && $attempt <= $place_attempts - 2} {
+        lassign [dict get $round_start $name] master location orient
+        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+          lappend failed $name
+          incr moved_back
+          continue
+        }
+      }
+      if {[dict exists $before $name] && \
+          [distance_from $inst [dict get $before $name]] > $move_limit} {
         lappend failed $name
       }
     }
     if {[llength $failed] == 0} {
-      puts "eco: [dict size $pending] resized cells legalised, [dict size $reverted] put back for want of room"
+      puts "eco: [dict size $pending] resized cells legalised, [dict size $reverted] put back\
+        ($moved_back of them since they would have moved)"
       return $nets
     }
     foreach name $failed {
@@ -576,15 +598,38 @@ proc route_again {} {
   error "detailed_route still fails after $route_attempts attempts"
 }
 
-proc reroute {} {
-  global block rerouted diode_cell
+# The first round routes every net again, since the A database's wires do
+# not serve a router in a new session (above). Later rounds run in the
+# session whose router laid every wire, as the antenna passes do, so only
+# the nets of cells that are new, resized or moved since the round's start
+# lose their wires.
+proc reroute {round_start full} {
+  global block rerouted
   set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+  if {$full} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  } else {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $round_start $name] && [dict get $round_start $name] eq \
+          [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
     }
   }
-  set rerouted [take_off $nets]
+  set taken [take_off $nets]
+  set rerouted [expr {$rerouted + $taken}]
+  puts "eco: [expr {$full ? {every net} : {changed nets}}], $taken wires taken off"
   global_route -end_incremental -allow_congestion
   global_connect
   route_again
@@ -671,21 +716,18 @@ proc signal_nets {nets} {
     expr {[$net getSigType] ne "CLOCK" && ($driver eq "" || ![clock_cell $driver])}
   }
 }
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  set slow [signal_nets [slow_nets $slew_limit]]
-  if {$round > 1 && [dict size $slow] == 0 && [hold_figure] >= 0.0} {
-    break
-  }
+# A round: slew drivers resized where they keep their place, then buffers,
+# hold, and setup by sizes with a margin, since the reroute moves the slack
+# of the merger's paths by some 0.06 ns either way (eco-b-6: -0.01, -0.03,
+# +0.06 and -0.02 ns over four rounds). Setup goes last, after the buffers
+# that add delay; its pin swaps are left out of the rounds that keep wires,
+# since a swap changes nets without moving or resizing a cell.
+proc eco_round {round full} {
+  global timing setup_iterations setup_margin hold_margin slew_target
   set round_start [snapshot]
   global_route -start_incremental
   set unsized [resize_slow]
-  # Setup by sizes and pin swaps only, before the resized cells are
-  # legalised: on eco-b-4 the rounds' reroutes took setup at ss from A's
-  # -0.299 ns to -0.459 ns on the merger's paths.
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  repair_timing -setup -sequence "sizeup,swap" -max_iterations $setup_iterations -verbose
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  set reverted [place_resized $round_start]
+  set reverted [place_resized $round_start 1]
   set locked [lock_placed]
   split_slow [dict merge $unsized [dict filter $reverted script {name net} {expr {[net_slew $net] > $slew_target}}]]
   set heavy [heavy_nets]
@@ -695,16 +737,54 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # free.
   repair_timing -hold -hold_margin $hold_margin -verbose
   release $locked
-  tee -file $timing -append -quiet [list timing_summary "round $round repaired, not yet routed"]
   place_added $round_start
-  reroute
+  set placed [snapshot]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup -sequence [expr {$full ? "sizeup,swap" : "sizeup"}] -setup_margin $setup_margin \
+    -max_iterations $setup_iterations -verbose
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  place_resized $placed
+  tee -file $timing -append -quiet [list timing_summary "round $round repaired, not yet routed"]
+  reroute $round_start $full
   extract eco_round_$round
   tee -file $timing -append -quiet [list timing_summary "round $round routed"]
+}
+
+# Another round is due while a signal net is over the limit or hold or setup
+# misses, by the last extraction.
+proc round_due {} {
+  global slew_limit
+  set slow [signal_nets [slow_nets $slew_limit]]
+  lassign [setup_figures] wns
+  set due [expr {[dict size $slow] > 0 || [hold_figure] < 0.0 || $wns < 0.0}]
+  puts "eco: [dict size $slow] signal nets over $slew_limit ns, hold [format %.3f [hold_figure]] ns,\
+    setup [format %.3f $wns] ns: [expr {$due ? {a round is due} : {no round is due}}]"
+  return $due
+}
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {$round > 1 && ![round_due]} {
+    break
+  }
+  eco_round $round [expr {$round == 1}]
   incr rounds
 }
 if {[repair_antenna_passes] > 0} {
   extract eco_antenna
   tee -file $timing -append -quiet [list timing_summary "antenna passes routed"]
+}
+# The diodes load their nets and their route moves others: on eco-b-6 the
+# sign-off found 28 pins over 0.8 ns after the antenna passes, 22 of them
+# diode pins, and setup 0.012 ns short. One closing round repairs what they
+# left, and its own antenna passes follow.
+if {[round_due]} {
+  set round [expr {$rounds + 1}]
+  eco_round $round 0
+  incr rounds
+  if {[repair_antenna_passes] > 0} {
+    extract eco_closing_antenna
+    tee -file $timing -append -quiet [list timing_summary "closing antenna passes routed"]
+  }
 }
 check_antennas -report_file $reports/eco_antennas.txt
 
@@ -800,6 +880,15 @@ puts $report "B-stepping ECO on [file normalize $start/final.odb]"
 puts $report [format "instances in the A database %d (fill, decap and taps left out)" $start_count]
 puts $report [format "instances added %d, resized %d, moved %d (farthest %.2f um), touched %d (%.2f%%, limit 3%%)" \
   [dict size $added] [dict size $resized] [dict size $moved] $farthest $touched [expr {100.0 * $touched / $start_count}]]
+# sign-off's goal counts cells added without diodes, resized and moved,
+# a cell that is resized and moved twice, over the placed cells before the
+# ECO
+set diodes [llength [lsearch -all [dict values $added] $diode_cell]]
+set goal_added [expr {[dict size $added] - $diodes}]
+puts $report [format "sign-off's count: added %d (diodes left out), resized %d, moved %d: %.2f%% of %d (limit 3%%)" \
+  $goal_added [dict size $resized] [dict size $moved] \
+  [expr {100.0 * ($goal_added + [dict size $resized] + [dict size $moved]) / ($counted - $goal_added)}] \
+  [expr {$counted - $goal_added}]]
 puts $report "macros moved $macros_moved, clock cells moved or resized $clock_cells_changed, repair rounds $rounds"
 set by_master {}
 dict for {name master} $added {

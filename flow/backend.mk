@@ -119,23 +119,31 @@ handoff-%: finish
 # its own constraints (60 ps of hold uncertainty, 0.8 ns of transition). Slow
 # nets are repaired to ECO_SLEW_MARGIN percent under the limit, since the
 # routed wires of resized drivers' nets change, and hold to ECO_HOLD_MARGIN
-# over the B stepping's uncertainty. Each round routes every net once; the
-# antenna passes follow the last round. At a 5% margin the rounds of eco-b-5
-# left 199, 20, 15 and 10 nets for buffers and 7 nets over the limit after
-# the fourth, each reroute pushing a few repaired nets back over it.
+# over the B stepping's uncertainty, and setup by sizes to ECO_SETUP_MARGIN
+# ns. The first round routes every net once, later rounds the nets of
+# changed cells; the antenna passes follow the last round, and a closing
+# round follows them if a net is slow or a slack misses. At a 5% margin the
+# rounds of eco-b-5 left 199, 20, 15 and 10 nets for buffers and 7 nets over
+# the limit after the fourth, each reroute pushing a few repaired nets back
+# over it; on eco-b-6 the fourth round resized 47 drivers and left 4 nets.
+# ECO_THREADS sets the stage's threads apart from the A stages', whose
+# stamps hold THREADS.
 B_OUT ?= $(OUT)_b
 ECO_SLEW_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 0.02
-ECO_ROUNDS ?= 4
+ECO_SETUP_MARGIN ?= 0.05
+ECO_ROUNDS ?= 3
+ECO_THREADS ?= $(THREADS)
 B_SDC := eco/sdt_b_func.sdc eco/sdt_b_shift.sdc eco/sdt_b_flow.sdc
 B_SPEF := $(foreach corner,$(CORNER_NAMES),$(B_OUT)/final_$(corner).spef)
 
 eco: finish
 	@$(STAGE) eco_b $(B_OUT) "eco/b_stepping.tcl flow/extract.tcl $(KIT) $(OUT)/final.odb $(ROUTE_SPEF) $(CONSTRAINTS) $(B_SDC)" \
 	  "$(B_OUT)/final.odb $(B_OUT)/final.def $(B_OUT)/final.v $(B_SPEF) $(B_OUT)/reports/eco_report.txt" \
-	  env SDT_OUT=$(B_OUT) SDT_ECO_START=$(OUT) SDT_SDC=eco/sdt_b_flow.sdc \
+	  env SDT_OUT=$(B_OUT) SDT_ECO_START=$(OUT) SDT_SDC=eco/sdt_b_flow.sdc THREADS=$(ECO_THREADS) \
 	  SDT_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) SDT_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) SDT_ECO_ROUNDS=$(ECO_ROUNDS) \
-	  $(OPENROAD) eco/b_stepping.tcl
+	  SDT_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  openroad -no_init -no_splash -threads $(ECO_THREADS) -exit eco/b_stepping.tcl
 
 eco-gds: eco
 	@$(STAGE) eco_gds $(B_OUT) "flow/stream_gds.py $(B_OUT)/final.def $(SRAM_LEFS)" "$(B_OUT)/final.gds" \
