@@ -1281,7 +1281,9 @@ at ss, tt and ff, in this order:
    taking its own input nets over it. Such a resize keeps the net and its
    parasitics.
 2. Resized cells are legalised with every other cell locked. One that finds
-   no room within 10 um takes its old size and place back.
+   no room within 10 um takes its old size and place back, and so does one
+   that the legaliser moves at all, since a cell that is resized and moved
+   counts twice against the 3%, and a buffer on its net once.
 3. A net that neither resizing nor room repairs is cut by buffers. Where the
    driver's own pin is already slow, a buf_16 beside the driver takes every
    load. Otherwise the wire is too long: the loads are split into groups no
@@ -1291,12 +1293,18 @@ at ss, tt and ff, in this order:
    functional and shift paths alike, and the new cells are legalised. From
    the legalisation of step 2 to the end of the hold repair every placed cell
    is locked, since the resizer's buffer insertion may legalise the whole
-   block, and only the new cells may move.
-5. Every net is routed again along its guide, and the layout is extracted
-   again. Up to three more rounds repair what the routed wires of the round
-   before still miss.
+   block, and only the new cells may move. Setup is then repaired by sizes
+   to a margin of 0.05 ns in functional mode.
+5. In the first round every net is routed again along its guide; in the
+   later rounds, which run in the session whose router laid every wire, only
+   the nets of new, resized or moved cells. The layout is extracted again
+   after each route. Up to two more rounds repair what the routed wires of
+   the round before still miss.
 6. Antenna violations are repaired by diodes, in up to four passes, each
    followed by a route. Every other cell is locked while the diodes go in.
+7. While a net is over the limit or a slack misses after the diodes, one
+   closing round repeats steps 1 to 5 on the changed nets, and diode passes
+   follow it.
 
 The transition target is 10% under the limit, since the routes of resized
 drivers' nets change, and the hold repair adds 20 ps of margin. The B

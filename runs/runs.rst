@@ -650,3 +650,13 @@ with a 10% derate and are estimates.
      - sign-off DRC clean, LVS clean, router checker clean, 2 antenna nets, 28 pins over 0.8 ns at ss; frozen items unchanged; instances touched 3.17% against 3%
      - 992,406
      - B-stepping ECO on route-18 and its sign-off run
+   * - eco-b-7, signoff-b-6
+     - a600567 (stage script of fa9e239)
+     - B-stepping ECO on route-18 (three rounds, four diode passes, a closing round and two diode passes; later rounds route only changed nets) and its sign-off run, both modes, three corners, fourteen threads (sign-off thirteen)
+     - -0.048 (ss)
+     - sign-off's sum -0.117 over 3 endpoints
+     - passes with 60 ps at every corner in both modes (+0.005 ns worst, at ff)
+     - none
+     - sign-off DRC clean, LVS clean, router checker clean, no antenna net, 84 pins over 0.8 ns at ss (10 at tt, 2 at ff), 4 over a capacitance limit; frozen items unchanged; instances touched 2.57% against 3%
+     - 1,011,792
+     - B-stepping ECO eco-b-7 on route-18 and its sign-off run
