@@ -1283,10 +1283,15 @@ at ss, tt and ff, in this order:
 2. Resized cells are legalised with every other cell locked. One that finds
    no room within 10 um takes its old size and place back, and so does one
    that the legaliser moves at all, since a cell that is resized and moved
-   counts twice against the 3%, and a buffer on its net once.
+   counts twice against the 3%, and a buffer on its net once. A cell of drive
+   0 keeps its move, since even the smallest buffer beside it leaves its net
+   slow.
 3. A net that neither resizing nor room repairs is cut by buffers. Where the
-   driver's own pin is already slow, a buf_16 beside the driver takes every
-   load. Otherwise the wire is too long: the loads are split into groups no
+   driver's own pin is already slow, one buffer beside the driver takes every
+   load: a buf_16 beside a driver of drive 4 or more, and beside a weaker
+   driver the smallest of buf_4 (up to 0.08 pF of load at ss), buf_8 (up to
+   0.18 pF) and buf_16, so that the buffer's input loads the weak driver as
+   little as the net allows. Otherwise the wire is too long: the loads are split into groups no
    wider than 250 um, and each group's buffer stands halfway between the
    driver and the group's centre. Clock nets are left as they are.
 4. Hold is repaired at all three corners with the B stepping's uncertainty, in
@@ -1305,6 +1310,11 @@ at ss, tt and ff, in this order:
 7. While a net is over the limit or a slack misses after the diodes, one
    closing round repeats steps 1 to 5 on the changed nets, and diode passes
    follow it.
+8. While setup or hold misses on the extracted wires after that, up to two
+   timing steps size drivers up for setup to the same margin, legalise them
+   within 10 um, repair hold again, route the changed nets and repair
+   antennas. The rounds size for setup before their new nets are routed, and
+   the routed slack of those nets can come out lower.
 
 The transition target is 10% under the limit, since the routes of resized
 drivers' nets change, and the hold repair adds 20 ps of margin. The B

@@ -286,6 +286,58 @@ set buffers 0
 proc is_buffer {inst} {
   regexp {__buf_[0-9]+$} [[$inst getMaster] getName]
 }
+# A buffer beside a weak driver (drive 2 or less) is the smallest that
+# drives the net's load, since the buffer's input and the wire to the place
+# that the legaliser finds are then the driver's whole load. On eco-b-7 a
+# buf_16 (13.3 fF of input at ss) beside each of 42 drivers that the closing
+# round could not resize in place left the drivers' nets at up to 2.63 ns
+# after routing, the worst behind a2111oi_0 and a2111oi_1 gates 14 to 26 um
+# from their buffers. Timed on eco-b-7's extracted wires with each of the 42
+# buf_16 swapped for a buf_4 (2.4 fF), 40 of the drivers' nets fell under
+# 0.8 ns (worst 0.745 ns), and the buffers' outputs stayed under 0.15 ns.
+# At ss a buf_4 makes 0.40 ns of transition into 0.089 pF and a buf_8
+# 0.57 ns into 0.232 pF (Liberty, input transition 0.22 ns), so a load up
+# to 0.08 pF takes a buf_4 and up to 0.18 pF a buf_8. The load is the net's
+# capacitance at ss as the driver sees it now; a net without wire
+# parasitics counts 0.2 fF for each um of the half perimeter of its pins.
+# Stronger drivers keep the buf_16.
+proc net_load {net} {
+  global slow_corner dbu
+  set sta_net [sta::find_net [$net getName]]
+  if {$sta_net eq "NULL" || $sta_net eq ""} {
+    error "net [$net getName] is not known to the timer"
+  }
+  set scene [sta::find_scene $slow_corner]
+  set load [expr {[$sta_net capacitance $scene max] * 1e12}]
+  if {[$sta_net wire_capacitance $scene max] <= 0.0} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [pin_center $iterm] x y
+      lappend xs [expr {$x / $dbu}]
+      lappend ys [expr {$y / $dbu}]
+    }
+    if {[llength $xs] > 0} {
+      set half_perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set load [expr {$load + 0.0002 * $half_perimeter}]
+    }
+  }
+  return $load
+}
+proc beside_buffer {driver net} {
+  if {![regexp {_([0-9]+)$} [[$driver getMaster] getName] match drive] || $drive > 2} {
+    return sky130_fd_sc_hd__buf_16
+  }
+  set load [net_load $net]
+  if {$load <= 0.08} {
+    return sky130_fd_sc_hd__buf_4
+  }
+  if {$load <= 0.18} {
+    return sky130_fd_sc_hd__buf_8
+  }
+  return sky130_fd_sc_hd__buf_16
+}
 proc split_slow {nets {beside {}}} {
   global dbu cluster_span group_loads buffers slew_target driver_share
   dict for {name net} $nets {
@@ -339,7 +391,11 @@ proc split_slow {nets {beside {}}} {
       set y [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / [llength $members]}]
       set x [expr {$driver_x + $share * ($x - $driver_x)}]
       set y [expr {$driver_y + $share * ($y - $driver_y)}]
-      set cell [expr {[llength $members] > 16 || $share == 0.0 ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
+      if {$share == 0.0} {
+        set cell [beside_buffer $driver $net]
+      } else {
+        set cell [expr {[llength $members] > 16 ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
+      }
       insert_buffer -buffer_cell $cell -load_pins [lmap point $members {lindex $point 2}] \
         -buffer_name eco_slew_$buffers -net_name eco_slew_net_$buffers -location [list $x $y]
       incr buffers
@@ -434,7 +490,9 @@ proc legalise_some {movable displacement} {
 # well, in every attempt but the last two: a cell that is resized and moved
 # counts twice against the 3% of instances that the B stepping may touch
 # (signoff-b-5 counted 1,382 resized and 731 moved, every moved cell a
-# resized one), and a buffer on its net counts once.
+# resized one), and a buffer on its net counts once. A driver of drive 0
+# keeps its move: on eco-b-7 two a2111oi_0 gates stayed at 1.06 and 1.34 ns
+# even into a buf_4 beside them, 16 and 26 um away.
 proc cells_since {round_start} {
   global block
   set added {}
@@ -489,8 +547,8 @@ proc place_resized {round_start {in_place 0}} {
         continue
       }
       set inst [$block findInst $name]
-      if {$in_place && $attempt <= $place_attempts - 2} {
-        lassign [dict get $round_start $name] master location orient
+      lassign [dict get $round_start $name] master location orient
+      if {$in_place && $attempt <= $place_attempts - 2 && ![string match *_0 $master]} {
         if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
           lappend failed $name
           incr moved_back
@@ -784,6 +842,41 @@ if {[round_due]} {
   if {[repair_antenna_passes] > 0} {
     extract eco_closing_antenna
     tee -file $timing -append -quiet [list timing_summary "closing antenna passes routed"]
+  }
+}
+
+# Setup after the closing round, on extracted wires: the rounds size for
+# setup before their new nets are routed, and their slack by the wire load
+# model was 0.1 ns better than routed (eco-b-7: +0.05 ns before the closing
+# round's route, -0.048 ns after it). Here every net is extracted, so a size
+# changes only its pins' loads. Drivers are sized up and legalised within
+# the move limit, hold is repaired again after them, and the changed nets
+# are routed.
+proc timing_step {step} {
+  global setup_margin setup_iterations hold_margin timing
+  set start [snapshot]
+  global_route -start_incremental
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup -sequence "sizeup" -setup_margin $setup_margin -max_iterations $setup_iterations -verbose
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  place_resized $start
+  set locked [lock_placed]
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  release $locked
+  place_added $start
+  reroute $start 0
+  extract eco_timing_$step
+  tee -file $timing -append -quiet [list timing_summary "timing step $step routed"]
+}
+for {set step 1} {$step <= 2} {incr step} {
+  lassign [setup_figures] wns
+  if {$wns >= 0.0 && [hold_figure] >= 0.0} {
+    break
+  }
+  puts "eco: timing step $step, setup [format %.3f $wns] ns, hold [format %.3f [hold_figure]] ns"
+  timing_step $step
+  if {[repair_antenna_passes] > 0} {
+    extract eco_timing_antenna_$step
   }
 }
 check_antennas -report_file $reports/eco_antennas.txt
