@@ -122,7 +122,29 @@ abc -script $script -D $abc_delay_ps -constr $constraints {*}$lib_args {*}$dont_
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell $tie_cell HI -locell $tie_cell LO
-insbuf -buf sky130_fd_sc_hd__buf_2 A X
+# insbuf creates its buffers in an order that changes from run to run, and
+# the netlist writer numbers cells in that order, which changes every
+# placement after it. Each buffer therefore takes its name from its place in
+# the sorted list of the wires that the buffers drive, and the netlist is the
+# same on every run.
+tee -o $reports/synth_insbuf.txt insbuf -buf sky130_fd_sc_hd__buf_2 A X
+set added {}
+set file [open $reports/synth_insbuf.txt]
+foreach line [split [read $file] \n] {
+  if {[regexp {^Add [^/]+/(\S+): (.+) -> (.+)$} $line match cell from to]} {
+    lappend added [list $to $cell]
+  } elseif {[string match Add* $line]} {
+    error "insbuf line not understood: $line"
+  }
+}
+close $file
+set index 0
+yosys cd $top
+foreach pair [lsort -index 0 $added] {
+  yosys rename [lindex $pair 1] keep_buf_$index
+  incr index
+}
+yosys cd ..
 opt_clean -purge
 
 tee -o $reports/synth_check.txt check -assert -mapped
