@@ -1288,18 +1288,26 @@ at ss, tt and ff, in this order:
    slow.
 3. A net that neither resizing nor room repairs is cut by buffers. Where the
    driver's own pin is already slow, one buffer beside the driver takes every
-   load: a buf_16 beside a driver of drive 4 or more, and beside a weaker
-   driver the smallest of buf_4 (up to 0.08 pF of load at ss), buf_8 (up to
-   0.18 pF) and buf_16, so that the buffer's input loads the weak driver as
-   little as the net allows. Otherwise the wire is too long: the loads are split into groups no
-   wider than 250 um, and each group's buffer stands halfway between the
-   driver and the group's centre. Clock nets are left as they are.
+   load: the smallest of buf_2, buf_4, buf_8 and buf_16 that drives the net's
+   load within the target at ss. Otherwise the wire is too long: the loads
+   are split into groups no wider than 250 um, and each group's buffer (a
+   buf_8, or a buf_16 for more than 16 loads) stands halfway between the
+   driver and the group's centre. Every buffer is chosen against the load
+   that its driver can take: the load at which the driver's transition at ss
+   reaches the target, at the transition on its inputs, and at most 90% of
+   its max_capacitance, by the ss Liberty, with 0.2 fF for each um of wire
+   to the buffer (10 um for a buffer beside the driver). Where the buffers
+   that a net needs load the driver more, the largest buffer that the driver
+   can take stands beside it with every load, and the net beyond that buffer
+   is split as above. Clock nets are left as they are.
 4. Hold is repaired at all three corners with the B stepping's uncertainty, in
-   functional and shift paths alike, and the new cells are legalised. From
-   the legalisation of step 2 to the end of the hold repair every placed cell
-   is locked, since the resizer's buffer insertion may legalise the whole
-   block, and only the new cells may move. Setup is then repaired by sizes
-   to a margin of 0.05 ns in functional mode.
+   functional and shift paths alike, and the new cells are legalised. A net
+   that the hold buffers leave slow or overloaded is repaired by the next
+   round or timing step. From the legalisation of step 2 to the end of the
+   hold repair every placed cell is locked, since the resizer's buffer
+   insertion may legalise the whole block, and only the new cells may move.
+   Setup is then repaired by sizes to a margin of 0.05 ns in functional
+   mode.
 5. In the first round every net is routed again along its guide; in the
    later rounds, which run in the session whose router laid every wire, only
    the nets of new, resized or moved cells. The layout is extracted again
@@ -1307,14 +1315,16 @@ at ss, tt and ff, in this order:
    the round before still miss.
 6. Antenna violations are repaired by diodes, in up to four passes, each
    followed by a route. Every other cell is locked while the diodes go in.
-7. While a net is over the limit or a slack misses after the diodes, one
-   closing round repeats steps 1 to 5 on the changed nets, and diode passes
-   follow it.
-8. While setup or hold misses on the extracted wires after that, up to two
-   timing steps size drivers up for setup to the same margin, legalise them
-   within 10 um, repair hold again, route the changed nets and repair
-   antennas. The rounds size for setup before their new nets are routed, and
-   the routed slack of those nets can come out lower.
+7. While a signal net is over the transition limit or a capacitance limit,
+   or a slack misses, after the diodes, one closing round repeats steps 1 to
+   5 on the changed nets, and diode passes follow it.
+8. While any of these still misses on the extracted wires, up to two timing
+   steps follow. Each sizes drivers up for setup to the same margin on the
+   extracted wires of the last route, where a size changes only its pins'
+   loads, and legalises them within 10 um; then repairs slow and overloaded
+   nets as in steps 1 to 3, repairs hold again, routes the changed nets,
+   extracts them and repairs antennas. The stage thus ends on the slack of
+   routed, extracted wires.
 
 The transition target is 10% under the limit, since the routes of resized
 drivers' nets change, and the hold repair adds 20 ps of margin. The B

@@ -7,11 +7,13 @@ source flow/npc_padding.tcl
 # pins stay as they are. Drivers of slow nets are resized first, since a
 # resized cell keeps its nets and their extracted parasitics; only the nets
 # that the largest size of their driver cannot bring under the target get a
-# buffer. Hold is repaired after that, at all three corners, and setup by
-# sizes. Unchanged cells stay locked while the new and resized ones are
-# legalised within 10 um. The first round routes every net again along its
-# guide, later rounds the nets of changed cells; a closing round after the
-# antenna diodes repairs what they leave.
+# buffer, each chosen so that its driver stays within its own transition and
+# capacitance limits. Hold is repaired after that, at all three corners, and
+# setup by sizes. Unchanged cells stay locked while the new and resized ones
+# are legalised within 10 um. The first round routes every net again along
+# its guide, later rounds the nets of changed cells; a closing round after
+# the antenna diodes repairs what they leave, and timing steps on the
+# extracted wires of the last route size for setup and repair what is left.
 
 set typical_corner tt_025C_1v80
 define_scene $typical_corner -mode [sta::cmd_mode_name] \
@@ -32,9 +34,9 @@ set dbu [$block getDbUnitsPerMicron]
 # which the SDC picks when it is read, so it is read after the parasitics;
 # they are read once more after it, since a load that the SDC sets after them
 # is not timed until they are read again. Read before the parasitics, the SDC
-# picked another register on eco-b-4, and a scan input path that the stage
-# held at +22 ps at ff missed by 9 ps at sign-off. The clock tree is frozen,
-# so the register stays near the mean through the rounds.
+# picks its register from ideal arrivals, not those that sign-off uses. The
+# clock tree is frozen, so the register stays near the mean through the
+# rounds.
 foreach corner $corners {
   read_spef -corner $corner $start/routed_$corner.spef
 }
@@ -95,6 +97,28 @@ proc hold_figure {} {
   return $worst
 }
 
+# the database net of a pin (instance/pin) or port that a report names
+proc reported_net {name} {
+  global block
+  if {[string first / $name] < 0} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "a report names $name, which is no pin or port"
+    }
+    set net [$bterm getNet]
+  } else {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "a report names $name, which is no pin"
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+  }
+  if {$net eq "NULL"} {
+    error "a report names $name, which has no net"
+  }
+  return $net
+}
+
 # nets over a transition, each with its worst pin slew
 proc slow_nets {limit} {
   global reports
@@ -107,11 +131,7 @@ proc slow_nets {limit} {
     if {![regexp {^\s*(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line match name slew]} {
       continue
     }
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-      error "slew report names $name, which is no pin"
-    }
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set net [reported_net $name]
     set key [$net getName]
     if {![dict exists $nets $key] || [dict get $nets $key] < $slew} {
       dict set nets $key $slew
@@ -121,7 +141,7 @@ proc slow_nets {limit} {
   return $nets
 }
 
-# nets over a capacitance limit (an SRAM output pin's, on signoff-b-1)
+# nets over a capacitance limit (SRAM output pins among them)
 proc heavy_nets {} {
   global reports block
   set file $reports/eco_capacitance_scan.txt
@@ -132,11 +152,7 @@ proc heavy_nets {} {
     if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line match name]} {
       continue
     }
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-      error "capacitance report names $name, which is no pin"
-    }
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set net [reported_net $name]
     dict set nets [$net getName] $net
   }
   close $text
@@ -276,9 +292,9 @@ proc pin_center {iterm} {
 # halfway between the driver and the group's centre, which halves the wire's
 # resistance on either side. Where one group is enough but the driver's own
 # pin is already slow and the driver is no buffer, the driver is too weak for
-# the net: a buf_16 beside it takes every load, which also shortens the
-# driver's own delay. A net over a capacitance limit gets its buffer beside
-# the driver too. Clock nets are frozen and are left.
+# the net, and a buffer beside it takes every load. A net over a capacitance
+# limit gets its buffer beside the driver too. Clock nets are frozen and are
+# left.
 set cluster_span 250.0
 set group_loads 24
 set driver_share 0.75
@@ -286,23 +302,155 @@ set buffers 0
 proc is_buffer {inst} {
   regexp {__buf_[0-9]+$} [[$inst getMaster] getName]
 }
-# A buffer beside a weak driver (drive 2 or less) is the smallest that
-# drives the net's load, since the buffer's input and the wire to the place
-# that the legaliser finds are then the driver's whole load. On eco-b-7 a
-# buf_16 (13.3 fF of input at ss) beside each of 42 drivers that the closing
-# round could not resize in place left the drivers' nets at up to 2.63 ns
-# after routing, the worst behind a2111oi_0 and a2111oi_1 gates 14 to 26 um
-# from their buffers. Timed on eco-b-7's extracted wires with each of the 42
-# buf_16 swapped for a buf_4 (2.4 fF), 40 of the drivers' nets fell under
-# 0.8 ns (worst 0.745 ns), and the buffers' outputs stayed under 0.15 ns.
-# At ss a buf_4 makes 0.40 ns of transition into 0.089 pF and a buf_8
-# 0.57 ns into 0.232 pF (Liberty, input transition 0.22 ns), so a load up
-# to 0.08 pF takes a buf_4 and up to 0.18 pF a buf_8. The load is the net's
-# capacitance at ss as the driver sees it now; a net without wire
-# parasitics counts 0.2 fF for each um of the half perimeter of its pins.
-# Stronger drivers keep the buf_16.
+
+# Drive budgets from the slow corner's Liberty. A buffer's input and the wire
+# to it are the load of the driver that it is put on, so every buffer is
+# chosen against the load that the driver can take: the load at which the
+# driver's output transition reaches the stage's target, at the worst
+# transition on its inputs now, and never over 90% of its pin's
+# max_capacitance. Where the buffers that a net needs are more than that, a
+# smaller buffer that the driver can drive stands beside it and takes every
+# load, and the net beyond it is split from there. Wires count wire_per_um
+# for each um from the driver to a buffer's place, and beside_span um for a
+# buffer beside the driver, since the legaliser puts it where there is room.
+# Hold buffers are the resizer's own (repair_timing -hold); a net that they
+# leave slow or overloaded is found by the scan that decides on the next
+# round or timing step.
+set wire_per_um 0.0002
+set beside_span 10.0
+set buffer_cells {
+  sky130_fd_sc_hd__buf_2
+  sky130_fd_sc_hd__buf_4
+  sky130_fd_sc_hd__buf_8
+  sky130_fd_sc_hd__buf_16
+}
+set liberty_text {}
+set liberty_cells {}
+# the text of a cell's group in the slow corner's Liberty
+proc liberty_cell {master} {
+  global liberty_text liberty_cells cell_lib_dir slow_corner
+  if {[dict exists $liberty_cells $master]} {
+    return [dict get $liberty_cells $master]
+  }
+  if {$liberty_text eq ""} {
+    set file [open $cell_lib_dir/sky130_fd_sc_hd__$slow_corner.lib]
+    set liberty_text [read $file]
+    close $file
+  }
+  set at [string first "\n    cell (\"$master\")" $liberty_text]
+  if {$at < 0} {
+    error "cell $master is not in the $slow_corner Liberty"
+  }
+  set end [string first "\n    cell (" $liberty_text [expr {$at + 1}]]
+  if {$end < 0} {
+    set end [string length $liberty_text]
+  }
+  set text [string range $liberty_text $at $end]
+  dict set liberty_cells $master $text
+  return $text
+}
+proc numbers {text} {
+  lmap value [split [string map {\" {} \\ {} \n {} " " {}} $text] ,] {expr {double($value)}}
+}
+# linear interpolation of y over x at at, held at the ends
+proc interpolate {xs ys at} {
+  if {$at <= [lindex $xs 0]} {
+    return [lindex $ys 0]
+  }
+  for {set i 1} {$i < [llength $xs]} {incr i} {
+    if {$at <= [lindex $xs $i]} {
+      set x0 [lindex $xs [expr {$i - 1}]]
+      set x1 [lindex $xs $i]
+      set y0 [lindex $ys [expr {$i - 1}]]
+      set y1 [lindex $ys $i]
+      return [expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}]
+    }
+  }
+  return [lindex $ys end]
+}
+# The largest load (pF) at which every output transition of the cell stays
+# at or under target with input_slew on its inputs, and at most 90% of its
+# outputs' max_capacitance.
+proc liberty_load_at {master input_slew target} {
+  set text [liberty_cell $master]
+  set tables [regexp -all -inline \
+    {(?:rise|fall)_transition \("[^"]*"\) \{\s*index_1\("([^"]*)"\);\s*index_2\("([^"]*)"\);\s*values\(([^;]*)\);} $text]
+  set limit 1e9
+  if {[llength $tables] == 0} {
+    puts "eco: no transition table for $master in the Liberty, its budget is its max_capacitance"
+  }
+  foreach {match index_1 index_2 values} $tables {
+    set slews [numbers $index_1]
+    set loads [numbers $index_2]
+    set rows [regexp -all -inline {"[^"]*"} $values]
+    if {[llength $rows] != [llength $slews]} {
+      error "transition table of $master: [llength $rows] rows for [llength $slews] input transitions"
+    }
+    set columns {}
+    for {set column 0} {$column < [llength $loads]} {incr column} {
+      set at_slew [interpolate $slews [lmap row $rows {lindex [numbers $row] $column}] $input_slew]
+      lappend columns $at_slew
+    }
+    if {[lindex $columns 0] > $target} {
+      set load 0.0
+    } elseif {[lindex $columns end] <= $target} {
+      set load [lindex $loads end]
+    } else {
+      set load [interpolate $columns $loads $target]
+    }
+    set limit [expr {min($limit, $load)}]
+  }
+  foreach {match cap} [regexp -all -inline {max_capacitance : ([0-9.eE+-]+);} $text] {
+    set limit [expr {min($limit, 0.9 * $cap)}]
+  }
+  return $limit
+}
+proc input_capacitance {master pin} {
+  set text [liberty_cell $master]
+  set pattern [format {pin \("%s"\) \{[^\}]*?\n\s*capacitance : ([0-9.eE+-]+);} $pin]
+  if {![regexp $pattern $text match cap]} {
+    error "no capacitance for $master/$pin in the Liberty"
+  }
+  return $cap
+}
+set budget_cache {}
+# the load that a driver can take now
+proc drive_budget {driver} {
+  global slew_target budget_cache
+  set master [[$driver getMaster] getName]
+  if {[[$driver getMaster] isBlock] || ![string match sky130_fd_sc_hd__* $master]} {
+    return 1e9
+  }
+  set input_slew 0.0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set pin [sta::find_pin "[$driver getName]/[[$iterm getMTerm] getName]"]
+      set input_slew [expr {max($input_slew, [get_property $pin slew_max])}]
+    }
+  }
+  # in steps of 0.05 ns, rounded up
+  set step [expr {ceil($input_slew / 0.05) * 0.05}]
+  set key "$master $step"
+  if {![dict exists $budget_cache $key]} {
+    dict set budget_cache $key [liberty_load_at $master $step $slew_target]
+  }
+  return [dict get $budget_cache $key]
+}
+# each buffer cell's input capacitance and the load that it drives within the
+# target with the target's transition on its input
+set buffer_input {}
+set buffer_drive {}
+foreach cell $buffer_cells {
+  dict set buffer_input $cell [input_capacitance $cell A]
+  dict set buffer_drive $cell [liberty_load_at $cell $slew_target $slew_target]
+  puts [format "eco: %s input %.4f pF, drives %.4f pF within %.2f ns" $cell \
+    [dict get $buffer_input $cell] [dict get $buffer_drive $cell] $slew_target]
+}
+# The load of a net at ss as its driver sees it now; a net without wire
+# parasitics counts wire_per_um for each um of the half perimeter of its
+# pins.
 proc net_load {net} {
-  global slow_corner dbu
+  global slow_corner dbu wire_per_um
   set sta_net [sta::find_net [$net getName]]
   if {$sta_net eq "NULL" || $sta_net eq ""} {
     error "net [$net getName] is not known to the timer"
@@ -320,26 +468,37 @@ proc net_load {net} {
     if {[llength $xs] > 0} {
       set half_perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-      set load [expr {$load + 0.0002 * $half_perimeter}]
+      set load [expr {$load + $wire_per_um * $half_perimeter}]
     }
   }
   return $load
 }
-proc beside_buffer {driver net} {
-  if {![regexp {_([0-9]+)$} [[$driver getMaster] getName] match drive] || $drive > 2} {
-    return sky130_fd_sc_hd__buf_16
+# The smallest buffer that drives load within the target; the largest if
+# none does.
+proc driving_buffer {load} {
+  global buffer_cells buffer_drive
+  foreach cell $buffer_cells {
+    if {[dict get $buffer_drive $cell] >= $load} {
+      return $cell
+    }
   }
-  set load [net_load $net]
-  if {$load <= 0.08} {
-    return sky130_fd_sc_hd__buf_4
-  }
-  if {$load <= 0.18} {
-    return sky130_fd_sc_hd__buf_8
-  }
-  return sky130_fd_sc_hd__buf_16
+  return [lindex $buffer_cells end]
 }
-proc split_slow {nets {beside {}}} {
-  global dbu cluster_span group_loads buffers slew_target driver_share
+# The largest buffer whose input and wire_um of wire fit a budget; the
+# smallest if none fits.
+proc fitting_buffer {budget wire_um} {
+  global buffer_cells buffer_input wire_per_um
+  foreach cell [lreverse $buffer_cells] {
+    if {[dict get $buffer_input $cell] + $wire_per_um * $wire_um <= $budget} {
+      return $cell
+    }
+  }
+  return [lindex $buffer_cells 0]
+}
+set weak_drivers {}
+proc split_slow {nets {beside {}} {depth 0}} {
+  global dbu cluster_span group_loads buffers slew_target driver_share block
+  global buffer_input buffer_drive wire_per_um beside_span weak_drivers
   dict for {name net} $nets {
     if {[llength [$net getBTerms]] > 0 || [$net getSigType] eq "CLOCK"} {
       continue
@@ -369,6 +528,8 @@ proc split_slow {nets {beside {}}} {
     }
     set driver_x [expr {$driver_x / $dbu}]
     set driver_y [expr {$driver_y / $dbu}]
+    set load [net_load $net]
+    set budget [drive_budget $driver]
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -378,13 +539,17 @@ proc split_slow {nets {beside {}}} {
     set groups [expr {max(1, $groups, int(ceil([llength $points] / double($group_loads))))}]
     set groups [expr {min([llength $points], $groups)}]
     set share 0.5
-    if {[dict exists $beside $name] || \
-        ($groups == 1 && $driver_slew > $driver_share * $slew_target && ![is_buffer $driver])} {
+    if {$depth == 0 && ([dict exists $beside $name] || \
+        ($groups == 1 && $driver_slew > $driver_share * $slew_target && ![is_buffer $driver]))} {
       set groups 1
       set share 0.0
     }
     set points [lsort -real -index $axis $points]
     set count [llength $points]
+    # each group's members, place and cell, and the load that they put on
+    # the driver
+    set plan {}
+    set driver_load 0.0
     for {set group 0} {$group < $groups} {incr group} {
       set members [lrange $points [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
       set x [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 0}]] / [llength $members]}]
@@ -392,10 +557,51 @@ proc split_slow {nets {beside {}}} {
       set x [expr {$driver_x + $share * ($x - $driver_x)}]
       set y [expr {$driver_y + $share * ($y - $driver_y)}]
       if {$share == 0.0} {
-        set cell [beside_buffer $driver $net]
+        set cell [driving_buffer $load]
+        set wire $beside_span
       } else {
         set cell [expr {[llength $members] > 16 ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
+        set wire [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
       }
+      set driver_load [expr {$driver_load + [dict get $buffer_input $cell] + $wire_per_um * $wire}]
+      lappend plan [list $members $x $y $cell]
+    }
+    if {$driver_load > $budget && $depth == 0} {
+      # A first buffer that the driver can drive stands beside it with every
+      # load; the net beyond it is split from there when that buffer cannot
+      # drive it alone.
+      set cell [fitting_buffer $budget $beside_span]
+      if {[dict get $buffer_input $cell] + $wire_per_um * $beside_span > $budget} {
+        dict set weak_drivers [$driver getName] [list $name $budget]
+      }
+      # insert_buffer makes the names unique with a suffix of its own and
+      # returns the buffer
+      set first [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell \
+        -load_pins [lmap point $points {lindex $point 2}] -buffer_name eco_slew_$buffers \
+        -net_name eco_slew_net_$buffers -location [list $driver_x $driver_y]]]
+      if {$first eq "NULL" || $first eq ""} {
+        error "insert_buffer returned no buffer for eco_slew_$buffers"
+      }
+      incr buffers
+      set new_net NULL
+      foreach iterm [$first getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set new_net [$iterm getNet]
+        }
+      }
+      if {$new_net eq "NULL"} {
+        error "the buffer [$first getName] drives no net"
+      }
+      if {$groups > 1 || $share > 0.0 || $load > [dict get $buffer_drive $cell]} {
+        split_slow [dict create [$new_net getName] $new_net] {} 1
+      }
+      continue
+    }
+    if {$driver_load > $budget} {
+      dict set weak_drivers [$driver getName] [list $name $budget]
+    }
+    foreach group $plan {
+      lassign $group members x y cell
       insert_buffer -buffer_cell $cell -load_pins [lmap point $members {lindex $point 2}] \
         -buffer_name eco_slew_$buffers -net_name eco_slew_net_$buffers -location [list $x $y]
       incr buffers
@@ -436,8 +642,7 @@ proc take_off {nets} {
 }
 
 # Returns the cells that the legaliser could not place within the
-# displacement (DPL-0036 names them; on route-17 a resized flop among the
-# west capture registers).
+# displacement (DPL-0036 names them).
 proc legalise_some {movable displacement} {
   global block pad_left pad_right reports
   set locked {}
@@ -488,11 +693,10 @@ proc legalise_some {movable displacement} {
 # buffer's place is only a target (it may fall on a macro).
 # With in_place set, a slew driver that the legaliser moves is put back as
 # well, in every attempt but the last two: a cell that is resized and moved
-# counts twice against the 3% of instances that the B stepping may touch
-# (signoff-b-5 counted 1,382 resized and 731 moved, every moved cell a
-# resized one), and a buffer on its net counts once. A driver of drive 0
-# keeps its move: on eco-b-7 two a2111oi_0 gates stayed at 1.06 and 1.34 ns
-# even into a buf_4 beside them, 16 and 26 um away.
+# counts twice against the 3% of instances that the B stepping may touch,
+# and a buffer on its net counts once. A driver of drive 0 keeps its move,
+# since its output cannot drive even a buffer a few um away within the
+# target (an a2111oi_0 reaches 0.72 ns at ss into 3.5 fF).
 proc cells_since {round_start} {
   global block
   set added {}
@@ -602,9 +806,9 @@ proc place_added {round_start} {
 # Every net is routed again along its guide. The incremental global route
 # gives guides to the new and changed nets and keeps every other net's guide
 # as the A database has it. Kept wires do not serve: read back in a new
-# session, the A database's wires beside the ECO's changes left the router
-# with 48,893 shorts and spacing violations that twelve passes did not
-# reduce (runs/eco-b-1.rst). A router in a new session can also stop on pins
+# session, the A database's wires beside the ECO's changes leave the router
+# with shorts and spacing violations that its passes do not reduce. A router
+# in a new session can also stop on pins
 # without access beside kept wires (DRT-1231) or on a kept wire that it reads
 # as non-orthogonal (DRT-1010); those nets' wires come off, and the route
 # starts again.
@@ -695,16 +899,14 @@ proc reroute {round_start full} {
 
 # Antenna repair after the last round, by diodes, each pass followed by a
 # route, on every net within a margin of the ratio. The repair legalises the
-# whole block around its diodes, and on eco-b-5 it moved four clock buffers
-# and enough other cells that the third pass's route broke the rule on 22
-# nets where the second had left 2. Every cell of the block is therefore
-# locked while the repair runs, and the new diodes are legalised alone after
-# it. The jumper mode inserted none after any round of eco-b-2 to eco-b-4.
-# The resizer's buffer insertion legalises the whole block now and then
-# (eco b17 on route-17: 25 full detailed placements during split_slow and the
-# hold repair, which moved the A inverter _45099_ 10.88 um). While buffers go
-# in, every placed cell is therefore locked, so that such a legalisation can
-# move only the cells that are new since the lock.
+# whole block around its diodes, which moves clock buffers and other cells
+# of the A database and breaks the rule on nets that an earlier pass had
+# met. Every cell of the block is therefore locked while the repair runs,
+# and the new diodes are legalised alone after it. The resizer's buffer
+# insertion also legalises the whole block now and then, which can move a
+# cell of the A database more than 10 um; while buffers go in, every placed
+# cell is therefore locked, so that such a legalisation can move only the
+# cells that are new since the lock.
 proc lock_placed {} {
   global block
   set locked {}
@@ -776,10 +978,9 @@ proc signal_nets {nets} {
 }
 # A round: slew drivers resized where they keep their place, then buffers,
 # hold, and setup by sizes with a margin, since the reroute moves the slack
-# of the merger's paths by some 0.06 ns either way (eco-b-6: -0.01, -0.03,
-# +0.06 and -0.02 ns over four rounds). Setup goes last, after the buffers
-# that add delay; its pin swaps are left out of the rounds that keep wires,
-# since a swap changes nets without moving or resizing a cell.
+# of the merger's paths by some 0.06 ns either way. Setup goes last, after
+# the buffers that add delay; its pin swaps are left out of the rounds that
+# keep wires, since a swap changes nets without moving or resizing a cell.
 proc eco_round {round full} {
   global timing setup_iterations setup_margin hold_margin slew_target
   set round_start [snapshot]
@@ -808,15 +1009,16 @@ proc eco_round {round full} {
   tee -file $timing -append -quiet [list timing_summary "round $round routed"]
 }
 
-# Another round is due while a signal net is over the limit or hold or setup
-# misses, by the last extraction.
+# Another round is due while a signal net is over the transition limit or a
+# capacitance limit, or hold or setup misses, by the last extraction.
 proc round_due {} {
   global slew_limit
   set slow [signal_nets [slow_nets $slew_limit]]
+  set heavy [signal_nets [heavy_nets]]
   lassign [setup_figures] wns
-  set due [expr {[dict size $slow] > 0 || [hold_figure] < 0.0 || $wns < 0.0}]
-  puts "eco: [dict size $slow] signal nets over $slew_limit ns, hold [format %.3f [hold_figure]] ns,\
-    setup [format %.3f $wns] ns: [expr {$due ? {a round is due} : {no round is due}}]"
+  set due [expr {[dict size $slow] > 0 || [dict size $heavy] > 0 || [hold_figure] < 0.0 || $wns < 0.0}]
+  puts "eco: [dict size $slow] signal nets over $slew_limit ns, [dict size $heavy] over a capacitance limit,\
+    hold [format %.3f [hold_figure]] ns, setup [format %.3f $wns] ns: [expr {$due ? {a round is due} : {no round is due}}]"
   return $due
 }
 
@@ -831,10 +1033,9 @@ if {[repair_antenna_passes] > 0} {
   extract eco_antenna
   tee -file $timing -append -quiet [list timing_summary "antenna passes routed"]
 }
-# The diodes load their nets and their route moves others: on eco-b-6 the
-# sign-off found 28 pins over 0.8 ns after the antenna passes, 22 of them
-# diode pins, and setup 0.012 ns short. One closing round repairs what they
-# left, and its own antenna passes follow.
+# The diodes load their nets and their route moves others, which can leave
+# diode pins over 0.8 ns and setup short. One closing round repairs what
+# they left, and its own antenna passes follow.
 if {[round_due]} {
   set round [expr {$rounds + 1}]
   eco_round $round 0
@@ -845,22 +1046,27 @@ if {[round_due]} {
   }
 }
 
-# Setup after the closing round, on extracted wires: the rounds size for
-# setup before their new nets are routed, and their slack by the wire load
-# model was 0.1 ns better than routed (eco-b-7: +0.05 ns before the closing
-# round's route, -0.048 ns after it). Here every net is extracted, so a size
-# changes only its pins' loads. Drivers are sized up and legalised within
-# the move limit, hold is repaired again after them, and the changed nets
-# are routed.
+# Timing steps after the closing round, while a round is due. Each sizes for
+# setup first, on the extracted wires of the last route, where a size changes
+# only its pins' loads; the rounds size for setup while their new nets are
+# not yet routed. Slow and overloaded nets are then repaired as in a round,
+# hold is repaired again, and the changed nets are routed and extracted, so
+# that the stage ends on the slack of routed, extracted wires.
 proc timing_step {step} {
-  global setup_margin setup_iterations hold_margin timing
+  global setup_margin setup_iterations hold_margin timing slew_target
   set start [snapshot]
   global_route -start_incremental
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -sequence "sizeup" -setup_margin $setup_margin -max_iterations $setup_iterations -verbose
   unset_case_analysis [get_ports {scan_en test_mode}]
   place_resized $start
+  set sized [snapshot]
+  set unsized [resize_slow]
+  set reverted [place_resized $sized 1]
   set locked [lock_placed]
+  split_slow [dict merge $unsized [dict filter $reverted script {name net} {expr {[net_slew $net] > $slew_target}}]]
+  set heavy [heavy_nets]
+  split_slow $heavy $heavy
   repair_timing -hold -hold_margin $hold_margin -verbose
   release $locked
   place_added $start
@@ -869,11 +1075,10 @@ proc timing_step {step} {
   tee -file $timing -append -quiet [list timing_summary "timing step $step routed"]
 }
 for {set step 1} {$step <= 2} {incr step} {
-  lassign [setup_figures] wns
-  if {$wns >= 0.0 && [hold_figure] >= 0.0} {
+  if {![round_due]} {
     break
   }
-  puts "eco: timing step $step, setup [format %.3f $wns] ns, hold [format %.3f [hold_figure]] ns"
+  puts "eco: timing step $step"
   timing_step $step
   if {[repair_antenna_passes] > 0} {
     extract eco_timing_antenna_$step
@@ -910,6 +1115,7 @@ tee -file $timing -append -quiet [list timing_summary "B database"]
 lassign [setup_figures] setup_wns setup_tns
 set hold_after [hold_figure]
 set slow_after [slow_nets $slew_limit]
+set heavy_after [signal_nets [heavy_nets]]
 
 # report
 # Instances are counted without fill, decap and taps. Hold buffers are the
@@ -992,6 +1198,11 @@ dict for {master number} $by_master {
 }
 puts $report [format "slew: %d nets over %.1f ns before, %d after; %d cells resized, %d slew buffers" \
   [dict size $slow_before] $slew_limit [dict size $slow_after] [dict size $resized] $buffers_added]
+puts $report [format "capacitance: %d signal nets over a limit after" [dict size $heavy_after]]
+puts $report "drivers that their buffers load over their drive budget: [dict size $weak_drivers]"
+dict for {name info} $weak_drivers {
+  puts $report [format "  weak driver %s, net %s, budget %.4f pF" $name [lindex $info 0] [lindex $info 1]]
+}
 puts $report [format "hold share %.2f%% of %.0f um2 of cell area (limit 8%%)" [expr {100.0 * $hold_area / $cell_area}] $cell_area]
 puts $report [format "hold worst %.3f ns before, %.3f ns after, flow constraints at ss, tt and ff" $hold_before $hold_after]
 puts $report [format "setup at ss in functional mode: wns %.3f ns, tns %.3f ns before; wns %.3f ns, tns %.3f ns after" \

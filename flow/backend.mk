@@ -122,10 +122,9 @@ handoff-%: finish
 # over the B stepping's uncertainty, and setup by sizes to ECO_SETUP_MARGIN
 # ns. The first round routes every net once, later rounds the nets of
 # changed cells; the antenna passes follow the last round, and a closing
-# round follows them if a net is slow or a slack misses. At a 5% margin the
-# rounds of eco-b-5 left 199, 20, 15 and 10 nets for buffers and 7 nets over
-# the limit after the fourth, each reroute pushing a few repaired nets back
-# over it; on eco-b-6 the fourth round resized 47 drivers and left 4 nets.
+# round follows them if a net is slow or overloaded or a slack misses, then
+# up to two timing steps on extracted wires. The slew margin leaves room for
+# the reroute, which pushes some repaired nets back toward the limit.
 # ECO_THREADS sets the stage's threads apart from the A stages', whose
 # stamps hold THREADS.
 B_OUT ?= $(OUT)_b
