@@ -4,9 +4,9 @@
 
 ![Routed sdt_top, run route-18 (signoff-18)](runs/signoff-18.png)
 
-The A stepping of `sdt_top` passes the whole sign-off on route-18 (runs/signoff-18.rst), the layout of the RTL of a600567, which mends two faults of the RTL under route-16: a lane timer point on the sample of an edge of its own lane was generated, so the bit that began at the edge had two points (a UART whose start edge fell on an idle point decoded one bit early), and at the first edge after a reset asserted, the flip-flops that drive macro pins and hold the register answer loaded from sources that the same reset was clearing asynchronously (specification, sections Timer state and point generation and Resets). route-18 keeps route-17's synthesis and placement and builds the clock tree again with the tree stage of 7b146ef, which holds every clock net that a tree buffer drives under 0.5 ns of slew at ss; it was built with the flow of 8e7d142 by `make route` and `make handoff` at ten threads. The first sign-off run on it (`make signoff-run SIGNOFF_ARGS=--record` at twelve threads, each project check beside it) passed 27 checks and failed clocks and electrical only on their pending rows, which it found with nothing under them; with those rows removed, `signoff run signoff/sdt.toml --only clocks,electrical` on the same database passed both, and all nine project checks pass. A second whole run on the same database with those rows removed (`make signoff-run THREADS=8 SIGNOFF_ARGS=--record`) ends SIGNOFF PASS: 29 checks pass, and frozen, rebuilt, levels, faults and record do not apply to the A configuration. Setup and hold pass at every corner in both modes (setup +0.053 ns at ss, hold +4 ps at ff on the input port smp_data[2]); port skew is 0.308 ns, the slowest signal pin 1.169 ns, and every SRAM clock pin within 0.5 ns of the register mean. `runs/signoff.csv` holds the run's figures. The figures come from the bench of the RTL (CI) and from the runs named beside them.
+The A stepping of `sdt_top` passes the whole sign-off on route-18 (runs/signoff-18.rst), the layout of the RTL of a600567, which mends two faults of the RTL under route-16: a lane timer point on the sample of an edge of its own lane was generated, so the bit that began at the edge had two points (a UART whose start edge fell on an idle point decoded one bit early), and at the first edge after a reset asserted, the flip-flops that drive macro pins and hold the register answer loaded from sources that the same reset was clearing asynchronously (specification, sections Timer state and point generation and Resets). route-18 keeps route-17's synthesis and placement and builds the clock tree again with the tree stage of 7b146ef, which holds every clock net that a tree buffer drives under 0.5 ns of slew at ss; it was built with the flow of 8e7d142 by `make route` and `make handoff` at ten threads. The first sign-off run on it (`make signoff-run SIGNOFF_ARGS=--record` at twelve threads, each project check beside it) passed 27 checks and failed clocks and electrical only on their pending rows, which it found with nothing under them; with those rows removed, `signoff run signoff/sdt.toml --only clocks,electrical` on the same database passed both, and all nine project checks pass. A second whole run on the same database with those rows removed (`make signoff-run THREADS=8 SIGNOFF_ARGS=--record`) ends SIGNOFF PASS: 29 checks pass, and frozen, rebuilt, levels, faults and record do not apply to the A configuration. Setup and hold pass at every corner in both modes (setup +0.053 ns at ss, hold +4 ps at ff on the input port smp_data[2]); port skew is 0.308 ns, the slowest signal pin 1.169 ns, and every SRAM clock pin within 0.5 ns of the register mean. `runs/signoff.csv` holds the run's figures. The figures come from the bench of the RTL (CI) and from the runs named beside them. route-18's database is not kept (the build folder is a cache of the machine that made it), and a rebuild of its commit does not reproduce it: synthesis numbered the buffers between kept wires in an order that changed from run to run, so every stage after it laid out another design (runs/route-19.rst; the rebuild route-19 ended its sign-off run signoff-19 with hold at -7 ps). Since 5062633 synthesis names those buffers in a fixed order, and two builds through global placement in two build folders are byte-identical. route-20 is the A layout of that flow (`make handoff THREADS=14`); its sign-off run has not finished, so the A figures below are route-18's.
 
-The B stepping of the current RTL is eco-b-7 (runs/eco-b-7.rst): `make eco-gds THREADS=10 ECO_THREADS=14` on route-18's database, with the stage script of fa9e239, and its sign-off run signoff-b-6 (`make signoff-run-b THREADS=13 SIGNOFF_ARGS=--record`). It is not signed off. Of its checks 26 pass, among them equivalence with the A netlist, the frozen clock tree, ports, logic, pins and outline, routing, DRC, LVS, clocks, IR drop and hold with 60 ps at every corner in both modes (+5 ps at ff). The instances touched now meet the goal (2.57% against at most 3%; eco-b-6: 3.17%) and no net breaks the antenna rule (eco-b-6: 2); the antenna and goals checks failed only on their pending rows, which had nothing under them and are removed. Two items stay open under their pending rows: setup at ss misses by 0.048 ns on 3 endpoints (A: +0.053 ns), and 84 pins at ss exceed 0.8 ns (10 at tt, 2 at ff; worst 2.629 ns), nearly all on nets from a weak driver to a buf_16 that the stage put beside it.
+The B stepping is not signed off. Its last finished database is eco-b-7 (runs/eco-b-7.rst): `make eco-gds THREADS=10 ECO_THREADS=14` on route-18's database with the stage script of fa9e239. Its sign-off run signoff-b-6 (`make signoff-run-b THREADS=13 SIGNOFF_ARGS=--record`) passes 26 checks, among them equivalence with the A netlist, the frozen clock tree, ports, logic, pins and outline, routing, DRC, LVS, clocks, IR drop, antenna, the 3% goal (2.57%) and hold with 60 ps at every corner in both modes (+5 ps at ff), and fails two, which stay open under their rows in `signoff/pending`: setup at ss misses by 0.048 ns on 3 endpoints, and 84 pins at ss exceed 0.8 ns (10 at tt, 2 at ff; worst 2.629 ns) with 4 over a capacitance limit, nearly all on nets from a weak driver to a buf_16 beside it. The stage script of 8ecddde chooses every slew buffer against its driver's drive budget from the ss Liberty and ends with timing steps on extracted wires (specification, section B stepping). It has run end to end only in a smoke harness with the router, global route, antenna check and extraction stubbed; its run on route-20 (eco-b-8) has not finished, so no B database of this stage exists yet, and the B rows below are eco-b-7's.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
@@ -54,7 +54,7 @@ It checks that the committed vectors are what the model writes, runs `signoff ru
 
 ## Building
 
-`make gplace`, `make place`, `make cts`, `make groute`, `make route`, `make route_eco`, `make gds` and `make handoff` build into `build/sdt/` (build/ may be a link to a cache folder). `groute` is the global route with antenna repair and the repair at global route (`GLOBAL_REPAIR=0` leaves the repair out), `route` the detailed route from its database followed by a repair on the routed wires in the router's own session (extraction at ss, tt and ff, setup repair in functional mode by resizing and pin swaps, `POST_SETUP_MOVES` of them, 300 by default, hold repair at all three corners, legalisation of the changed cells beside locked ones and an incremental route, with a second hold round while a hold miss is left; every extraction runs `flow/extract.tcl` in a session of its own, since extraction drops the router's patches from the database it reads), and `route_eco` the repair of the routed database in a new session against the route stage's extraction at all three corners: abutting cells that break npc.2 are parted (pairs and padding from `make npc-pairs`, which writes `flow/npc_padding.tcl` from the cell library's GDS), slew, capacitance, setup and hold are repaired, the changed cells are legalised beside locked ones, and every net is routed again along its guide, with two antenna rounds. `ECO_CLOCK_EDITS=1` adds clock edits before the repair (a clock buffer in front of early port registers and of registers whose data input misses setup, and long register leaf nets cut in pieces); `ECO_REROUTE_ALL=0` routes again only the nets whose pins changed, those of abutting cells and those with extended wires. `route_eco` is not on the way to `finish`, which fills the route stage's database: with the clock edits it made setup and hold worse on signoff-8 (runs/signoff-8.rst), and a new session cannot route only the changed nets (runs/route-eco-4.rst, runs/route-repair-1.rst). Each stage is redone when the content of its inputs, or its command, changes; the thread count is part of the command, so keep `THREADS` fixed. `make signoff` builds the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, constraints), runs the whole sign-off and every project check, among them `check-spread` (the reset spread bench of `tb/README` on the RTL, which CI also runs), and fails if any of them fails. `ROUTE_PASSES` (twelve by default) bounds the detailed router and `ANTENNA_ROUTE_PASSES` (twelve) its round after the last antenna repair, and `SIGNOFF_ARGS=--record` has the sign-off run write its figures to `runs/signoff.csv`. `make eco` runs the B-stepping ECO (`eco/b_stepping.tcl`, described in the specification's B-stepping section) on `build/sdt/final.odb` into `build/sdt_b/` against the B constraints `eco/sdt_b_func.sdc`, `eco/sdt_b_shift.sdc` and `eco/sdt_b_flow.sdc` (the A constraints with 60 ps of hold uncertainty and a 0.8 ns transition limit); `ECO_SLEW_MARGIN` (10%), `ECO_HOLD_MARGIN` (0.02 ns) and `ECO_SETUP_MARGIN` (0.05 ns) set its repair targets, `ECO_ROUNDS` (3) its most rounds and `ECO_THREADS` (`THREADS` unless set) its threads, apart from the A stages' stamps (each round resizes slow nets' drivers where they keep their place and buffers the rest, repairs hold, then setup by sizes; the first round routes every net again, later rounds the nets of changed cells; diode passes against the antenna rule follow the last round, and a closing round with its own diode passes follows them while a net is slow or a slack misses), and `build/sdt_b/reports/eco_report.txt` lists the instances added, resized and moved and the hold-buffer share. `make eco-gds` streams its GDS, and `make signoff` also runs `signoff run signoff/sdt_b.toml` and the hold-buffer share of the B database. `make trial-route` routes the globally placed database globally, without repair, to judge floorplan and placement settings in minutes (runs/floorplan-trials.rst). `python3 model/gen_vectors.py --out tb/vectors` regenerates the bench vectors.
+`make gplace`, `make place`, `make cts`, `make groute`, `make route`, `make route_eco`, `make gds` and `make handoff` build into `build/sdt/` (build/ may be a link to a cache folder). `groute` is the global route with antenna repair and the repair at global route (`GLOBAL_REPAIR=0` leaves the repair out), `route` the detailed route from its database followed by a repair on the routed wires in the router's own session (extraction at ss, tt and ff, setup repair in functional mode by resizing and pin swaps, `POST_SETUP_MOVES` of them, 300 by default, hold repair at all three corners, legalisation of the changed cells beside locked ones and an incremental route, with a second hold round while a hold miss is left; every extraction runs `flow/extract.tcl` in a session of its own, since extraction drops the router's patches from the database it reads), and `route_eco` the repair of the routed database in a new session against the route stage's extraction at all three corners: abutting cells that break npc.2 are parted (pairs and padding from `make npc-pairs`, which writes `flow/npc_padding.tcl` from the cell library's GDS), slew, capacitance, setup and hold are repaired, the changed cells are legalised beside locked ones, and every net is routed again along its guide, with two antenna rounds. `ECO_CLOCK_EDITS=1` adds clock edits before the repair (a clock buffer in front of early port registers and of registers whose data input misses setup, and long register leaf nets cut in pieces); `ECO_REROUTE_ALL=0` routes again only the nets whose pins changed, those of abutting cells and those with extended wires. `route_eco` is not on the way to `finish`, which fills the route stage's database: with the clock edits it made setup and hold worse on signoff-8 (runs/signoff-8.rst), and a new session cannot route only the changed nets (runs/route-eco-4.rst, runs/route-repair-1.rst). Each stage is redone when the content of its inputs, or its command, changes; the thread count is part of the command, so keep `THREADS` fixed. `make signoff` builds the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, constraints), runs the whole sign-off and every project check, among them `check-spread` (the reset spread bench of `tb/README` on the RTL, which CI also runs), and fails if any of them fails. `ROUTE_PASSES` (twelve by default) bounds the detailed router and `ANTENNA_ROUTE_PASSES` (twelve) its round after the last antenna repair, and `SIGNOFF_ARGS=--record` has the sign-off run write its figures to `runs/signoff.csv`. `make eco` runs the B-stepping ECO (`eco/b_stepping.tcl`, described in the specification's B-stepping section) on `build/sdt/final.odb` into `build/sdt_b/` against the B constraints `eco/sdt_b_func.sdc`, `eco/sdt_b_shift.sdc` and `eco/sdt_b_flow.sdc` (the A constraints with 60 ps of hold uncertainty and a 0.8 ns transition limit); `ECO_SLEW_MARGIN` (10%), `ECO_HOLD_MARGIN` (0.02 ns) and `ECO_SETUP_MARGIN` (0.05 ns) set its repair targets, `ECO_ROUNDS` (3) its most rounds and `ECO_THREADS` (`THREADS` unless set) its threads, apart from the A stages' stamps (each round resizes slow nets' drivers where they keep their place and buffers the rest, repairs hold, then setup by sizes; the first round routes every net again, later rounds the nets of changed cells; diode passes against the antenna rule follow the last round, a closing round with its own diode passes follows them while a net is slow or over a capacitance limit or a slack misses, and up to two timing steps on the extracted wires of the last route follow while one still misses; each slew buffer is chosen against its driver's drive budget from the ss Liberty), and `build/sdt_b/reports/eco_report.txt` lists the instances added, resized and moved and the hold-buffer share. `make eco-gds` streams its GDS, and `make signoff` also runs `signoff run signoff/sdt_b.toml` and the hold-buffer share of the B database. `make trial-route` routes the globally placed database globally, without repair, to judge floorplan and placement settings in minutes (runs/floorplan-trials.rst). `python3 model/gen_vectors.py --out tb/vectors` regenerates the bench vectors.
 
 | folder | contents |
 |---|---|
@@ -75,7 +75,7 @@ The RTL was frozen at commit ef08d6a, with its function complete: the bench's tw
 
 ## Open items
 
-The flow finishes the route stage's database, which ends with a repair on the routed wires (e092e9b, 1549d3d). Its last whole sign-off run is signoff-18 (runs/signoff-18.rst) on route-18, route-17's placement of the RTL with the lane timer and reset mends under a new clock tree; signoff-17 (runs/signoff-17.rst) on route-17 is the run before it.
+The flow finishes the route stage's database, which ends with a repair on the routed wires (e092e9b, 1549d3d). Its last whole sign-off run is signoff-18 (runs/signoff-18.rst) on route-18, route-17's placement of the RTL with the lane timer and reset mends under a new clock tree; signoff-17 (runs/signoff-17.rst) on route-17 is the run before it. route-19, a rebuild of the same flow before synthesis named its buffers in a fixed order, is another layout; its sign-off run signoff-19 ended with hold at -7 ps (runs/route-19.rst).
 
 - Setup at ss passes on route-18 (+0.053 ns) and route-17 (+0.042 ns): the route stage sizes setup to a 0.1 ns margin (87f6082), and its second round ends above zero after the reroute (route-18's first round lost 0.09 ns in its reroute, -0.099 to -0.186 ns). route-16, with sizing to zero slack, ended its three rounds at -0.029 ns.
 - Clock tree: route-18 passes port skew (0.308 ns), the slew limit (worst 1.169 ns) and the project's SRAM clock check (worst u_config clk1 -0.497 ns against 0.5 ns, a small margin). Its tree stage (7b146ef) holds each tree-driven clock net under 0.5 ns of slew on estimates, by upsizing, a clkbuf_16 clone for half the loads, or a repeater, and moves a late SRAM clock pin's buffer to an earlier tap; the clones cost 3.8 mW of clock power (31.7 against 27.9 mW on route-17) and widen the clk_acq spread on estimates from 1.734 to 2.045 ns. Before it, on route-17, one branch of the register tree (clkbuf_2_1_0, clkbuf_3_2_0 and clkbuf_5_11_0 of clk_acq_regs, with 13, 13 and 25 loads and up to 0.73 ns of slew at ss) delivers about 1 ns late. Under it u_reg_if.request_wdata[29] breaks the port skew limit (0.674 ns against 0.5 ns), u_context2's clk0 breaks the project's SRAM clock budget (+0.750 ns against 0.5 ns), and two data pins of that macro reach 1.245 ns. The tree stage's estimates had every port register within 0.162 ns and that clock pin at +0.635 ns; its port rounds and SRAM pin attachment add loads to branch nets without bounding them, and its delay stages correct only early SRAM pins. Earlier: route-14 missed port skew by 0.045 ns; since f7c431f the port registers get leaf buffers of their own moved toward the mean in rounds (route-15 0.329 ns, route-16 0.480 ns).
@@ -86,7 +86,7 @@ The flow finishes the route stage's database, which ends with a repair on the ro
 - The ECO stage (`route_eco`) reads the routed database in a new session, where the router cannot route only the changed nets (DRT-1231 beside kept wires, even with no cell changed: runs/route-repair-1.rst), so it routes every net again; it stays off the way to `finish`.
 - Slew at 1.2 ns: route-16 broke it on two nets that the global route stage's setup and hold repair made slow (sinks sized up, incremental route, no slew repair after it). Since 87f6082 that stage repairs slew and capacitance once more after its repair, and route-17 has no such net; its two pins over 1.2 ns were context2 data pins under the late clock branch above, and route-18 has none (worst din0[19] of context2, 1.169 ns). route-18 has 490 nets over the B stepping's 0.8 ns (route-17: 495).
 - Global routing at placement stopped on GRT-0229 (a vertical edge usage of 65,535) in its third round on place-12, and on GRT-0228 (a horizontal one) in its fourth on place-24, where the stage failed; since 4e457e6 the stage routes again with the rounds before the failing one on either error, so those placement reports rest on two and three rounds.
-- B stepping: eco-b-7 on route-18 (runs/eco-b-7.rst). The stage of fa9e239 puts back a slew driver whose larger size would move and buffers its net instead, routes only the changed nets in the rounds after the first (each such round took about 16 minutes against 38 for the first, and every one ended with 0 router violations), sizes for setup to 0.05 ns after the round's buffers, and adds a closing round after the antenna passes; the run took 9,820 s at fourteen threads (eco-b-6: 19,001 s at ten). It meets the 3% goal (2.57%) with no antenna net. Open: setup -0.048 ns on 3 endpoints, since each round's sizing times its new nets by the wire load model and their routed slack comes out 0.05 to 0.1 ns lower; 84 pins over 0.8 ns at ss, since the buffer beside a driver that cannot be resized in place was a buf_16 (13.3 fF of input) whatever the driver's strength, and gates such as a2111oi_0 cannot drive it. The stage's last scan finds the same nets as the sign-off. A new session still routes every net again in the first round (runs/eco-b-1.rst).
+- B stepping: not signed off. The last finished B database is eco-b-7 (stage script of fa9e239, on route-18): setup at ss -0.048 ns on 3 endpoints, and 84 pins over 0.8 ns at ss and 4 over a capacitance limit, behind buffers whose input their weak drivers cannot drive. The stage of 8ecddde sizes each buffer to its driver's drive budget, and its timing steps size for setup on the extracted wires of the last route and repair what is left; whether that closes both misses is open until eco-b-8 and its sign-off run finish. The first round routes every net again, since a router in a new session cannot route only the changed nets beside the A database's wires; later rounds, in the router's own session, route only the nets of changed cells.
 - Three mutants survive the draws of signoff-17 and signoff-18: flops without reset whose reset value reaches no output (`u_reg_if.in_flight`, `u_comparators.hit_op_write`), and `u_acq_reset.first` without reset, which only lets the east output registers leave reset one edge early while their inputs are still held clear by the synchronized reset, so no port shows it.
 - test_mode bypasses the reset synchronizers and the two-flop synchronizers that time the asynchronous clear, not the synchronous reset of the macro pin flip-flops or the register interface's follow logic (see the specification, section test_mode).
 - The locked limit plans 72,000 cells where the requirements estimate about 36,000. The project keeps the locked figure and lists the difference in `signoff/pending`.
