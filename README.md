@@ -50,7 +50,7 @@ Figures through the SRAM macros rest on their typical-only Liberty with a 10% de
 bash .ci/run
 ```
 
-It checks that the committed vectors are what the model writes, runs `signoff run signoff/sdt.toml --only lock,design,bench,coverage,mutants` and the reset spread check (`make check-spread`) beside the flow through global placement (`make gplace`: synthesis, floorplan, power grid, scan replacement, global placement, chain stitching and legalization), then `signoff run signoff/sdt.toml --early` and `signoff run signoff/sdt_b.toml --early` on that database and the floorplan check, and ends with a line `N passed, N failed`. A run at three threads on commit 2382b09, with an empty HOME, beside a B-stepping run at ten threads, passed 8 of 8 in about 21 minutes: 778 s to global placement with the function checks and the spread check beside it, then 171 s and 157 s for the two early runs and 119 s for the floorplan check.
+It checks that the committed vectors are what the model writes, runs `signoff run signoff/sdt.toml --only lock,design,bench,coverage,mutants` and the reset spread check (`make check-spread`) beside the flow through global placement (`make gplace`: synthesis, floorplan, power grid, scan replacement, global placement, chain stitching and legalization), then `signoff run signoff/sdt.toml --early` and `signoff run signoff/sdt_b.toml --early` on that database and the floorplan check, and ends with a line `N passed, N failed`. A run at four threads on commit 8ecddde, with an empty HOME and an otherwise empty environment (PATH and the kit variables only), beside the A flow's place stage at fourteen threads, passed 8 of 8 in 1,343 s: 667 s to global placement with the function checks and the spread check beside it, then 218 s and 251 s for the two early runs and 195 s for the floorplan check.
 
 ## Building
 
