@@ -23,8 +23,10 @@ placement reads the cells in that order. The synthesis script now names
 those buffers from the sorted list of the wires that they drive
 (flow/synth.tcl). With it, two runs of ``make gplace THREADS=14`` in two
 build folders gave byte-identical netlists, power-grid databases and
-globally placed databases; route-20 is built with it. Whether the stages
-after global placement repeat at a fixed thread count was not compared.
+globally placed databases, and ``make place THREADS=14`` from them gave
+byte-identical placed databases, placement SPEF and placement timing
+reports; route-20 is built with it. Whether the tree, global route and
+route stages repeat at a fixed thread count was not compared.
 
 Figures
 -------
