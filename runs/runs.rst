@@ -660,3 +660,23 @@ with a 10% derate and are estimates.
      - sign-off DRC clean, LVS clean, router checker clean, no antenna net, 84 pins over 0.8 ns at ss (10 at tt, 2 at ff), 4 over a capacitance limit; frozen items unchanged; instances touched 2.57% against 3%
      - 1,011,792
      - B-stepping ECO eco-b-7 on route-18 and its sign-off run
+   * - route-19, signoff-19
+     - a600567 (flow of e19cddb)
+     - rebuild from an empty build folder on a new machine, make handoff and whole sign-off run, ten threads (sign-off four); synthesis order not fixed
+     - +0.066 (ss)
+     - not read
+     - -0.007 (sign-off's figure; endpoint not read)
+     - not read
+     - report not read before the machine was replaced
+     - 960,864
+     - Rebuild route-19 and its sign-off run signoff-19: the flow of e19cddb from an empty build folder
+   * - route-20, signoff-20
+     - a600567 (flow of 8ecddde: synthesis in a fixed order)
+     - new layout from synthesis, make handoff and whole sign-off run, fourteen threads (sign-off eight)
+     - +0.104 (ss)
+     - 0
+     - +0.045 (sign-off's figure)
+     - none in the global route (15 rounds), 0 router violations
+     - LVS clean; 2 antenna nets; port skew 0.513 ns against 0.5 ns
+     - 962,762
+     - Layout route-20: the flow with synthesis in a fixed order, from an empty build folder

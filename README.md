@@ -4,9 +4,9 @@
 
 ![Routed sdt_top, run route-18 (signoff-18)](runs/signoff-18.png)
 
-The A stepping of `sdt_top` passes the whole sign-off on route-18 (runs/signoff-18.rst), the layout of the RTL of a600567, which mends two faults of the RTL under route-16: a lane timer point on the sample of an edge of its own lane was generated, so the bit that began at the edge had two points (a UART whose start edge fell on an idle point decoded one bit early), and at the first edge after a reset asserted, the flip-flops that drive macro pins and hold the register answer loaded from sources that the same reset was clearing asynchronously (specification, sections Timer state and point generation and Resets). route-18 keeps route-17's synthesis and placement and builds the clock tree again with the tree stage of 7b146ef, which holds every clock net that a tree buffer drives under 0.5 ns of slew at ss; it was built with the flow of 8e7d142 by `make route` and `make handoff` at ten threads. The first sign-off run on it (`make signoff-run SIGNOFF_ARGS=--record` at twelve threads, each project check beside it) passed 27 checks and failed clocks and electrical only on their pending rows, which it found with nothing under them; with those rows removed, `signoff run signoff/sdt.toml --only clocks,electrical` on the same database passed both, and all nine project checks pass. A second whole run on the same database with those rows removed (`make signoff-run THREADS=8 SIGNOFF_ARGS=--record`) ends SIGNOFF PASS: 29 checks pass, and frozen, rebuilt, levels, faults and record do not apply to the A configuration. Setup and hold pass at every corner in both modes (setup +0.053 ns at ss, hold +4 ps at ff on the input port smp_data[2]); port skew is 0.308 ns, the slowest signal pin 1.169 ns, and every SRAM clock pin within 0.5 ns of the register mean. `runs/signoff.csv` holds the run's figures. The figures come from the bench of the RTL (CI) and from the runs named beside them. route-18's database is not kept (the build folder is a cache of the machine that made it), and a rebuild of its commit does not reproduce it: synthesis numbered the buffers between kept wires in an order that changed from run to run, so every stage after it laid out another design (runs/route-19.rst; the rebuild route-19 ended its sign-off run signoff-19 with hold at -7 ps). Since 5062633 synthesis names those buffers in a fixed order, and two builds through the place stage in two build folders at fourteen threads are byte-identical. route-20 is the A layout of that flow (`make handoff THREADS=14`); its sign-off run has not finished, so the A figures below are route-18's.
+The A stepping of `sdt_top` passes the whole sign-off on route-18 (runs/signoff-18.rst), the layout of the RTL of a600567, which mends two faults of the RTL under route-16: a lane timer point on the sample of an edge of its own lane was generated, so the bit that began at the edge had two points (a UART whose start edge fell on an idle point decoded one bit early), and at the first edge after a reset asserted, the flip-flops that drive macro pins and hold the register answer loaded from sources that the same reset was clearing asynchronously (specification, sections Timer state and point generation and Resets). route-18 keeps route-17's synthesis and placement and builds the clock tree again with the tree stage of 7b146ef, which holds every clock net that a tree buffer drives under 0.5 ns of slew at ss; it was built with the flow of 8e7d142 by `make route` and `make handoff` at ten threads. The first sign-off run on it (`make signoff-run SIGNOFF_ARGS=--record` at twelve threads, each project check beside it) passed 27 checks and failed clocks and electrical only on their pending rows, which it found with nothing under them; with those rows removed, `signoff run signoff/sdt.toml --only clocks,electrical` on the same database passed both, and all nine project checks pass. A second whole run on the same database with those rows removed (`make signoff-run THREADS=8 SIGNOFF_ARGS=--record`) ends SIGNOFF PASS: 29 checks pass, and frozen, rebuilt, levels, faults and record do not apply to the A configuration. Setup and hold pass at every corner in both modes (setup +0.053 ns at ss, hold +4 ps at ff on the input port smp_data[2]); port skew is 0.308 ns, the slowest signal pin 1.169 ns, and every SRAM clock pin within 0.5 ns of the register mean. The figures come from the bench of the RTL (CI) and from the runs named beside them. route-18's database is not kept (the build folder is a cache of the machine that made it), and a rebuild of its commit does not reproduce it: synthesis numbered the buffers between kept wires in an order that changed from run to run, so every stage after it laid out another design (runs/route-19.rst; the rebuild route-19 ended its sign-off run signoff-19 with hold at -7 ps). Since 5062633 synthesis names those buffers in a fixed order, and two builds through the place stage in two build folders at fourteen threads are byte-identical. route-20 is the A layout of that flow (`make handoff THREADS=14`, runs/route-20.rst), and it is not signed off: its sign-off run signoff-20 passes 27 checks, slack among them (setup +0.104 ns at ss, hold +45 ps), and fails antenna (2 nets that the route stage's bounded antenna passes leave) and clocks (port skew 0.513 ns against 0.5 ns on one port register), both listed in `signoff/pending`. `runs/signoff.csv` holds signoff-20's figures; the A rows of the table below are route-18's, each named with its run.
 
-The B stepping is not signed off. Its last finished database is eco-b-7 (runs/eco-b-7.rst): `make eco-gds THREADS=10 ECO_THREADS=14` on route-18's database with the stage script of fa9e239. Its sign-off run signoff-b-6 (`make signoff-run-b THREADS=13 SIGNOFF_ARGS=--record`) passes 26 checks, among them equivalence with the A netlist, the frozen clock tree, ports, logic, pins and outline, routing, DRC, LVS, clocks, IR drop, antenna, the 3% goal (2.57%) and hold with 60 ps at every corner in both modes (+5 ps at ff), and fails two, which stay open under their rows in `signoff/pending`: setup at ss misses by 0.048 ns on 3 endpoints, and 84 pins at ss exceed 0.8 ns (10 at tt, 2 at ff; worst 2.629 ns) with 4 over a capacitance limit, nearly all on nets from a weak driver to a buf_16 beside it. The stage script of 8ecddde chooses every slew buffer against its driver's drive budget from the ss Liberty and ends with timing steps on extracted wires (specification, section B stepping). It has run end to end only in a smoke harness with the router, global route, antenna check and extraction stubbed; its run on route-20 (eco-b-8) has not finished, so no B database of this stage exists yet, and the B rows below are eco-b-7's.
+The B stepping is not signed off. Its last finished database is eco-b-7 (runs/eco-b-7.rst): `make eco-gds THREADS=10 ECO_THREADS=14` on route-18's database with the stage script of fa9e239. Its sign-off run signoff-b-6 (`make signoff-run-b THREADS=13 SIGNOFF_ARGS=--record`) passes 26 checks, among them equivalence with the A netlist, the frozen clock tree, ports, logic, pins and outline, routing, DRC, LVS, clocks, IR drop, antenna, the 3% goal (2.57%) and hold with 60 ps at every corner in both modes (+5 ps at ff), and fails two, which stay open under their rows in `signoff/pending`: setup at ss misses by 0.048 ns on 3 endpoints, and 84 pins at ss exceed 0.8 ns (10 at tt, 2 at ff; worst 2.629 ns) with 4 over a capacitance limit, nearly all on nets from a weak driver to a buf_16 beside it. The stage script of 8ecddde chooses every slew buffer against its driver's drive budget from the ss Liberty and ends with timing steps on extracted wires (specification, section B stepping). It has run end to end only in a smoke harness with the router, global route, antenna check and extraction stubbed; its run on route-20 (eco-b-8, `make eco-gds THREADS=14 ECO_THREADS=7`) has not finished, so no B database of this stage exists yet, and the B rows below are eco-b-7's. A B database on route-20 would also keep route-20's port skew miss, since the B stepping freezes the clock tree.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
