@@ -13,8 +13,9 @@ REPAIR := SDT_HOLD_MARGIN=$(HOLD_MARGIN) SDT_SLEW_MARGIN=$(SLEW_MARGIN)
 
 # route effort: antenna repair rounds, setup moves and whether the global
 # route's repair runs at all (groute stage), router passes before and after
-# the last antenna repair, and setup moves and setup margin of the repair on
-# the routed wires (route stage)
+# the last antenna repair, setup moves and setup margin of the repair on the
+# routed wires, and the most rounds of antenna repair and routing after the
+# repair rounds, which end as soon as no net breaks the rule (route stage)
 # A congested layout's first pass can set them low to reach sign-off sooner.
 # Twelve router passes bound the stage's time on a layout whose global route
 # is nearly clean; the passes left unused cost nothing.
@@ -25,11 +26,12 @@ GLOBAL_REPAIR ?= 1
 ANTENNA_ROUTE_PASSES ?= 12
 POST_SETUP_MOVES ?= 300
 SETUP_MARGIN ?= 0.1
+ANTENNA_CLOSING_ROUNDS ?= 4
 GROUTE_EFFORT := SDT_ANTENNA_ITERATIONS=$(ANTENNA_ITERATIONS) SDT_SETUP_MOVES=$(SETUP_MOVES) \
   SDT_GLOBAL_REPAIR=$(GLOBAL_REPAIR)
 ROUTE_EFFORT := SDT_ROUTE_PASSES=$(ROUTE_PASSES) SDT_ANTENNA_ITERATIONS=$(ANTENNA_ITERATIONS) \
   SDT_ANTENNA_ROUTE_PASSES=$(ANTENNA_ROUTE_PASSES) SDT_POST_SETUP_MOVES=$(POST_SETUP_MOVES) \
-  SDT_SETUP_MARGIN=$(SETUP_MARGIN)
+  SDT_SETUP_MARGIN=$(SETUP_MARGIN) SDT_ANTENNA_CLOSING_ROUNDS=$(ANTENNA_CLOSING_ROUNDS)
 
 PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
@@ -67,7 +69,7 @@ groute: cts
 ROUTE_SPEF := $(foreach corner,$(CORNER_NAMES),$(OUT)/routed_$(corner).spef)
 
 route: groute
-	@$(STAGE) route $(OUT) "flow/route.tcl flow/extract.tcl $(KIT) $(OUT)/grouted.odb $(OUT)/reports/route_global.txt $(CONSTRAINTS)" \
+	@$(STAGE) route $(OUT) "flow/route.tcl flow/port_skew.tcl flow/extract.tcl $(KIT) $(OUT)/grouted.odb $(OUT)/reports/route_global.txt $(CONSTRAINTS)" \
 	  "$(OUT)/routed.odb $(ROUTE_SPEF) $(OUT)/reports/routed_timing.txt $(OUT)/reports/route_summary.txt" \
 	  env SDT_SDC=$(FLOW_SDC) $(REPAIR) $(ROUTE_EFFORT) $(OPENROAD) flow/route.tcl
 
@@ -85,7 +87,7 @@ ECO_EFFORT := SDT_ROUTE_PASSES=$(ROUTE_PASSES) SDT_ECO_SETUP_MOVES=$(ECO_SETUP_M
   SDT_ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) SDT_ECO_CLOCK_EDITS=$(ECO_CLOCK_EDITS)
 
 route_eco: route
-	@$(STAGE) route_eco $(OUT) "flow/route_eco.tcl $(KIT) $(OUT)/routed.odb $(ROUTE_SPEF) $(CONSTRAINTS)" \
+	@$(STAGE) route_eco $(OUT) "flow/route_eco.tcl flow/port_skew.tcl $(KIT) $(OUT)/routed.odb $(ROUTE_SPEF) $(CONSTRAINTS)" \
 	  "$(OUT)/route_eco.odb $(OUT)/reports/route_eco_timing.txt $(OUT)/reports/route_eco_summary.txt" \
 	  env SDT_SDC=$(FLOW_SDC) $(REPAIR) $(ECO_EFFORT) $(OPENROAD) flow/route_eco.tcl
 

@@ -1,5 +1,6 @@
 source flow/kit.tcl
 source flow/npc_padding.tcl
+source flow/port_skew.tcl
 
 # The typical corner joins the flow's two for the repair on the routed wires:
 # sign-off checks hold there too, and on route-7 it gave the worst hold
@@ -32,6 +33,7 @@ proc effort {name default} {
 set antenna_iterations [effort SDT_ANTENNA_ITERATIONS 5]
 set route_iterations [effort SDT_ROUTE_PASSES 12]
 set antenna_route_iterations [effort SDT_ANTENNA_ROUTE_PASSES 12]
+set antenna_closing_rounds [effort SDT_ANTENNA_CLOSING_ROUNDS 4]
 set post_setup_moves [effort SDT_POST_SETUP_MOVES 300]
 
 proc timing_summary {label} {
@@ -145,6 +147,50 @@ foreach pair $npc_pairs {
   dict set pad_right $left 1
   dict set pad_left $right 1
 }
+# port registers against the mean clock arrival
+# The tree stage brings the port registers on leaf buffers of their own to
+# the mean on placement estimates, and leaves those below clock gates where
+# the tree put them. On the routed wires a gated branch can lie 0.3 ns
+# further from the mean than on its estimate. So each repair round measures
+# the port registers on the last extraction at ss, as sign-off does, and the
+# registers of a clock net that lie more than the limit less port_guard
+# ahead of the mean get one clock buffer in front of them, beside them
+# (clkbuf_2 for up to four registers, clkbuf_4 for up to sixteen, clkbuf_8
+# beyond), which delays them by about its own delay. The round's hold and
+# setup repair then sees the later clock, and a round follows while a port
+# register is still that early. Late registers would need a shorter tree,
+# and are reported only. Scan ports are left out, as in the tree stage:
+# sign-off times them in shift mode, where the allowance is 1.2 ns.
+set port_guard 0.15
+set port_registers [port_register_set {smp_* reg_req reg_write reg_addr* reg_wdata*} \
+  {trg_* fld_* reg_ack reg_rdata* reg_error}]
+set port_delays 0
+proc port_cell {count} {
+  if {$count <= 4} {
+    return sky130_fd_sc_hd__clkbuf_2
+  } elseif {$count <= 16} {
+    return sky130_fd_sc_hd__clkbuf_4
+  }
+  return sky130_fd_sc_hd__clkbuf_8
+}
+proc delay_early_ports {round} {
+  global port_registers port_guard port_delays slow_corner
+  set offsets [port_offsets $port_registers $slow_corner]
+  set early [early_ports $offsets $port_guard]
+  set count 0
+  dict for {net pins} $early {
+    incr port_delays
+    set buffer [delay_clock $pins port_clock_delay_$port_delays [port_cell [llength $pins]]]
+    incr count [llength $pins]
+    puts "route: round $round, [$buffer getName] ([[$buffer getMaster] getName]) delays [llength $pins] port registers on $net"
+  }
+  puts "route: round $round, [port_summary $offsets $slow_corner]; [dict size $early] clock buffers in front of $count early port registers"
+}
+proc ports_early {} {
+  global port_registers port_guard slow_corner
+  expr {[dict size [early_ports [port_offsets $port_registers $slow_corner] $port_guard]] > 0}
+}
+
 # Setup is sized to a margin, since each reroute after a round lost 0.04 to
 # 0.09 ns on route-16 and the sizing stops once the estimate reaches it.
 set setup_margin [effort SDT_SETUP_MARGIN 0.0]
@@ -155,6 +201,7 @@ proc repair_routed {round setup_moves} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
+  delay_early_ports $round
   if {$setup_moves > 0} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -setup -sequence "sizeup,swap" -setup_margin $setup_margin -max_iterations $setup_moves -verbose
@@ -243,7 +290,7 @@ repair_routed 1 $post_setup_moves
 extract_corners routed
 set setup_slack [functional_setup]
 puts "route: after round 1, functional setup at $slow_corner [sta::format_time $setup_slack 3] ns"
-while {$repair_rounds < $max_repair_rounds && ($setup_slack < 0.0 || [hold_missed])} {
+while {$repair_rounds < $max_repair_rounds && ($setup_slack < 0.0 || [hold_missed] || [ports_early])} {
   tee -file $timing -append -quiet [list timing_summary "round $repair_rounds routed"]
   incr repair_rounds
   repair_routed $repair_rounds [expr {$setup_slack < 0.0 ? $post_setup_moves : 0}]
@@ -251,9 +298,33 @@ while {$repair_rounds < $max_repair_rounds && ($setup_slack < 0.0 || [hold_misse
   set last_slack $setup_slack
   set setup_slack [functional_setup]
   puts "route: after round $repair_rounds, functional setup at $slow_corner [sta::format_time $setup_slack 3] ns"
-  if {$setup_slack < 0.0 && $setup_slack <= $last_slack && ![hold_missed]} {
+  if {$setup_slack < 0.0 && $setup_slack <= $last_slack && ![hold_missed] && ![ports_early]} {
     break
   }
+}
+
+# antennas left by the last round
+# A round's own antenna repair is followed by a detailed route, which can
+# leave a net over the ratio again. Repair and routing are repeated until no
+# net breaks the rule, at most antenna_closing_rounds times (four from make);
+# a net still left is written to the summary and the report.
+set antenna_nets [check_antennas]
+set closing 0
+while {$antenna_nets > 0 && $closing < $antenna_closing_rounds} {
+  incr closing
+  puts "route: antenna closing round $closing, $antenna_nets nets over the ratio"
+  repair_antennas $diode_cell -iterations 1 -allow_congestion
+  global_connect
+  tee -file $route_log -append [list detailed_route {*}$antenna_route_args]
+  set antenna_nets [check_antennas]
+}
+if {$antenna_nets > 0} {
+  puts "route: $antenna_nets nets still over the antenna ratio after $closing closing rounds"
+}
+# The stage's database and parasitics are written again after closing
+# rounds, so that both hold the diodes and the new wires.
+if {$closing > 0} {
+  extract_corners routed
 }
 check_antennas -report_file $reports/route_antennas.txt
 tee -file $timing -append -quiet [list timing_summary "routed, after repair"]
@@ -270,7 +341,11 @@ set violations [lindex $totals end]
 set report [open $reports/route_summary.txt w]
 puts $report "global route overflow $overflow"
 puts $report "router violations $violations"
-puts $report "antenna violations [check_antennas]"
+puts $report "antenna violations [check_antennas], after $closing closing rounds of antenna repair"
+puts $report "clock buffers in front of early port registers $port_delays"
+foreach corner $corners {
+  puts $report [port_summary [port_offsets $port_registers $corner] $corner]
+}
 puts $report "repair rounds on the routed wires $repair_rounds"
 foreach corner $corners {
   set scene [sta::find_scene $corner]

@@ -1,5 +1,6 @@
 source flow/kit.tcl
 source flow/npc_padding.tcl
+source flow/port_skew.tcl
 
 # ECO on the routed database
 # The route stage leaves misses that only the extracted wires show: hold on
@@ -145,81 +146,17 @@ global_route -start_incremental
 # one clock buffer in front of them, beside them, which delays them by about
 # its own delay. Late ones would need a shorter tree, and are left.
 set port_guard 0.1
-set port_registers {}
-foreach inst [concat \
-  [get_fanout -from [get_ports {smp_* reg_req reg_write reg_addr* reg_wdata* scan_in*}] -endpoints_only -only_cells] \
-  [get_fanin -to [get_ports {trg_* fld_* reg_ack reg_rdata* reg_error scan_out*}] -startpoints_only -only_cells]] {
-  dict set port_registers [get_full_name $inst] 1
-}
-proc port_offsets {} {
-  global port_registers slow_corner
-  set found {}
-  foreach clock [all_clocks] {
-    lassign [::clock_arrival::measure $clock] name pins means
-    if {[dict size $means] == 0} {
-      continue
-    }
-    set mean [dict get $means $slow_corner]
-    set limit [expr {max(0.03 * [get_property $clock period], 0.5)}]
-    dict for {pin corners} $pins {
-      if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
-        dict set found $pin [list $name $limit [expr {([dict get $corners $slow_corner] - $mean) * 1e9}]]
-      }
-    }
-  }
-  return $found
-}
-proc port_summary {offsets} {
-  set worst {}
-  dict for {pin record} $offsets {
-    lassign $record clock limit offset
-    if {![dict exists $worst $clock]} {
-      dict set worst $clock [list 0.0 0 0 $limit]
-    }
-    lassign [dict get $worst $clock] most over count limit
-    dict set worst $clock [list [expr {max($most, abs($offset))}] [expr {$over + (abs($offset) > $limit)}] \
-      [expr {$count + 1}] $limit]
-  }
-  set lines {}
-  dict for {clock record} $worst {
-    lassign $record most over count limit
-    lappend lines [format "%s: port registers %d, %d over %.2f ns, worst %.3f ns off the mean at ss" \
-      $clock $count $over $limit $most]
-  }
-  join $lines "; "
-}
-set offsets [port_offsets]
-set port_before [port_summary $offsets]
-set early {}
-dict for {pin record} $offsets {
-  lassign $record clock limit offset
-  if {$offset < -($limit - $port_guard)} {
-    set net [get_nets -of_objects $pin]
-    dict lappend early [get_full_name $net] $pin
-  }
-}
-# A clock buffer in front of register clock pins, at their centre; they then
-# see the clock about one buffer's delay later.
-proc delay_clock {pins name} {
-  global dbu
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach pin $pins {
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  unset_dont_use sky130_fd_sc_hd__clkbuf_2
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $pins -buffer_name $name -net_name ${name}_net \
-    -location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
-  set_dont_use sky130_fd_sc_hd__clkbuf_2
-}
+set port_registers [port_register_set {smp_* reg_req reg_write reg_addr* reg_wdata* scan_in*} \
+  {trg_* fld_* reg_ack reg_rdata* reg_error scan_out*}]
+set offsets [port_offsets $port_registers $slow_corner]
+set port_before [port_summary $offsets $slow_corner]
+set early [early_ports $offsets $port_guard]
 set port_buffers 0
 if {!$clock_edits} {
   set early {}
 }
 dict for {net pins} $early {
-  delay_clock $pins port_clock_delay_$port_buffers
+  delay_clock $pins port_clock_delay_$port_buffers sky130_fd_sc_hd__clkbuf_2
   incr port_buffers
 }
 puts "route_eco: $port_before; $port_buffers clock buffers in front of [tcl::mathop::+ 0 {*}[lmap pins [dict values $early] {llength $pins}]] early port registers"
@@ -268,7 +205,8 @@ if {!$clock_edits} {
 set skew_buffers 0
 set skew_registers 0
 dict for {net pins} $late {
-  delay_clock [lmap name [dict keys $pins] {sta::find_pin $name}] skew_clock_delay_$skew_buffers
+  delay_clock [lmap name [dict keys $pins] {sta::find_pin $name}] skew_clock_delay_$skew_buffers \
+    sky130_fd_sc_hd__clkbuf_2
   incr skew_buffers
   incr skew_registers [dict size $pins]
 }
@@ -644,7 +582,7 @@ foreach corner $corners {
   read_spef -corner $corner $out/route_eco_$corner.spef
 }
 tee -file $timing -append -quiet [list timing_summary "after the ECO"]
-set port_after [port_summary [port_offsets]]
+set port_after [port_summary [port_offsets $port_registers $slow_corner] $slow_corner]
 
 set totals [regexp -all -inline -line {Number of violations = (\d+)} [read [open $route_log]]]
 if {[llength $totals] == 0} {
