@@ -159,11 +159,15 @@ foreach pair $npc_pairs {
 # beyond), which delays them by about its own delay. The round's hold and
 # setup repair then sees the later clock, and a round follows while a port
 # register is still that early. Late registers would need a shorter tree,
-# and are reported only. Scan ports are left out, as in the tree stage:
-# sign-off times them in shift mode, where the allowance is 1.2 ns.
+# and are reported only. The scan ports count too: sign-off takes every
+# register at the end of a timed path from an input or to an output in
+# functional mode, and the scan inputs reach the chains' first registers'
+# scan data pins, whose checks stay with the scan enable held low, as the
+# chains' last registers reach the scan outputs. The tree stage leaves
+# those registers out of its own port set.
 set port_guard 0.15
-set port_registers [port_register_set {smp_* reg_req reg_write reg_addr* reg_wdata*} \
-  {trg_* fld_* reg_ack reg_rdata* reg_error}]
+set port_registers [port_register_set {smp_* reg_req reg_write reg_addr* reg_wdata* scan_in*} \
+  {trg_* fld_* reg_ack reg_rdata* reg_error scan_out*}]
 set port_delays 0
 proc port_cell {count} {
   if {$count <= 4} {
