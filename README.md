@@ -4,9 +4,9 @@
 
 ![Routed sdt_top, run route-18 (signoff-18)](runs/signoff-18.png)
 
-The A stepping of `sdt_top` passes the whole sign-off on route-18 (runs/signoff-18.rst), the layout of the RTL of a600567, which mends two faults of the RTL under route-16: a lane timer point on the sample of an edge of its own lane was generated, so the bit that began at the edge had two points (a UART whose start edge fell on an idle point decoded one bit early), and at the first edge after a reset asserted, the flip-flops that drive macro pins and hold the register answer loaded from sources that the same reset was clearing asynchronously (specification, sections Timer state and point generation and Resets). route-18 keeps route-17's synthesis and placement and builds the clock tree again with the tree stage of 7b146ef, which holds every clock net that a tree buffer drives under 0.5 ns of slew at ss; it was built with the flow of 8e7d142 by `make route` and `make handoff` at ten threads. The first sign-off run on it (`make signoff-run SIGNOFF_ARGS=--record` at twelve threads, each project check beside it) passed 27 checks and failed clocks and electrical only on their pending rows, which it found with nothing under them; with those rows removed, `signoff run signoff/sdt.toml --only clocks,electrical` on the same database passed both, and all nine project checks pass. A second whole run on the same database with those rows removed (`make signoff-run THREADS=8 SIGNOFF_ARGS=--record`) ends SIGNOFF PASS: 29 checks pass, and frozen, rebuilt, levels, faults and record do not apply to the A configuration. Setup and hold pass at every corner in both modes (setup +0.053 ns at ss, hold +4 ps at ff on the input port smp_data[2]); port skew is 0.308 ns, the slowest signal pin 1.169 ns, and every SRAM clock pin within 0.5 ns of the register mean. The figures come from the bench of the RTL (CI) and from the runs named beside them. route-18's database is not kept (the build folder is a cache of the machine that made it), and a rebuild of its commit does not reproduce it: synthesis numbered the buffers between kept wires in an order that changed from run to run, so every stage after it laid out another design (runs/route-19.rst; the rebuild route-19 ended its sign-off run signoff-19 with hold at -7 ps). Since 5062633 synthesis names those buffers in a fixed order, and two builds through the place stage in two build folders at fourteen threads are byte-identical. route-20 is the A layout of that flow (`make handoff THREADS=14`, runs/route-20.rst), and it is not signed off: its sign-off run signoff-20 passes 27 checks, slack among them (setup +0.104 ns at ss, hold +45 ps), and fails antenna (2 nets that the route stage's bounded antenna passes leave) and clocks (port skew 0.513 ns against 0.5 ns on one port register), both listed in `signoff/pending`. `runs/signoff.csv` holds signoff-20's figures; the A rows of the table below are route-18's, each named with its run.
+The A stepping of `sdt_top` is not signed off on a database that this checkout builds. route-18 passed the whole sign-off (runs/signoff-18.rst), but its database is not kept, and the present flow, whose synthesis names its kept-wire buffers in a fixed order, lays out another design from the same RTL (a600567). That flow's layout route-20 (`make handoff THREADS=14`, runs/route-20.rst) fails two checks of its sign-off run signoff-20, both listed in `signoff/pending`: antenna (2 nets over the ratio) and clocks (port skew 0.513 ns against 0.5 ns at ss, on u_edge.g_lane[0].u_timer.data_point[12], the first register of a scan chain); its slack passes (setup +0.104 ns at ss, hold +45 ps). The route stage now repeats antenna repair until no net breaks the rule, and puts a clock buffer in front of port registers, the scan chains' end registers among them, that lie more than 0.35 ns ahead of their clock's mean on the routed wires; no layout of that route stage is signed off yet. `runs/signoff.csv` holds signoff-20's figures; the A rows of the table below are route-18's, each named with its run.
 
-The B stepping is not signed off. Its last finished database is eco-b-7 (runs/eco-b-7.rst): `make eco-gds THREADS=10 ECO_THREADS=14` on route-18's database with the stage script of fa9e239. Its sign-off run signoff-b-6 (`make signoff-run-b THREADS=13 SIGNOFF_ARGS=--record`) passes 26 checks, among them equivalence with the A netlist, the frozen clock tree, ports, logic, pins and outline, routing, DRC, LVS, clocks, IR drop, antenna, the 3% goal (2.57%) and hold with 60 ps at every corner in both modes (+5 ps at ff), and fails two, which stay open under their rows in `signoff/pending`: setup at ss misses by 0.048 ns on 3 endpoints, and 84 pins at ss exceed 0.8 ns (10 at tt, 2 at ff; worst 2.629 ns) with 4 over a capacitance limit, nearly all on nets from a weak driver to a buf_16 beside it. The stage script of 8ecddde chooses every slew buffer against its driver's drive budget from the ss Liberty and ends with timing steps on extracted wires (specification, section B stepping). It has run end to end only in a smoke harness with the router, global route, antenna check and extraction stubbed; its run on route-20 (eco-b-8, `make eco-gds THREADS=14 ECO_THREADS=7`) has not finished, so no B database of this stage exists yet, and the B rows below are eco-b-7's. A B database on route-20 would also keep route-20's port skew miss, since the B stepping freezes the clock tree.
+The B stepping is not signed off, and no B database of the present flow exists. The last B database, eco-b-7 (runs/eco-b-7.rst), was made by an earlier stage script on route-18; its sign-off run signoff-b-6 passes 26 checks and fails setup at ss (-0.048 ns on 3 endpoints) and electrical (84 pins over 0.8 ns at ss, worst 2.629 ns, and 4 over a capacitance limit), both listed in `signoff/pending`. The present stage script (`eco/b_stepping.tcl`, specification section B stepping) chooses every slew buffer against its driver's drive budget from the ss Liberty and ends with timing steps on extracted wires; it has run end to end only in a harness that stubbed the router, global route, antenna check and extraction. The B rows of the table below are eco-b-7's.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
@@ -71,23 +71,19 @@ It checks that the committed vectors are what the model writes, runs `signoff ru
 
 ## RTL freeze
 
-The RTL was frozen at commit ef08d6a, with its function complete: the bench's twelve runs passed, and so did coverage (lines 100%, branches 99.7% in signoff-7) and the mutant draws. Every RTL change since states in its commit message the report, review finding or failing test that calls for it. Route-10 missed setup at ss by 1.598 ns in one loop through the merger's search, the pop and the word queue head's gate enables; the merger's pipeline was changed for it after its own review (CH-1 in the design review, commit fd07a01): the head loads only from the ring, the search state and the last-event flag are registers, and the latency grows from 10 to 11 cycles. Placement and routing reports then called for five more changes, each with its run named in its commit: one read-slot copy per ring slice (5c3dd29, place-15), the current sample with a slot mask and a one-hot winner (7a42f98, place-16), sample prefixes in doubling steps (29bff6c, place-17), the current sample's request select in kept groups (768adeb, place-18) and the M2 stall's lane-map compare registered a cycle ahead (4077e0f, signoff-12). Three more followed from place-19 and route-13: a read-slot copy for every 16 bits of the ring's mux and the load's sample prefix kept step by step (da76cd4, place-19), the merger's 64-slot prefix kept step by step (140a40b, place-19), and the winner's slot and timer point taken in four groups of 16 slots (ba6e15b, route-13), for which an equivalence proof against 140a40b passed. The bench's twelve runs, coverage and the mutant draws pass on each; the bench gained search words for the new logic (e2bb664). signoff-14 then called for copies of the merger's current sample for its request select, one for each half of each group of four samples (faf992b), since all six endpoints that missed setup started at u_merge.current_sample; a Yosys equivalence run proved the merger equal to that of 77a87ee, and the bench, coverage and mutant draws pass. Two faults of the RTL were mended after route-16, each with a bench test that failed before the mend: a lane timer point on the sample of an edge of its own lane is no longer generated (8439f77; the uart run's start edge on an idle point), and only the port outputs now clear at once when a reset asserts, every other register clearing through the reset's two-flop synchronizer (fbaebb2; `make check-spread`, whose bench forces the clear's spread in front of an edge).
+The RTL is frozen at commit ef08d6a with its function complete. Each RTL change since then names, in its commit message, the report, review finding or failing test that called for it, with the equivalence proof or bench run made for it. The bench's twelve runs, coverage and the mutant draws run on the RTL as it stands in CI (`signoff run signoff/sdt.toml --only lock,design,bench,coverage,mutants`).
 
 ## Open items
 
-The flow finishes the route stage's database, which ends with a repair on the routed wires (e092e9b, 1549d3d). Its last whole sign-off run is signoff-18 (runs/signoff-18.rst) on route-18, route-17's placement of the RTL with the lane timer and reset mends under a new clock tree; signoff-17 (runs/signoff-17.rst) on route-17 is the run before it. route-19, a rebuild of the same flow before synthesis named its buffers in a fixed order, is another layout; its sign-off run signoff-19 ended with hold at -7 ps (runs/route-19.rst).
-
-- Setup at ss passes on route-18 (+0.053 ns) and route-17 (+0.042 ns): the route stage sizes setup to a 0.1 ns margin (87f6082), and its second round ends above zero after the reroute (route-18's first round lost 0.09 ns in its reroute, -0.099 to -0.186 ns). route-16, with sizing to zero slack, ended its three rounds at -0.029 ns.
-- Clock tree: route-18 passes port skew (0.308 ns), the slew limit (worst 1.169 ns) and the project's SRAM clock check (worst u_config clk1 -0.497 ns against 0.5 ns, a small margin). Its tree stage (7b146ef) holds each tree-driven clock net under 0.5 ns of slew on estimates, by upsizing, a clkbuf_16 clone for half the loads, or a repeater, and moves a late SRAM clock pin's buffer to an earlier tap; the clones cost 3.8 mW of clock power (31.7 against 27.9 mW on route-17) and widen the clk_acq spread on estimates from 1.734 to 2.045 ns. Before it, on route-17, one branch of the register tree (clkbuf_2_1_0, clkbuf_3_2_0 and clkbuf_5_11_0 of clk_acq_regs, with 13, 13 and 25 loads and up to 0.73 ns of slew at ss) delivers about 1 ns late. Under it u_reg_if.request_wdata[29] breaks the port skew limit (0.674 ns against 0.5 ns), u_context2's clk0 breaks the project's SRAM clock budget (+0.750 ns against 0.5 ns), and two data pins of that macro reach 1.245 ns. The tree stage's estimates had every port register within 0.162 ns and that clock pin at +0.635 ns; its port rounds and SRAM pin attachment add loads to branch nets without bounding them, and its delay stages correct only early SRAM pins. Earlier: route-14 missed port skew by 0.045 ns; since f7c431f the port registers get leaf buffers of their own moved toward the mean in rounds (route-15 0.329 ns, route-16 0.480 ns).
-- SRAM clock pins: on route-12 u_microcode1's clk0 arrived 0.830 ns before the clk_acq mean at ss (budget 0.5 ns). With e799a78's delay stages route-14, route-15 and route-16 pass the project's clock check; route-17 failed it on a late pin (above) and route-18 passes it.
-- Placement parasitics understate the merger's and the head load's paths by 1.2 to 1.6 ns against the placement's own global route (place-20: -0.180 ns after the place stage's repair, -1.783 ns on its global route), so the place stage's repair stops short, and the tree and global route stages carry the rest.
-- Synthesis maps prefix reductions into ripples of two-input gates under its delay target; only kept intermediate wires stop it, and a kept chain of or2 gates can be slower than the ripple it replaces (route-13).
-- The global route stage puts a buffer in front of each SRAM input driven from over 100 um away (186 inputs on route-12), and, since abefaa4, beside each SRAM output whose loads lie over 100 um away (45 outputs on route-13, 33 on route-14). route-12, without the output buffers, has no capacitance miss (worst 23.9 fF against 27.56 fF).
-- The ECO stage (`route_eco`) reads the routed database in a new session, where the router cannot route only the changed nets (DRT-1231 beside kept wires, even with no cell changed: runs/route-repair-1.rst), so it routes every net again; it stays off the way to `finish`.
-- Slew at 1.2 ns: route-16 broke it on two nets that the global route stage's setup and hold repair made slow (sinks sized up, incremental route, no slew repair after it). Since 87f6082 that stage repairs slew and capacitance once more after its repair, and route-17 has no such net; its two pins over 1.2 ns were context2 data pins under the late clock branch above, and route-18 has none (worst din0[19] of context2, 1.169 ns). route-18 has 490 nets over the B stepping's 0.8 ns (route-17: 495).
-- Global routing at placement stopped on GRT-0229 (a vertical edge usage of 65,535) in its third round on place-12, and on GRT-0228 (a horizontal one) in its fourth on place-24, where the stage failed; since 4e457e6 the stage routes again with the rounds before the failing one on either error, so those placement reports rest on two and three rounds.
-- B stepping: not signed off. The last finished B database is eco-b-7 (stage script of fa9e239, on route-18): setup at ss -0.048 ns on 3 endpoints, and 84 pins over 0.8 ns at ss and 4 over a capacitance limit, behind buffers whose input their weak drivers cannot drive. The stage of 8ecddde sizes each buffer to its driver's drive budget, and its timing steps size for setup on the extracted wires of the last route and repair what is left; whether that closes both misses is open until eco-b-8 and its sign-off run finish. The first round routes every net again, since a router in a new session cannot route only the changed nets beside the A database's wires; later rounds, in the router's own session, route only the nets of changed cells.
-- Three mutants survive the draws of signoff-17 and signoff-18: flops without reset whose reset value reaches no output (`u_reg_if.in_flight`, `u_comparators.hit_op_write`), and `u_acq_reset.first` without reset, which only lets the east output registers leave reset one edge early while their inputs are still held clear by the synchronized reset, so no port shows it.
-- test_mode bypasses the reset synchronizers and the two-flop synchronizers that time the asynchronous clear, not the synchronous reset of the macro pin flip-flops or the register interface's follow logic (see the specification, section test_mode).
+- A stepping: not signed off on a database that this checkout builds (see the top of this file). The project checks of `make signoff` (SRAM clock arrival, hold-buffer share, B-stepping misses on A, and the rest) have not been run on route-20 or on any later layout.
+- B stepping: not signed off, and no B database of the present flow exists. The stage script (`eco/b_stepping.tcl`, specification section B stepping) has run end to end only in a harness that stubbed the router, global route, antenna check and extraction on a globally placed database. The last B database, eco-b-7 (runs/eco-b-7.rst), was made by an earlier stage script on route-18, a layout that the present flow does not make again; its sign-off run signoff-b-6 fails setup at ss by 0.048 ns on 3 endpoints, and has 84 pins over 0.8 ns at ss (worst 2.629 ns) and 4 over a capacitance limit (`signoff/pending`, rows sdt_b:slack and sdt_b:electrical).
+- Clock tree: the tree stage's port set (flow/cts.tcl) leaves out the scan chains' first and last registers, on the ground, stated in its comment and not true, that sign-off times them only in shift mode; sign-off also holds them to the mean in functional mode, since their scan data checks and the scan outputs' delays stay timed with scan_en low. Those registers stay where the tree puts them (on route-20, u_edge.g_lane[0].u_timer.data_point[12], a chain's first register, at -0.513 ns). The route stage counts them, and puts a clock buffer in front of any port register more than 0.35 ns ahead of its clock's mean on the routed wires; no stage moves a late port register or an SRAM clock pin after the tree.
+- The place stage's parasitics understate the merger's and the head load's paths by 1.2 to 1.6 ns against a global route of the same placement (place-20), so the place stage's repair stops short and the tree and global route stages repair the rest.
+- Synthesis maps prefix reductions into ripples of two-input gates under its delay target; only kept intermediate wires stop it, and a kept chain of or2 gates can be slower than the ripple that it replaces (route-13).
+- The global route stage puts a buffer in front of each SRAM input driven from over 100 um away, and beside each SRAM output whose loads lie over 100 um away.
+- `route_eco` reads the routed database in a new session, where the router cannot route only the changed nets (DRT-1231 beside kept wires, even with no cell changed: runs/route-repair-1.rst), so it routes every net again; it is not on the way to `finish`.
+- Where global routing stops on an edge usage of 65,535 (GRT-0228 or GRT-0229 in the place stage's report route, GRT-0229 in the global route stage), the stage routes again with the rounds before the failing one, so its route rests on fewer rounds against overflow.
+- Three mutants survive the draws: flops without reset whose reset value reaches no output (`u_reg_if.in_flight`, `u_comparators.hit_op_write`), and `u_acq_reset.first` without reset, which only lets the east output registers leave reset one edge early while their inputs are still held clear by the synchronized reset, so no port shows it.
+- test_mode bypasses the reset synchronizers and the two-flop synchronizers that time the asynchronous clear, not the synchronous reset of the macro pin flip-flops or the register interface's follow logic (specification, section test_mode).
 - The locked limit plans 72,000 cells where the requirements estimate about 36,000. The project keeps the locked figure and lists the difference in `signoff/pending`.
 - This is one flat level, so flat timing across a hierarchy does not apply.
