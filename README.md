@@ -2,32 +2,32 @@
 
 `sdt_top` is the serial-bus decode trigger of the Antlion acquisition ASIC: one flat hard block in the sky130 high-density cells (sky130hd) with seven SRAM macros, clocked at 78.125 MHz. It takes 32 logic lanes at 16 samples per clock, turns lane transitions and asynchronous bit sample points into time-ordered events, decodes I2C, SPI, UART, LIN and CAN FD in a microcoded bit engine over 128 contexts at one event per cycle, compares every completed field against a bank of 16 masked comparators, and sends decoded-field and trigger records east. The design is described in the specification and the interface document under `doc/`.
 
-![Routed sdt_top, run route-18 (signoff-18)](runs/signoff-18.png)
+![Routed sdt_top, run route-21 (signoff-21)](runs/route-21.png)
 
-The A stepping of `sdt_top` is not signed off on a database that this checkout builds. route-18 passed the whole sign-off (runs/signoff-18.rst), but its database is not kept, and the present flow, whose synthesis names its kept-wire buffers in a fixed order, lays out another design from the same RTL (a600567). That flow's layout route-20 (`make handoff THREADS=14`, runs/route-20.rst) fails two checks of its sign-off run signoff-20, both listed in `signoff/pending`: antenna (2 nets over the ratio) and clocks (port skew 0.513 ns against 0.5 ns at ss, on u_edge.g_lane[0].u_timer.data_point[12], the first register of a scan chain); its slack passes (setup +0.104 ns at ss, hold +45 ps). The route stage now repeats antenna repair until no net breaks the rule, and puts a clock buffer in front of port registers, the scan chains' end registers among them, that lie more than 0.35 ns ahead of their clock's mean on the routed wires; no layout of that route stage is signed off yet. `runs/signoff.csv` holds signoff-20's figures; the A rows of the table below are route-18's, each named with its run.
+The A stepping of `sdt_top` passes the whole sign-off on route-21 (runs/route-21.rst): `make handoff THREADS=14` at commit 641af6b from an empty build folder, on the RTL of a600567. Its sign-off run signoff-21 (`make signoff-run THREADS=12 SIGNOFF_ARGS=--record`, 3,608 s) ends SIGNOFF PASS: 29 checks pass, and frozen, rebuilt, levels, faults and record do not apply to the A configuration. Setup and hold pass at every corner in both modes (setup +0.061 ns at ss, hold +55 ps at ff); port skew is 0.336 ns at ss (u_edge.g_lane[0].u_timer.data_point[12], a scan chain's first register, behind a clock buffer that the route stage put in), no net breaks an antenna rule, and the slowest signal pin is 1.105 ns. That run still had the antenna and clocks rows in `signoff/pending`, from route-20, whose sign-off run signoff-20 failed both (2 antenna nets; port skew 0.513 ns on the same register); the rows are removed. The route stage repeats antenna repair until no net breaks the rule, and puts a clock buffer in front of port registers, the scan chains' end registers among them, that lie more than 0.35 ns ahead of their clock's mean on the routed wires. The project checks of `make signoff` have not been run on route-21. `runs/signoff.csv` holds signoff-21's figures, and the A rows of the table below are route-21's, each named with its run.
 
 The B stepping is not signed off, and no B database of the present flow exists. The last B database, eco-b-7 (runs/eco-b-7.rst), was made by an earlier stage script on route-18; its sign-off run signoff-b-6 passes 26 checks and fails setup at ss (-0.048 ns on 3 endpoints) and electrical (84 pins over 0.8 ns at ss, worst 2.629 ns, and 4 over a capacitance limit), both listed in `signoff/pending`. The present stage script (`eco/b_stepping.tcl`, specification section B stepping) chooses every slew buffer against its driver's drive budget from the ss Liberty and ends with timing steps on extracted wires; it has run end to end only in a harness that stubbed the router, global route, antenna check and extraction. The B rows of the table below are eco-b-7's.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | +0.053 ns routed | signoff-18 |
-| clk_acq setup at tt_025C_1v80 | WNS >= 0 | +3.54 ns | signoff-18 |
-| hold at ss, tt and ff, 40 ps uncertainty | >= 0 | +172 ps at ss, +59 ps at tt, +4 ps at ff (input port smp_data[2]) | signoff-18 |
-| clk_reg 25 MHz, asynchronous | met | met after routing | signoff-18 |
+| clk_acq setup at ss_100C_1v60, 5% OCV, 0.40 ns uncertainty | WNS >= 0 | +0.061 ns routed | signoff-21 |
+| clk_acq setup at tt_025C_1v80 | WNS >= 0 | +3.77 ns | signoff-21 |
+| hold at ss, tt and ff, 40 ps uncertainty | >= 0 | +294 ps at ss, +90 ps at tt, +55 ps at ff (u_engine.writeback_data[125] to u_engine.e3_context[125]) | signoff-21 |
+| clk_reg 25 MHz, asynchronous | met | met after routing | signoff-21 |
 | throughput | 1,000 events per kcycle | 1,000 | bench workload |
 | latency, sample word to trigger | at most 12 cycles | 11 | bench workload |
-| utilization | 46% | 45.4% routed (window 44 to 48%) | signoff-18 |
-| outline | about 2:1, long side west to east | 3,470 x 1,654 um (2.10:1) | signoff-18 |
-| global route overflow | 0 | 210 in the first global route, cleared by the detailed router (0 violations) | route-18 |
-| router violations | 0 | 0 | route-18 |
-| sign-off DRC, LVS | clean | clean; LVS clean | signoff-18 |
-| max transition on signal nets | 1.2 ns | none over, worst u_engine.u_context2.u_macro/din0[19] 1.169 ns; route-17: 2 pins over, worst 1.245 ns | signoff-18 |
-| max capacitance | Liberty limits | none over | signoff-18 |
-| antenna | none | none | signoff-18 |
-| port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.308 ns (0 of 678 over), 107 ps; route-17: 0.674 ns | signoff-18 |
-| hold buffers | under 8% of cell area | 2.58% | signoff-18 (project check) |
-| static IR drop | under 2% per rail | 0.54% (estimate: SRAM power as the requirements assume) | signoff-18 |
-| B-stepping misses on A | under 3% of instances | 491 against 2,442 (490 nets over 0.8 ns, 1 hold endpoint) | signoff-18 (project check) |
+| utilization | 46% | 45.2% routed (window 44 to 48%) | signoff-21 |
+| outline | about 2:1, long side west to east | 3,470 x 1,654 um (2.10:1) | signoff-21 |
+| global route overflow | 0 | 0 after 15 rounds | route-21 |
+| router violations | 0 | 0 | route-21 |
+| sign-off DRC, LVS | clean | clean; LVS clean | signoff-21 |
+| max transition on signal nets | 1.2 ns | none over, worst u_engine.u_context2.u_macro/din0[21] 1.105 ns | signoff-21 |
+| max capacitance | Liberty limits | none over | signoff-21 |
+| antenna | none | none | signoff-21 |
+| port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.336 ns (0 of 679 over), 118 ps | signoff-21 |
+| hold buffers | under 8% of cell area | 2.58% on route-18; not run on route-21 | signoff-18 (project check) |
+| static IR drop | under 2% per rail | 0.54% (estimate: SRAM power as the requirements assume) | signoff-21 |
+| B-stepping misses on A | under 3% of instances | 475 nets over 0.8 ns and no hold endpoint, by the route stage's own count; the project check was not run on route-21 | route-21 |
 | B: hold at ss, tt and ff, 60 ps uncertainty | >= 0 | +209 ps at ss, +39 ps at tt, +5 ps at ff | signoff-b-6 |
 | B: max transition on signal nets | 0.8 ns | 84 pins over at ss, 10 at tt, 2 at ff (worst _90744_/Y 2.629 ns at ss, a weak driver into a buf_16 beside it); 4 pins over a capacitance limit at ss; none on a clock net | signoff-b-6 |
 | B: setup at ss | A's slack kept (WNS and TNS zero) | -0.048 ns, TNS -0.117 ns on 3 endpoints (A on route-18: +0.053, 0) | signoff-b-6 |
@@ -36,7 +36,7 @@ The B stepping is not signed off, and no B database of the present flow exists. 
 | B: equivalence with the A netlist, frozen items | proven, unchanged | proven; clock tree, ports, logic, pins and outline unchanged | signoff-b-6 |
 | B: antenna, DRC, LVS | none, clean | none; DRC clean, LVS clean | signoff-b-6 |
 | B: hold buffers | under 8% of cell area | 2.50% | signoff-b-6 (project check) |
-| cells | about 36,000 (estimate) | 60,063 by sign-off's count (buffers and ties aside; 72,000 planned in the locked limits) | signoff-18 |
+| cells | about 36,000 (estimate) | 60,063 by sign-off's count (buffers and ties aside; 72,000 planned in the locked limits) | signoff-21 |
 
 Figures through the SRAM macros rest on their typical-only Liberty with a 10% derate and are estimates.
 
@@ -75,7 +75,7 @@ The RTL is frozen at commit ef08d6a with its function complete. Each RTL change 
 
 ## Open items
 
-- A stepping: not signed off on a database that this checkout builds (see the top of this file). The project checks of `make signoff` (SRAM clock arrival, hold-buffer share, B-stepping misses on A, and the rest) have not been run on route-20 or on any later layout.
+- A stepping: the project checks of `make signoff` (SRAM clock arrival, hold-buffer share, B-stepping misses on A, and the rest) have not been run on route-21.
 - B stepping: not signed off, and no B database of the present flow exists. The stage script (`eco/b_stepping.tcl`, specification section B stepping) has run end to end only in a harness that stubbed the router, global route, antenna check and extraction on a globally placed database. The last B database, eco-b-7 (runs/eco-b-7.rst), was made by an earlier stage script on route-18, a layout that the present flow does not make again; its sign-off run signoff-b-6 fails setup at ss by 0.048 ns on 3 endpoints, and has 84 pins over 0.8 ns at ss (worst 2.629 ns) and 4 over a capacitance limit (`signoff/pending`, rows sdt_b:slack and sdt_b:electrical).
 - Clock tree: the tree stage's port set (flow/cts.tcl) leaves out the scan chains' first and last registers, on the ground, stated in its comment and not true, that sign-off times them only in shift mode; sign-off also holds them to the mean in functional mode, since their scan data checks and the scan outputs' delays stay timed with scan_en low. Those registers stay where the tree puts them (on route-20, u_edge.g_lane[0].u_timer.data_point[12], a chain's first register, at -0.513 ns). The route stage counts them, and puts a clock buffer in front of any port register more than 0.35 ns ahead of its clock's mean on the routed wires; no stage moves a late port register or an SRAM clock pin after the tree.
 - The place stage's parasitics understate the merger's and the head load's paths by 1.2 to 1.6 ns against a global route of the same placement (place-20), so the place stage's repair stops short and the tree and global route stages repair the rest.
