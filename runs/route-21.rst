@@ -71,7 +71,9 @@ Sign-off run signoff-21
 s: SIGNOFF PASS, 29 checks pass, and frozen, rebuilt, levels, faults and
 record do not apply to the A configuration (build/sdt/signoff/report.json).
 The run had the antenna and clocks rows of route-20 still in
-signoff/pending; they are removed after it.
+signoff/pending. With them removed, ``signoff run signoff/sdt.toml --only
+antenna,clocks -j 14`` on the same database passes both (2 of 2 checks,
+1,287 s).
 
 - antenna: 0 nets break an antenna rule.
 - clocks: port skew at ss in functional mode 0.336 ns against 0.5 ns, 0 of

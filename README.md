@@ -4,7 +4,7 @@
 
 ![Routed sdt_top, run route-21 (signoff-21)](runs/route-21.png)
 
-The A stepping of `sdt_top` passes the whole sign-off on route-21 (runs/route-21.rst): `make handoff THREADS=14` at commit 641af6b from an empty build folder, on the RTL of a600567. Its sign-off run signoff-21 (`make signoff-run THREADS=12 SIGNOFF_ARGS=--record`, 3,608 s) ends SIGNOFF PASS: 29 checks pass, and frozen, rebuilt, levels, faults and record do not apply to the A configuration. Setup and hold pass at every corner in both modes (setup +0.061 ns at ss, hold +55 ps at ff); port skew is 0.336 ns at ss (u_edge.g_lane[0].u_timer.data_point[12], a scan chain's first register, behind a clock buffer that the route stage put in), no net breaks an antenna rule, and the slowest signal pin is 1.105 ns. That run still had the antenna and clocks rows in `signoff/pending`, from route-20, whose sign-off run signoff-20 failed both (2 antenna nets; port skew 0.513 ns on the same register); the rows are removed. The route stage repeats antenna repair until no net breaks the rule, and puts a clock buffer in front of port registers, the scan chains' end registers among them, that lie more than 0.35 ns ahead of their clock's mean on the routed wires. The project checks of `make signoff` have not been run on route-21. `runs/signoff.csv` holds signoff-21's figures, and the A rows of the table below are route-21's, each named with its run.
+The A stepping of `sdt_top` passes the whole sign-off on route-21 (runs/route-21.rst): `make handoff THREADS=14` at commit 641af6b from an empty build folder, on the RTL of a600567. Its sign-off run signoff-21 (`make signoff-run THREADS=12 SIGNOFF_ARGS=--record`, 3,608 s) ends SIGNOFF PASS: 29 checks pass, and frozen, rebuilt, levels, faults and record do not apply to the A configuration. Setup and hold pass at every corner in both modes (setup +0.061 ns at ss, hold +55 ps at ff); port skew is 0.336 ns at ss (u_edge.g_lane[0].u_timer.data_point[12], a scan chain's first register, behind a clock buffer that the route stage put in), no net breaks an antenna rule, and the slowest signal pin is 1.105 ns. That run still had the antenna and clocks rows in `signoff/pending`, from route-20, whose sign-off run signoff-20 failed both (2 antenna nets; port skew 0.513 ns on the same register). With the rows removed, `signoff run signoff/sdt.toml --only antenna,clocks` on the same database passes both. The route stage repeats antenna repair until no net breaks the rule, and puts a clock buffer in front of port registers, the scan chains' end registers among them, that lie more than 0.35 ns ahead of their clock's mean on the routed wires. The project checks of `make signoff` have not been run on route-21. `runs/signoff.csv` holds signoff-21's figures, and the A rows of the table below are route-21's, each named with its run.
 
 The B stepping is not signed off, and no B database of the present flow exists. The last B database, eco-b-7 (runs/eco-b-7.rst), was made by an earlier stage script on route-18; its sign-off run signoff-b-6 passes 26 checks and fails setup at ss (-0.048 ns on 3 endpoints) and electrical (84 pins over 0.8 ns at ss, worst 2.629 ns, and 4 over a capacitance limit), both listed in `signoff/pending`. The present stage script (`eco/b_stepping.tcl`, specification section B stepping) chooses every slew buffer against its driver's drive budget from the ss Liberty and ends with timing steps on extracted wires; it has run end to end only in a harness that stubbed the router, global route, antenna check and extraction. The B rows of the table below are eco-b-7's.
 
