@@ -92,5 +92,45 @@ antenna,clocks -j 14`` on the same database passes both (2 of 2 checks,
 
 Figures written by ``--record`` to runs/signoff.csv: setup +0.061 ns, hold
 +0.055 ns, cell area 962,912 um2, wire length 5,599,800 um, power 113.5 mW
-(estimate through the SRAMs' typical-only Liberty). The project checks of
-``make signoff`` were not run on route-21.
+(estimate through the SRAMs' typical-only Liberty).
+
+Project checks
+--------------
+
+The project checks of ``make signoff`` (its CHECK_RULES), each run as
+``make check-NAME THREADS=2`` on route-21's build folder, one after the
+other, beside the B stage; all nine pass (build/sdt/checks/):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+   * - floorplan
+     - pass: outline 3,470.2 x 1,653.8 um (2.10:1), macro corridor 95.0 um,
+       gap at least 60.0 um, clock nets on met3-met4, utilization 45.2%
+   * - fourstate
+     - pass: 0 unknown control outputs in 10,140 samples after reset on
+       the final netlist
+   * - spread
+     - pass: 4 of 4 seeds, 768 trials
+   * - scan
+     - pass: 8 chains, 14,788 flops, flush and random streams out after
+       exactly each chain's length on the final netlist
+   * - utilization
+     - pass: 45.24% of the core (limit 47.0%)
+   * - holdshare
+     - pass: 2.37% of cell area (2,286 hold buffers, 22,808 of 962,912
+       um2; limit under 8%)
+   * - clocks
+     - pass: 0 of 42 SRAM clock pin arrivals over 0.5 ns at three corners,
+       worst u_engine.u_context3.u_macro/clk0 +0.363 ns from the clk_acq
+       mean at ss
+   * - clock-slew
+     - pass in both modes: the constraints set no clock-path transition
+       limit of their own, so there is nothing to measure beyond sign-off's
+       clock-pin slew
+   * - eco-misses
+     - pass: 475 B-stepping misses (475 nets over 0.8 ns, no endpoint under
+       0.02 ns of hold slack with 60 ps), against 3% of 80,597 instances
+       (2,417)

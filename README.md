@@ -4,7 +4,7 @@
 
 ![Routed sdt_top, run route-21 (signoff-21)](runs/route-21.png)
 
-The A stepping of `sdt_top` passes the whole sign-off on route-21 (runs/route-21.rst): `make handoff THREADS=14` at commit 641af6b from an empty build folder, on the RTL of a600567. Its sign-off run signoff-21 (`make signoff-run THREADS=12 SIGNOFF_ARGS=--record`, 3,608 s) ends SIGNOFF PASS: 29 checks pass, and frozen, rebuilt, levels, faults and record do not apply to the A configuration. Setup and hold pass at every corner in both modes (setup +0.061 ns at ss, hold +55 ps at ff); port skew is 0.336 ns at ss (u_edge.g_lane[0].u_timer.data_point[12], a scan chain's first register, behind a clock buffer that the route stage put in), no net breaks an antenna rule, and the slowest signal pin is 1.105 ns. That run still had the antenna and clocks rows in `signoff/pending`, from route-20, whose sign-off run signoff-20 failed both (2 antenna nets; port skew 0.513 ns on the same register). With the rows removed, `signoff run signoff/sdt.toml --only antenna,clocks` on the same database passes both. The route stage repeats antenna repair until no net breaks the rule, and puts a clock buffer in front of port registers, the scan chains' end registers among them, that lie more than 0.35 ns ahead of their clock's mean on the routed wires. The project checks of `make signoff` have not been run on route-21. `runs/signoff.csv` holds signoff-21's figures, and the A rows of the table below are route-21's, each named with its run.
+The A stepping of `sdt_top` passes the whole sign-off on route-21 (runs/route-21.rst): `make handoff THREADS=14` at commit 641af6b from an empty build folder, on the RTL of a600567. Its sign-off run signoff-21 (`make signoff-run THREADS=12 SIGNOFF_ARGS=--record`, 3,608 s) ends SIGNOFF PASS: 29 checks pass, and frozen, rebuilt, levels, faults and record do not apply to the A configuration. Setup and hold pass at every corner in both modes (setup +0.061 ns at ss, hold +55 ps at ff); port skew is 0.336 ns at ss (u_edge.g_lane[0].u_timer.data_point[12], a scan chain's first register, behind a clock buffer that the route stage put in), no net breaks an antenna rule, and the slowest signal pin is 1.105 ns. That run still had the antenna and clocks rows in `signoff/pending`, from route-20, whose sign-off run signoff-20 failed both (2 antenna nets; port skew 0.513 ns on the same register). With the rows removed, `signoff run signoff/sdt.toml --only antenna,clocks` on the same database passes both. The route stage repeats antenna repair until no net breaks the rule, and puts a clock buffer in front of port registers, the scan chains' end registers among them, that lie more than 0.35 ns ahead of their clock's mean on the routed wires. The nine project checks of `make signoff` (floorplan, four-state, reset spread, scan, utilization, hold-buffer share, SRAM clock arrival, clock-path slew, B-stepping misses on A) pass on route-21, each run on its own (runs/route-21.rst). `runs/signoff.csv` holds signoff-21's figures, and the A rows of the table below are route-21's, each named with its run.
 
 The B stepping is not signed off, and no B database of the present flow exists. The last B database, eco-b-7 (runs/eco-b-7.rst), was made by an earlier stage script on route-18; its sign-off run signoff-b-6 passes 26 checks and fails setup at ss (-0.048 ns on 3 endpoints) and electrical (84 pins over 0.8 ns at ss, worst 2.629 ns, and 4 over a capacitance limit), both listed in `signoff/pending`. The present stage script (`eco/b_stepping.tcl`, specification section B stepping) chooses every slew buffer against its driver's drive budget from the ss Liberty and ends with timing steps on extracted wires; it has run end to end only in a harness that stubbed the router, global route, antenna check and extraction. The B rows of the table below are eco-b-7's.
 
@@ -25,9 +25,10 @@ The B stepping is not signed off, and no B database of the present flow exists. 
 | max capacitance | Liberty limits | none over | signoff-21 |
 | antenna | none | none | signoff-21 |
 | port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.336 ns (0 of 679 over), 118 ps | signoff-21 |
-| hold buffers | under 8% of cell area | 2.58% on route-18; not run on route-21 | signoff-18 (project check) |
+| SRAM clock pin arrival at ss, tt, ff | within 0.5 ns of the clock's mean | 0 of 42 over, worst u_engine.u_context3.u_macro/clk0 +0.363 ns at ss | route-21 (project check) |
+| hold buffers | under 8% of cell area | 2.37% (2,286 buffers) | route-21 (project check) |
 | static IR drop | under 2% per rail | 0.54% (estimate: SRAM power as the requirements assume) | signoff-21 |
-| B-stepping misses on A | under 3% of instances | 475 nets over 0.8 ns and no hold endpoint, by the route stage's own count; the project check was not run on route-21 | route-21 |
+| B-stepping misses on A | under 3% of instances | 475 (475 nets over 0.8 ns, no hold endpoint) against 2,417 | route-21 (project check) |
 | B: hold at ss, tt and ff, 60 ps uncertainty | >= 0 | +209 ps at ss, +39 ps at tt, +5 ps at ff | signoff-b-6 |
 | B: max transition on signal nets | 0.8 ns | 84 pins over at ss, 10 at tt, 2 at ff (worst _90744_/Y 2.629 ns at ss, a weak driver into a buf_16 beside it); 4 pins over a capacitance limit at ss; none on a clock net | signoff-b-6 |
 | B: setup at ss | A's slack kept (WNS and TNS zero) | -0.048 ns, TNS -0.117 ns on 3 endpoints (A on route-18: +0.053, 0) | signoff-b-6 |
@@ -75,7 +76,6 @@ The RTL is frozen at commit ef08d6a with its function complete. Each RTL change 
 
 ## Open items
 
-- A stepping: the project checks of `make signoff` (SRAM clock arrival, hold-buffer share, B-stepping misses on A, and the rest) have not been run on route-21.
 - B stepping: not signed off, and no B database of the present flow exists. The stage script (`eco/b_stepping.tcl`, specification section B stepping) has run end to end only in a harness that stubbed the router, global route, antenna check and extraction on a globally placed database. The last B database, eco-b-7 (runs/eco-b-7.rst), was made by an earlier stage script on route-18, a layout that the present flow does not make again; its sign-off run signoff-b-6 fails setup at ss by 0.048 ns on 3 endpoints, and has 84 pins over 0.8 ns at ss (worst 2.629 ns) and 4 over a capacitance limit (`signoff/pending`, rows sdt_b:slack and sdt_b:electrical).
 - Clock tree: the tree stage's port set (flow/cts.tcl) leaves out the scan chains' first and last registers, on the ground, stated in its comment and not true, that sign-off times them only in shift mode; sign-off also holds them to the mean in functional mode, since their scan data checks and the scan outputs' delays stay timed with scan_en low. Those registers stay where the tree puts them (on route-20, u_edge.g_lane[0].u_timer.data_point[12], a chain's first register, at -0.513 ns). The route stage counts them, and puts a clock buffer in front of any port register more than 0.35 ns ahead of its clock's mean on the routed wires; no stage moves a late port register or an SRAM clock pin after the tree.
 - The place stage's parasitics understate the merger's and the head load's paths by 1.2 to 1.6 ns against a global route of the same placement (place-20), so the place stage's repair stops short and the tree and global route stages repair the rest.
