@@ -1299,7 +1299,10 @@ at ss, tt and ff, in this order:
    to the buffer (10 um for a buffer beside the driver). Where the buffers
    that a net needs load the driver more, the largest buffer that the driver
    can take stands beside it with every load, and the net beyond that buffer
-   is split as above. Clock nets are left as they are.
+   is split as above. The group buffers beyond that first buffer are not
+   chosen again against its own budget: where they exceed it, the ECO report
+   lists the driver, and the next round's scans find the net if it is slow
+   or overloaded. Clock nets are left as they are.
 4. Hold is repaired at all three corners with the B stepping's uncertainty, in
    functional and shift paths alike, and the new cells are legalised. A net
    that the hold buffers leave slow or overloaded is repaired by the next
