@@ -690,3 +690,13 @@ with a 10% derate and are estimates.
      - SIGNOFF PASS; LVS clean; no antenna net; port skew 0.336 ns
      - 962,912
      - Layout route-21: the route stage that delays early port registers and repeats antenna repair
+   * - eco-b-8, signoff-b-7, signoff-b-8
+     - a600567 (stage script of 8ecddde)
+     - B-stepping ECO on route-21 (two rounds, four diode passes, a closing round and two diode passes; no timing step due) and its sign-off runs, both modes, three corners, twelve threads (sign-off thirteen, then fourteen)
+     - +0.053 (ss)
+     - 0
+     - passes with 60 ps at every corner in both modes (+0.021 ns worst, at ff)
+     - round 1's incremental global route ended with congestion (GRT-0115), later routes without; 0 router violations after each route
+     - signoff-b-8 SIGNOFF PASS, 30 checks (signoff-b-7 failed only on the two pending rows of eco-b-7's misses); DRC clean, LVS clean, no antenna net, no pin over 0.8 ns or a capacitance limit; frozen items unchanged; instances touched 2.50% against 3%
+     - 981,961
+     - B-stepping ECO eco-b-8 on route-21 and its sign-off runs

@@ -6,7 +6,7 @@
 
 The A stepping of `sdt_top` passes the whole sign-off on route-21 (runs/route-21.rst): `make handoff THREADS=14` at commit 641af6b from an empty build folder, on the RTL of a600567. Its sign-off run signoff-21 (`make signoff-run THREADS=12 SIGNOFF_ARGS=--record`, 3,608 s) ends SIGNOFF PASS: 29 checks pass, and frozen, rebuilt, levels, faults and record do not apply to the A configuration. Setup and hold pass at every corner in both modes (setup +0.061 ns at ss, hold +55 ps at ff); port skew is 0.336 ns at ss (u_edge.g_lane[0].u_timer.data_point[12], a scan chain's first register, behind a clock buffer that the route stage put in), no net breaks an antenna rule, and the slowest signal pin is 1.105 ns. That run still had the antenna and clocks rows in `signoff/pending`, from route-20, whose sign-off run signoff-20 failed both (2 antenna nets; port skew 0.513 ns on the same register). With the rows removed, `signoff run signoff/sdt.toml --only antenna,clocks` on the same database passes both. The route stage repeats antenna repair until no net breaks the rule, and puts a clock buffer in front of port registers, the scan chains' end registers among them, that lie more than 0.35 ns ahead of their clock's mean on the routed wires. The nine project checks of `make signoff` (floorplan, four-state, reset spread, scan, utilization, hold-buffer share, SRAM clock arrival, clock-path slew, B-stepping misses on A) pass on route-21, each run on its own (runs/route-21.rst). `runs/signoff.csv` holds signoff-21's figures, and the A rows of the table below are route-21's, each named with its run.
 
-The B stepping is not signed off, and no B database of the present flow exists. The last B database, eco-b-7 (runs/eco-b-7.rst), was made by an earlier stage script on route-18; its sign-off run signoff-b-6 passes 26 checks and fails setup at ss (-0.048 ns on 3 endpoints) and electrical (84 pins over 0.8 ns at ss, worst 2.629 ns, and 4 over a capacitance limit), both listed in `signoff/pending`. The present stage script (`eco/b_stepping.tcl`, specification section B stepping) chooses every slew buffer against its driver's drive budget from the ss Liberty and ends with timing steps on extracted wires; it has run end to end only in a harness that stubbed the router, global route, antenna check and extraction. The B rows of the table below are eco-b-7's.
+The B stepping passes the whole sign-off on eco-b-8 (runs/eco-b-8.rst): `make eco-gds THREADS=14 ECO_THREADS=12` on route-21, with the stage script of 8ecddde (`eco/b_stepping.tcl`, specification section B stepping). Its sign-off run signoff-b-8 (`make signoff-run-b THREADS=14 SIGNOFF_ARGS=--record`, 3,402 s) ends SIGNOFF PASS: 30 checks pass, and rebuilt, levels, faults and record do not apply to the B configuration. The ECO touches 2.50% of the instances by the sign-off's count (1,382 added without diodes, 639 resized, 31 moved, farthest 6.15 um), leaves no pin over 0.8 ns or a capacitance limit at any corner in either mode (worst 0.793 ns), keeps setup at ss at +0.053 ns (A: +0.061 ns), and meets hold with 60 ps of uncertainty at every corner (+21 ps at ff); the netlist is proven equivalent to A's, and the clock tree, ports, pins and outline are unchanged. The hold-buffer share is 2.33%, and the A stepping's project checks pass on the B database as well. The B rows of the table below are eco-b-8's.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
@@ -29,14 +29,16 @@ The B stepping is not signed off, and no B database of the present flow exists. 
 | hold buffers | under 8% of cell area | 2.37% (2,286 buffers) | route-21 (project check) |
 | static IR drop | under 2% per rail | 0.54% (estimate: SRAM power as the requirements assume) | signoff-21 |
 | B-stepping misses on A | under 3% of instances | 475 (475 nets over 0.8 ns, no hold endpoint) against 2,417 | route-21 (project check) |
-| B: hold at ss, tt and ff, 60 ps uncertainty | >= 0 | +209 ps at ss, +39 ps at tt, +5 ps at ff | signoff-b-6 |
-| B: max transition on signal nets | 0.8 ns | 84 pins over at ss, 10 at tt, 2 at ff (worst _90744_/Y 2.629 ns at ss, a weak driver into a buf_16 beside it); 4 pins over a capacitance limit at ss; none on a clock net | signoff-b-6 |
-| B: setup at ss | A's slack kept (WNS and TNS zero) | -0.048 ns, TNS -0.117 ns on 3 endpoints (A on route-18: +0.053, 0) | signoff-b-6 |
-| B: instances touched | at most 3% | 2.57% by the sign-off's count (1,471 added without diodes, 639 resized, 17 moved) | signoff-b-6 |
-| B: cell moves | at most 10 um | 8.16 um | eco-b-7 |
-| B: equivalence with the A netlist, frozen items | proven, unchanged | proven; clock tree, ports, logic, pins and outline unchanged | signoff-b-6 |
-| B: antenna, DRC, LVS | none, clean | none; DRC clean, LVS clean | signoff-b-6 |
-| B: hold buffers | under 8% of cell area | 2.50% | signoff-b-6 (project check) |
+| B: hold at ss, tt and ff, 60 ps uncertainty | >= 0 | +267 ps at ss, +57 ps at tt, +21 ps at ff, both modes (u_edge.g_lane[16].u_timer.position[0] to u_edge.u_queue.g_ring[3].entry[764] at ff) | signoff-b-8 |
+| B: max transition on signal nets | 0.8 ns | none over at any corner in either mode, worst _73386_/A 0.793 ns at ss | signoff-b-8 |
+| B: max capacitance | Liberty limits | none over, worst u_engine.u_context2.u_macro/dout1[17] 21.99 fF against 27.56 fF | signoff-b-8 |
+| B: setup at ss | A's slack kept (WNS and TNS zero) | +0.053 ns, TNS 0 (A on route-21: +0.061 ns) | signoff-b-8 |
+| B: instances touched | at most 3% | 2.50% by the sign-off's count (1,382 added without diodes, 639 resized, 31 moved) | signoff-b-8 |
+| B: cell moves | at most 10 um | 6.15 um | eco-b-8 |
+| B: equivalence with the A netlist, frozen items | proven, unchanged | proven; clock tree, ports, logic, pins, pin order and outline unchanged | signoff-b-8 |
+| B: antenna, DRC, LVS | none, clean | none; DRC clean, LVS clean | signoff-b-8 |
+| B: port skew at ss, clock-pin slew at tt | 0.5 ns, 150 ps | 0.325 ns (0 of 679 over), 116 ps | signoff-b-8 |
+| B: hold buffers | under 8% of cell area | 2.33% (2,296 buffers) | eco-b-8 (project check) |
 | cells | about 36,000 (estimate) | 60,063 by sign-off's count (buffers and ties aside; 72,000 planned in the locked limits) | signoff-21 |
 
 Figures through the SRAM macros rest on their typical-only Liberty with a 10% derate and are estimates.
@@ -51,7 +53,7 @@ Figures through the SRAM macros rest on their typical-only Liberty with a 10% de
 bash .ci/run
 ```
 
-It checks that the committed vectors are what the model writes, runs `signoff run signoff/sdt.toml --only lock,design,bench,coverage,mutants` and the reset spread check (`make check-spread`) beside the flow through global placement (`make gplace`: synthesis, floorplan, power grid, scan replacement, global placement, chain stitching and legalization), then `signoff run signoff/sdt.toml --early` and `signoff run signoff/sdt_b.toml --early` on that database and the floorplan check, and ends with a line `N passed, N failed`. A run at four threads on commit 8ecddde, with an empty HOME and an otherwise empty environment (PATH and the kit variables only), beside the A flow's place stage at fourteen threads, passed 8 of 8 in 1,343 s: 667 s to global placement with the function checks and the spread check beside it, then 218 s and 251 s for the two early runs and 195 s for the floorplan check.
+It checks that the committed vectors are what the model writes, runs `signoff run signoff/sdt.toml --only lock,design,bench,coverage,mutants` and the reset spread check (`make check-spread`) beside the flow through global placement (`make gplace`: synthesis, floorplan, power grid, scan replacement, global placement, chain stitching and legalization), then `signoff run signoff/sdt.toml --early` and `signoff run signoff/sdt_b.toml --early` on that database and the floorplan check, and ends with a line `N passed, N failed`. A run at four threads on commit 8ecddde, with an empty HOME and an otherwise empty environment (PATH and the kit variables only), beside the A flow's place stage at fourteen threads, passed 8 of 8 in 1,343 s: 667 s to global placement with the function checks and the spread check beside it, then 218 s and 251 s for the two early runs and 195 s for the floorplan check. The CI run on commit 9b0a343 passed in 1,382 s.
 
 ## Building
 
@@ -76,7 +78,9 @@ The RTL is frozen at commit ef08d6a with its function complete. Each RTL change 
 
 ## Open items
 
-- B stepping: not signed off, and no B database of the present flow exists. The stage script (`eco/b_stepping.tcl`, specification section B stepping) has run end to end only in a harness that stubbed the router, global route, antenna check and extraction on a globally placed database. The last B database, eco-b-7 (runs/eco-b-7.rst), was made by an earlier stage script on route-18, a layout that the present flow does not make again; its sign-off run signoff-b-6 fails setup at ss by 0.048 ns on 3 endpoints, and has 84 pins over 0.8 ns at ss (worst 2.629 ns) and 4 over a capacitance limit (`signoff/pending`, rows sdt_b:slack and sdt_b:electrical).
+- `make signoff` has not been run whole from a clean checkout on the present flow. The A and B results above come from `make handoff` and `make eco-gds` in one build folder, with the sign-off runs and each project check run one by one on it.
+- B stage: round 1 routes all its new and changed nets in one incremental global route, which on eco-b-8 detoured some new nets round the merger (39 of 1,128 over 0.2 pF; one guide some 2 mm round pins in a box 110 um wide), leaving 88 nets over 0.8 ns and setup at -1.594 ns by round 1's extraction. The stage does not compare a new net's guide or routed load with its pins' box; such nets are found only by the next round's scan, and round 2 repaired them.
+- B stage: below a first buffer beside a weak driver, the buffers that split the rest of the net are not chosen again when their input and wire exceed that first buffer's drive budget; the driver is listed in the stage's report instead (eco-b-8: none). Hold buffers are the resizer's (`repair_timing -hold`), which sizes each new buffer against the limits of its own output but does not check the driver ahead of it against its budget. In both cases the stage's scans check every net after each round and start another round for a net over a limit (eco-b-8: 10 hold buffers, no net over a limit at the end).
 - Clock tree: the tree stage's port set (flow/cts.tcl) leaves out the scan chains' first and last registers, on the ground, stated in its comment and not true, that sign-off times them only in shift mode; sign-off also holds them to the mean in functional mode, since their scan data checks and the scan outputs' delays stay timed with scan_en low. Those registers stay where the tree puts them (on route-20, u_edge.g_lane[0].u_timer.data_point[12], a chain's first register, at -0.513 ns). The route stage counts them, and puts a clock buffer in front of any port register more than 0.35 ns ahead of its clock's mean on the routed wires; no stage moves a late port register or an SRAM clock pin after the tree.
 - The place stage's parasitics understate the merger's and the head load's paths by 1.2 to 1.6 ns against a global route of the same placement (place-20), so the place stage's repair stops short and the tree and global route stages repair the rest.
 - Synthesis maps prefix reductions into ripples of two-input gates under its delay target; only kept intermediate wires stop it, and a kept chain of or2 gates can be slower than the ripple that it replaces (route-13).
