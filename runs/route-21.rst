@@ -94,6 +94,16 @@ Figures written by ``--record`` to runs/signoff.csv: setup +0.061 ns, hold
 +0.055 ns, cell area 962,912 um2, wire length 5,599,800 um, power 113.5 mW
 (estimate through the SRAMs' typical-only Liberty).
 
+Sign-off run signoff-22
+-----------------------
+
+``make signoff-run THREADS=14 SIGNOFF_ARGS=--record`` on route-21 with the
+present signoff/pending (the antenna and clocks rows removed, and the B
+rows of eco-b-7 as well), 3,334 s: ``SIGNOFF PASS sdt: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record``. Its recorded figures
+equal signoff-21's (setup +0.061283 ns, hold +0.055147 ns, cell area
+962,912 um2, power 113.51 mW), so runs/signoff.csv is unchanged.
+
 Project checks
 --------------
 

@@ -4,7 +4,7 @@
 
 ![Routed sdt_top, run route-21 (signoff-21)](runs/route-21.png)
 
-The A stepping of `sdt_top` passes the whole sign-off on route-21 (runs/route-21.rst): `make handoff THREADS=14` at commit 641af6b from an empty build folder, on the RTL of a600567. Its sign-off run signoff-21 (`make signoff-run THREADS=12 SIGNOFF_ARGS=--record`, 3,608 s) ends SIGNOFF PASS: 29 checks pass, and frozen, rebuilt, levels, faults and record do not apply to the A configuration. Setup and hold pass at every corner in both modes (setup +0.061 ns at ss, hold +55 ps at ff); port skew is 0.336 ns at ss (u_edge.g_lane[0].u_timer.data_point[12], a scan chain's first register, behind a clock buffer that the route stage put in), no net breaks an antenna rule, and the slowest signal pin is 1.105 ns. signoff-21 ran with two rows of an earlier layout (antenna, clocks) still in `signoff/pending`; with them removed, `signoff run signoff/sdt.toml --only antenna,clocks` on the same database passes both. The route stage repeats antenna repair until no net breaks the rule, and puts a clock buffer in front of port registers, the scan chains' end registers among them, that lie more than 0.35 ns ahead of their clock's mean on the routed wires. The nine project checks of `make signoff` (floorplan, four-state, reset spread, scan, utilization, hold-buffer share, SRAM clock arrival, clock-path slew, B-stepping misses on A) pass on route-21, each run on its own (runs/route-21.rst). `runs/signoff.csv` holds signoff-21's figures, and the A rows of the table below are route-21's, each named with its run.
+The A stepping of `sdt_top` passes the whole sign-off on route-21 (runs/route-21.rst): `make handoff THREADS=14` at commit 641af6b from an empty build folder, on the RTL of a600567. Its sign-off run signoff-21 (`make signoff-run THREADS=12 SIGNOFF_ARGS=--record`, 3,608 s) ends SIGNOFF PASS: 29 checks pass, and frozen, rebuilt, levels, faults and record do not apply to the A configuration. Setup and hold pass at every corner in both modes (setup +0.061 ns at ss, hold +55 ps at ff); port skew is 0.336 ns at ss (u_edge.g_lane[0].u_timer.data_point[12], a scan chain's first register, behind a clock buffer that the route stage put in), no net breaks an antenna rule, and the slowest signal pin is 1.105 ns. signoff-21 ran with two rows of an earlier layout (antenna, clocks) still in `signoff/pending`; signoff-22, the same command at fourteen threads on the same database with the present `signoff/pending` (3,334 s), ends SIGNOFF PASS with the same 29 checks and figures. The route stage repeats antenna repair until no net breaks the rule, and puts a clock buffer in front of port registers, the scan chains' end registers among them, that lie more than 0.35 ns ahead of their clock's mean on the routed wires. The nine project checks of `make signoff` (floorplan, four-state, reset spread, scan, utilization, hold-buffer share, SRAM clock arrival, clock-path slew, B-stepping misses on A) pass on route-21, each run on its own (runs/route-21.rst). `runs/signoff.csv` holds signoff-21's figures, and the A rows of the table below are route-21's, each named with its run.
 
 The B stepping passes the whole sign-off on eco-b-8 (runs/eco-b-8.rst): `make eco-gds THREADS=14 ECO_THREADS=12` on route-21, with the stage script of 8ecddde (`eco/b_stepping.tcl`, specification section B stepping). Its sign-off run signoff-b-8 (`make signoff-run-b THREADS=14 SIGNOFF_ARGS=--record`, 3,402 s) ends SIGNOFF PASS: 30 checks pass, and rebuilt, levels, faults and record do not apply to the B configuration. The ECO touches 2.50% of the instances by the sign-off's count (1,382 added without diodes, 639 resized, 31 moved, farthest 6.15 um), leaves no pin over 0.8 ns or a capacitance limit at any corner in either mode (worst 0.793 ns), keeps setup at ss at +0.053 ns (A: +0.061 ns), and meets hold with 60 ps of uncertainty at every corner (+21 ps at ff); the netlist is proven equivalent to A's, and the clock tree, ports, pins and outline are unchanged. The hold-buffer share is 2.33%, and the A stepping's project checks pass on the B database as well. The B rows of the table below are eco-b-8's.
 
