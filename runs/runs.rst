@@ -680,14 +680,14 @@ with a 10% derate and are estimates.
      - LVS clean; 2 antenna nets; port skew 0.513 ns against 0.5 ns
      - 962,762
      - Layout route-20: the flow with synthesis in a fixed order, from an empty build folder
-   * - route-21, signoff-21
+   * - route-21, signoff-21, signoff-22
      - a600567 (flow of 641af6b: route stage delays early port registers, scan ports counted, and repeats antenna repair)
      - new layout from synthesis, make handoff and whole sign-off run, fourteen threads (sign-off twelve)
      - +0.061 (ss)
      - 0
      - +0.055 (sign-off's figure)
      - none in the global route (15 rounds), 0 router violations
-     - SIGNOFF PASS; LVS clean; no antenna net; port skew 0.336 ns
+     - SIGNOFF PASS (signoff-21 and signoff-22, 29 checks each); LVS clean; no antenna net; port skew 0.336 ns
      - 962,912
      - Layout route-21: the route stage that delays early port registers and repeats antenna repair
    * - eco-b-8, signoff-b-7, signoff-b-8
